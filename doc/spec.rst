@@ -1,0 +1,261 @@
+=====================================
+Semmering-SPU Specification
+=====================================
+
+.. sectnum::
+
+Semmering-SPU is the subpicture overlay unit of the UHD disc-player SoC. It decodes one run-length coded graphics
+object per frame, scales it by 1x to 2x with a polyphase filter, and blends it into 3840x2160 video at 120 Hz. The block
+``spu`` is implemented flat on ASAP7 with the metal stack cut at M7. Its ports, registers and behaviour are given in
+the Semmering-SPU Interface document. This document gives the implementation: clocks, units, memories, pipeline,
+floorplan, power grid and test.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+The clocks are given in the following table.
+
+=========== ========= =========================================================================================
+Clock       Period    Contents
+=========== ========= =========================================================================================
+clk_pix     930 ps    Video path, stream FIFO read side, object buffers, parser, expander, line buffers, scaler,
+                      palettes, filters, graphics FIFO, blender, position
+clk_axil    1,860 ps  AXI4-Lite slave, register file, coefficient table, palette request, interrupt
+clk_fab     1,250 ps  AXI4-Stream slave, stream FIFO write side
+=========== ========= =========================================================================================
+
+The pixel clock follows from the format. 3840x2160 at 120 Hz with reduced blanking has 3,920 clocks per line and
+2,285 lines per frame, which gives 1,074.9 MHz. ``clk_axil`` is ``clk_pix`` divided by two in the SoC's clock
+controller, and both arrive aligned at the block boundary. Both SDC clocks start at time 0, so every path between them
+is timed as a synchronous path of one pixel period. ``clk_fab`` is asynchronous to both, and its only crossings are the
+stream FIFO and the reset carries.
+
+Between ``clk_axil`` and ``clk_pix`` the design uses only levels, four-phase handshakes and toggles. A ``clk_axil``
+register is sampled by ``clk_pix`` logic on any edge, and a ``clk_pix`` event reaches ``clk_axil`` as a toggle that
+changes at most once in two pixel cycles. No single-cycle strobe crosses in either direction, so no event depends on
+the phase of ``clk_axil`` after reset.
+
+Resets
+------
+
+Each domain has a reset synchronizer (``spu_reset_sync``) of two flip-flops with asynchronous clear, released on the
+domain's clock. Every other flip-flop has a synchronous reset from a synchronizer output. ``test_mode`` bypasses the
+synchronizers, so that the tester controls each domain's reset directly and every functional flip-flop can be a scan
+flip-flop (ASAP7's scan flip-flop has no asynchronous reset).
+
+A reset is carried into another domain by a synchronizer of that domain whose asynchronous clear is the raw reset
+port. The reset synchronizers are given in the following table.
+
+=================== =========== ============ ==============================================================
+Instance            Clock       Clear        Use
+=================== =========== ============ ==============================================================
+u_pix_reset         clk_pix     rst_pix_n    Pixel domain
+u_axil_reset        clk_axil    rst_axil_n   Register domain
+u_fab_reset         clk_fab     rst_fab_n    Fabric domain
+u_fab_reset_pix     clk_pix     rst_fab_n    Stream FIFO read side and object buffers
+u_pix_reset_fab     clk_fab     rst_pix_n    Stream FIFO write side and ``s_axis_tready``
+u_pix_reset_axil    clk_axil    rst_pix_n    STATUS.PIX_RESET and the palette write gate
+u_fab_reset_axil    clk_axil    rst_fab_n    STATUS.FAB_RESET
+=================== =========== ============ ==============================================================
+
+The stream FIFO's write side is reset while either ``u_fab_reset`` or ``u_pix_reset_fab`` is asserted, and its read
+side while either ``u_pix_reset`` or ``u_fab_reset_pix`` is asserted, so the FIFO is emptied as a whole by either reset.
+
+Units
+=====
+
+Data flow
+---------
+
+Object data flows through the stream slave, the stream FIFO, the object buffers, the parser and the expander into the
+line buffers. The scaler sequencer reads two source lines from the line buffers into two tap windows, which look up the
+palettes. Two horizontal filters and the vertical filter then form one graphics sample per cycle, which waits in the
+graphics FIFO until the blender mixes it into the video.
+
+The units are given in the following table, with the planned cell counts at ``H_TAPS`` = 4.
+
+====================== ========== ======================================================================= =========
+Module                 Clock      Function                                                                Cells
+====================== ========== ======================================================================= =========
+spu_axis_rx            clk_fab    AXI4-Stream slave, object tracking, discard after a pixel reset          300
+spu_stream_fifo        both       Eight words of 129 bits, Gray pointers, into clk_pix                    2,700
+spu_obj_buf            clk_pix    Two 256x128 object buffers in ping-pong, word stream to the parser        800
+spu_parser             clk_pix    32-byte window, two codes per cycle, line and object bounds             3,500
+spu_expander           clk_pix    Codes into 16-index words, one word per cycle                           2,500
+spu_line_buf           clk_pix    Three 256x128 line buffers rotating by source line                        800
+spu_scale_ctrl         clk_pix    Output line and sample sequencer, realignment, FIFO credit               1,000
+spu_tap_window (x2)    clk_pix    Word register, index select, palette address, H_TAPS window            2,400
+spu_palette            both       Two 256x32 palettes, premultiplying write path, write handshake            600
+spu_coef               clk_axil   32 phases x H_TAPS coefficients of 10 bits in flip-flops               3,000
+spu_hscale (x2)        clk_pix    H_TAPS x 4 products of 8 by 10 bits, pipelined sum                     10,000
+spu_vscale             clk_pix    Two-tap filter with 6-bit weight per component                         1,200
+spu_gfx_fifo           clk_pix    16 tagged samples between scaler and blender                            1,200
+spu_blend              clk_pix    Video pipeline, sample pop and realignment, blend, port registers       2,500
+spu_position           clk_pix    Video position, commit point, active settings, event toggles            1,500
+spu_regs               clk_axil   AXI4-Lite slave, register file, staged settings, interrupt              2,500
+====================== ========== ======================================================================= =========
+
+Memories and wrappers
+---------------------
+
+Every SRAM, clock gate and synchronizer stands behind a wrapper. The wrappers are given in the following table.
+
+==================== ================================ ======================================================
+Wrapper              Contents                         Used by
+==================== ================================ ======================================================
+spu_sram_256x128     fakeram_256x128                  Object buffers (2), line buffers (3)
+spu_sram_256x32      fakeram7_256x32                  Palettes (2)
+spu_clock_gate       ICGx1_ASAP7_75t_L                Every register bank with a load enable
+spu_sync             Two flip-flops                   Gray pointers and level signals into clk_fab or clk_pix
+spu_reset_sync       Two flip-flops, asynchronous     Reset synchronizers
+                     clear, test-mode bypass
+==================== ================================ ======================================================
+
+The SRAM read data is valid in the cycle after a read with ``enable`` high, and is undefined in the cycle after a cycle
+with ``enable`` low, so every user registers the read word when it needs it for longer.
+
+Unit interfaces
+===============
+
+Every signal between units is driven from a register unless the table says otherwise. The pixel-domain units restart
+their frame state on ``frame_start``. Widths are in bits.
+
+Frame control from spu_position
+-------------------------------
+
+``spu_position`` holds the active settings and gives them to every pixel-domain unit. They change only in a cycle in
+which ``frame_start`` is high, and are already valid in that cycle. The signals are given in the following table.
+
+========================= ===== ==========================================================================
+Signal                    Width Meaning
+========================= ===== ==========================================================================
+frame_start               1     One-cycle pulse at each commit point
+frame_parity              1     Toggles at each frame_start; tags the frame's samples
+active_enable             1     The frame shows an object: ENABLE taken as 1 and every size nonzero after
+                                clipping
+active_x0, active_y0      12    Window position
+active_out_width          12    Window width, clipped to the active width
+active_out_height         12    Window height, clipped to the active height
+active_src_width          12    Source width
+active_src_height         12    Source height
+active_hstep              17    Horizontal step, clamped to 0x0_8000 to 0x1_0000
+active_vstep              17    Vertical step, clamped likewise
+active_hphase             16    Initial horizontal phase
+active_vphase             16    Initial vertical phase
+realign                   1     Pulse when the video starts a line, at each vid_in_eol and vid_in_sof
+realign_line              13    Signed window line that the video needs next: next video line - Y0
+========================= ===== ==========================================================================
+
+Stream side
+-----------
+
+``spu_axis_rx`` writes 129-bit words (``s_axis_tlast`` in bit 128) into ``spu_stream_fifo``. ``spu_obj_buf`` reads the
+FIFO, fills the two buffers, and gives the parser a word stream that runs at one word per cycle across a ping-pong
+swap. The interface to the parser is given in the following table.
+
+========================= ===== ========== ============================================================
+Signal                    Width Direction  Meaning
+========================= ===== ========== ============================================================
+word_valid                1     to parser  A word is offered
+word_data                 128   to parser  Sixteen object bytes, byte 0 in bits 7:0
+word_last                 1     to parser  The word is the last of its object
+word_ready                1     to buffer  The parser takes the word (may depend on word_valid)
+object_abort              1     to parser  Pulse: a fabric reset ended the object in progress
+========================= ===== ========== ============================================================
+
+Parser to expander
+------------------
+
+The parser passes up to two codes per cycle, each already cut at the remaining source width, and an end-of-line
+marker. The expander answers with a registered almost-full flag, which leaves room for every bundle in flight. The
+signals are given in the following table.
+
+========================= ===== ========== ============================================================
+Signal                    Width Direction  Meaning
+========================= ===== ========== ============================================================
+code_valid                2     to expand  Code 0 and code 1 of this cycle are valid (code 1 only with
+                                           code 0)
+code_index                2x8   to expand  Palette index of each code
+code_count                2x12  to expand  Pixels of each code, 1 to 4095
+code_line_end             1     to expand  The line ends after this cycle's codes
+expand_almost_full        1     to parser  Registered; the parser sends no bundle while it is high
+========================= ===== ========== ============================================================
+
+A missing line at the end of an object is passed as a bundle with ``code_line_end`` alone. The parser also gives
+``decode_max`` (16 bits, the longest decode time since the last clear), takes ``decode_clear_toggle`` from the register
+domain, and pulses ``object_error`` for each bounded fault.
+
+Expander to line buffers
+------------------------
+
+The signals are given in the following table.
+
+========================= ===== ========== ============================================================
+Signal                    Width Direction  Meaning
+========================= ===== ========== ============================================================
+line_write_ready          1     to expand  A buffer is allocated to the line being written
+line_write                1     to buffer  Write one word (only while ready)
+line_write_address        8     to buffer  Word address, 16 indices a word
+line_write_data           128   to buffer  Index of pixel 16 a + j in bits 8 j + 7 to 8 j
+line_done                 1     to buffer  The line is complete (only while ready; may come with its
+                                           last write)
+line_length               12    to buffer  Pixels decoded on the line, 0 to SRC_WIDTH
+========================= ===== ========== ============================================================
+
+Lines are numbered from 0 at ``frame_start`` in the order in which they are written.
+
+Scaler to graphics FIFO and blender
+-----------------------------------
+
+``spu_vscale`` writes one sample per cycle at most into ``spu_gfx_fifo``. The scaler sequencer reserves a FIFO entry for
+every sample it issues, and gets the entry back when the blender pops or drops it. The signals are given in the
+following table.
+
+========================= ===== ========== ============================================================
+Signal                    Width Direction  Meaning
+========================= ===== ========== ============================================================
+sample_valid              1     to FIFO    A sample is written
+sample_y, sample_alpha    10    to FIFO    Premultiplied luma and alpha, 0 to 1023
+sample_cb, sample_cr      10    to FIFO    Premultiplied chroma, signed
+sample_parity             1     to FIFO    frame_parity of the sample's frame
+sample_line               12    to FIFO    Window line oy of the sample
+sample_first              1     to FIFO    First sample of its line
+sample_release            1     to scaler  An entry was popped or dropped
+gfx_flush                 1     to FIFO    Empty the FIFO; the scaler takes its 16 credits back
+========================= ===== ========== ============================================================
+
+The blender drops the head entry in any cycle in which it is stale, that is of another parity or of a window line
+before the one the video is on.
+
+Register domain to pixel domain
+-------------------------------
+
+``spu_regs`` holds the staged settings in ``clk_axil`` registers, which ``spu_position`` copies at a commit point when
+``commit_request`` is high. The signals are given in the following table.
+
+========================= ===== ============ ==========================================================
+Signal                    Width Direction    Meaning
+========================= ===== ============ ==========================================================
+staged_*                  -     to position  CTRL.ENABLE, OBJ_POS, OBJ_SRC, OBJ_OUT, HSTEP, VSTEP, PHASE
+video_width, video_height 12    to position  VIDEO_SIZE, used directly
+commit_request            1     to position  CTRL.COMMIT
+commit_toggle             1     to regs      Toggles when a commit point takes the staged settings
+frame_toggle              1     to regs      Toggles at each commit point
+underflow_toggle          1     to regs      Toggles for an underflow event
+object_error_toggle       1     to regs      Toggles for an object_error event
+palette_request           1     to palette   Four-phase request, held until acknowledged
+palette_index             8     to palette   Entry, stable while palette_request is high
+palette_data              32    to palette   Straight colour, stable while palette_request is high
+palette_ack               1     to regs      Four-phase acknowledge from clk_pix
+coef_write                1     to coef      One-cycle clk_axil write strobe
+coef_phase, coef_tap      5, 3  to coef      Coefficient address
+coef_write_data           10    to coef      Signed coefficient
+coef_read_data            10    to regs      Coefficient at coef_phase and coef_tap (combinational)
+========================= ===== ============ ==========================================================
+
+``spu_regs`` accepts a new palette write only when ``palette_request`` and ``palette_ack`` are both low, and not
+while STATUS.PIX_RESET is set. ``spu_coef`` gives the pixel domain the ``H_TAPS`` coefficients of one phase, selected
+by a pixel-domain phase, and the selection is registered in ``clk_pix``.
