@@ -267,6 +267,8 @@ Stream beat and a ping-pong swap                No interaction; a beat is writte
                                                 and never lost, and a swap costs the parser no cycle
 vid_in_sof or vid_in_eol and a commit point     Section 5.3
 Clearing write and an event on IRQ_STATUS       The event wins; the bit stays set
+CTRL.COMMIT write and a commit point            CTRL.COMMIT stays set and is taken at the next commit point
+Write to DECODE_MAX and a read of it            Reads in the two cycles after the write return zero
 =============================================== =====================================================================
 
 Coded object
@@ -445,8 +447,9 @@ Reset            Effect alone
 ================ ====================================================================================================
 rst_pix_n        The video path, the object buffers, the parser, the line buffers, the scaler and the blender are
                  reset. ``vid_out_valid`` is low during the reset, and the video passes through again from the first
-                 valid pixel after it. The position is unknown until the next ``vid_in_sof``, and graphics return from
-                 the first commit point after that. ``s_axis_tready`` is low during the reset. If the fabric was in the
+                 valid pixel after it. The active settings return to their reset values, so graphics are off. The
+                 position is unknown until the next ``vid_in_sof``, and the first commit point after that takes the
+                 staged fields whether or not CTRL.COMMIT is set, so graphics return from then on. ``s_axis_tready`` is low during the reset. If the fabric was in the
                  middle of an object when the reset began, the beats after the reset are accepted and discarded up to
                  and including the next beat with ``s_axis_tlast``. If it was between objects, the next beat starts a
                  new object. A waiting palette write stays waiting. The register domain keeps its contents and its

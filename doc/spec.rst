@@ -42,9 +42,10 @@ Resets
 ------
 
 Each domain has a reset synchronizer (``spu_reset_sync``) of two flip-flops with asynchronous clear, released on the
-domain's clock. Every other flip-flop has a synchronous reset from a synchronizer output. ``test_mode`` bypasses the
+domain's clock. Every other control flip-flop has a synchronous reset from a synchronizer output. ``test_mode`` bypasses the
 synchronizers, so that the tester controls each domain's reset directly and every functional flip-flop can be a scan
-flip-flop (ASAP7's scan flip-flop has no asynchronous reset).
+flip-flop (ASAP7's scan flip-flop has no asynchronous reset). Data registers that are never read before a reset control
+bit qualifies them (the AXI4-Lite input data, the FIFO entries and the blender's datapath) have no reset.
 
 A reset is carried into another domain by a synchronizer of that domain whose asynchronous clear is the raw reset
 port. The reset synchronizers are given in the following table.
@@ -230,6 +231,67 @@ gfx_flush                 1     to FIFO    Empty the FIFO; the scaler takes its 
 The blender drops the head entry in any cycle in which it is stale, that is of another parity or of a window line
 before the one the video is on.
 
+``gfx_flush`` is a one-cycle pulse after which the FIFO is empty. The scaler writes no sample in the flush cycle, takes
+its 16 credits back in that cycle, and ignores ``sample_release`` for the two cycles after it, since a release lags its
+pop or drop by up to two cycles. A sample is readable at the FIFO head in the cycle after its write. From a release to
+the write of the sample issued on that credit takes 12 cycles, so at 1x the FIFO holds four entries at every pop.
+
+The FIFO head reaches the blender combinationally, and the blender's pop or drop returns combinationally, because
+together they form the one-cycle pop loop. The signals are given in the following table.
+
+========================= ===== ========== ============================================================
+Signal                    Width Direction  Meaning
+========================= ===== ========== ============================================================
+head_valid                1     to blender The FIFO holds an entry
+head_y, head_alpha        10    to blender Head entry's luma and alpha
+head_cb, head_cr          10    to blender Head entry's chroma
+head_parity, head_line    1, 12 to blender Head entry's tag
+head_first                1     to blender Head entry is the first of its line
+head_remove               1     to FIFO    Pop or drop the head entry (combinational)
+========================= ===== ========== ============================================================
+
+Blender and position
+--------------------
+
+``spu_blend`` holds the input port registers, so it passes the registered markers to ``spu_position``, which returns
+the window state of the pixel one stage behind the input registers. The signals are given in the following table.
+
+========================= ===== ============ ==========================================================
+Signal                    Width Direction    Meaning
+========================= ===== ============ ==========================================================
+video_valid               1     to position  Registered vid_in_valid
+video_sof, video_eol      1     to position  Registered markers
+window_pixel              1     to blender   The pixel lies inside the window of an active frame
+window_first              1     to blender   The pixel is the first of its window line
+window_line               12    to blender   Window line of the pixel
+window_parity             1     to blender   Parity of the pixel's frame
+underflow                 1     to position  Pulse: a window line lost its graphics
+========================= ===== ============ ==========================================================
+
+Scaler pipeline
+---------------
+
+``spu_scale_ctrl`` issues one token per cycle, which carries a line buffer word load, a source pixel fetch with its
+word offset and transparency for each tap, a coefficient lookup, and a sample emit with its vertical weight and tag.
+The token stages are given in the following table, counted from the token register.
+
+======= ========================================================================================
+Stage   Step
+======= ========================================================================================
+0       Token register; line buffer read address
+2       Line buffer word registered beside the SRAM
+3       Index select and palette address
+5       Coefficient lookup registered; palette entry read
+6       Tap window shifted
+9       Horizontal filter results
+11      Vertical filter result written to the graphics FIFO
+======= ========================================================================================
+
+``spu_palette`` pulses ``palette_written`` when it writes an entry, which lets the scaler rebuild a line that was looked
+up ahead of the video. ``spu_line_buf`` keeps ``line_write_ready`` high across ``line_done`` when another buffer is
+free, and holds it low for at least one cycle after ``frame_start``. Its read data are a buffer select of the registered
+read words and reach the tap windows without a further register.
+
 Register domain to pixel domain
 -------------------------------
 
@@ -257,5 +319,7 @@ coef_read_data            10    to regs      Coefficient at coef_phase and coef_
 ========================= ===== ============ ==========================================================
 
 ``spu_regs`` accepts a new palette write only when ``palette_request`` and ``palette_ack`` are both low, and not
-while STATUS.PIX_RESET is set. ``spu_coef`` gives the pixel domain the ``H_TAPS`` coefficients of one phase, selected
-by a pixel-domain phase, and the selection is registered in ``clk_pix``.
+while STATUS.PIX_RESET is set. It also takes ``active_enable`` for STATUS.ACTIVE. ``spu_coef`` gives the pixel domain
+the ``H_TAPS`` coefficients of one phase, selected by a pixel-domain phase, and the selection is registered in
+``clk_pix``. Its register port has one address for reads and writes. A coefficient write is strobed in the cycle after
+its AXI4-Lite handshake, and a read of the same coefficient accepted with the write returns the old value.

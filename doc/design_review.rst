@@ -1,0 +1,82 @@
+==================================
+Semmering-SPU Design Review
+==================================
+
+.. sectnum::
+
+The implementation plan was reviewed before design work began, by reviewers who had no part in it and were given only
+the statement of work and the plan. Each finding was worked as a concrete case through the plan. A second reading of
+the plan against the statement of work gave six more cases. This document keeps the result, and each finding's fix as
+it now stands in the Semmering-SPU Interface and Specification documents.
+
+Findings of the plan review
+===========================
+
+The findings are given in the following table. Severity is high (H), medium-high (MH) or medium (M).
+
+===== ===== ============================================= ============================================= ==============================
+No.   Sev.  Failing case                                  Fix                                           Covered by
+===== ===== ============================================= ============================================= ==============================
+R1    H     An early ``vid_in_eol``, an object off the    Samples are clipped to the screen and tagged  Bench run ``realign``
+            right edge or one underflow shifts every      with frame parity and window line. The
+            later line until reset.                       blender drops stale samples in any cycle and
+                                                          shows video alone for a line whose samples
+                                                          are late.
+R2    H     A 16,383-pixel run wraps the line buffer;     Runs are cut at the width, a line ends at the Bench run ``malformed``
+            a line without its end-of-line code merges    width and skips to its end-of-line code,
+            with the next.                                missing lines are transparent, extra codes
+                                                          are dropped.
+R3    MH    A reset on one side of the stream joins two   A fabric reset ends the object and empties    Bench runs ``reset_fab`` and
+            objects.                                      both buffers. A pixel reset discards beats    ``reset_pix``
+                                                          through the next ``s_axis_tlast`` if the
+                                                          fabric was inside an object.
+R4    MH    Settings for a new frame arrive after its     Software arms a commit, and the settings are  Bench run ``scaling``
+            first line is built.                          taken at the end of the last active line.
+R5    MH    The worst-case line needs 1,921 cycles.       The end-of-line code is folded into the       Bench run ``workload``,
+                                                          two-codes-ahead table entry, and the window   figure decode_line_cycles
+                                                          fetches across a buffer swap.
+R6    M     Palette writes during a full-width line       A palette write waits for a cycle without a   Bench run ``palette``
+            empty the graphics FIFO.                      lookup, and its response waits with it.
+R7    M     Pulses between ``clk_axil`` and ``clk_pix``   Only levels, four-phase handshakes and        Bench run ``phase``
+            are lost or doubled.                          toggles cross between the two clocks.
+R8    M     Filtering straight alpha leaves dark fringes  The palettes hold premultiplied colour, and   Bench run ``scaling``
+            at 2x.                                        the blender forms v (1 - alpha) + g.
+R9    H     The outer SRAM column does not fit a box      The box height follows from the first         Synthesis cell area and the
+            below 260 um.                                 synthesis, and OBUF0 moves to the short arm   floorplan check in CI
+                                                          only below that height.
+R10   MH    The IR check saw no strap resistance.         The SoC's landing points, 50 um apart on M7   Grid report on the routed
+                                                          per rail outside the notch, are the IR        database
+                                                          analysis sources.
+R11   MH    ``cells = 100000`` lets the size check pass   Not adopted. The limit is a ceiling. The      Synthesis cell count and the
+            at twice the plan.                            planned size is held by the choice of         utilization check
+                                                          H_TAPS at the first synthesis.
+===== ===== ============================================= ============================================= ==============================
+
+Cases of the second reading
+===========================
+
+The cases are given in the following table.
+
+===== ============================================= ============================================= ==============================
+No.   Failing case                                  Fix                                           Covered by
+===== ============================================= ============================================= ==============================
+C1    A new object is decoded with the previous     The parser holds after each object's end      Bench run ``scaling``
+      object's size, and lines of an object clipped until the next commit point. There it
+      at the bottom stay in the buffers.            discards the decoded lines and the rest of
+                                                    an unfinished object.
+C2    Line tags alone cannot realign after a late   Samples carry their window line. At each      Bench run ``realign``
+      or short line.                                line start the scaler abandons lines that
+                                                    the video has passed.
+C3    A pixel reset during a palette write hangs    The request is held in ``clk_axil`` until     Bench runs ``reset_pix`` and
+      the register interface.                       acknowledged and served again after a pixel   ``reset_axil``
+                                                    reset. No palette write is accepted during
+                                                    a pixel reset. A register reset cancels it.
+C4    Skew between the ``clk_pix`` and ``clk_axil`` A maximum port-to-port skew is stated in the  Timing sign-off in ``func``
+      ports is not constrained.                     integration notes and added to the setup and
+                                                    hold uncertainty between the two clocks.
+C5    A pixel reset between objects discards the    An in-object bit in ``clk_fab``, reset only   Bench run ``reset_pix``
+      next complete object.                         by ``rst_fab_n``, decides whether beats are
+                                                    discarded after a pixel reset.
+C6    Palette writes in vertical blanking miss the  A palette write before the first window line Bench run ``palette``
+      first pixels of the next frame.               of a frame rebuilds that line.
+===== ============================================= ============================================= ==============================
