@@ -240,7 +240,29 @@ EARLY_ODB ?= $(FLOW_BUILD)/5_gplace.odb
 
 early: $(EARLY_ODB)
 	@mkdir -p $(FLOW_LOGS)
-	signoff run signoff/spu.toml --early $(EARLY_ODB) 2>&1 | tee $(FLOW_LOGS)/early.log
+	signoff run signoff/spu.toml --early $(EARLY_ODB) --out $(FLOW_BUILD)/early 2>&1 | tee $(FLOW_LOGS)/early.log
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The README's test command. The function checks run on the RTL alone, the
+# flow runs through global placement, and the early sign-off judges that
+# database's constraints and taps.
+CI_OUT       := build/ci
+CI_FUNCTIONS := lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-early
+
+ci: ci-function ci-place ci-early
+
+ci-function:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/spu.toml --only $(CI_FUNCTIONS) --out $(CI_OUT)/function 2>&1 | tee $(CI_OUT)/function.log
+
+ci-early: $(FLOW_BUILD)/5_gplace.odb
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/spu.toml --early $(FLOW_BUILD)/5_gplace.odb --out $(CI_OUT)/early 2>&1 | tee $(CI_OUT)/early.log
 
 # ----------------------------------------------------------------------------
 # Stamps

@@ -76,7 +76,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/spu_model.py",
+  "model": "model/spu_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32"

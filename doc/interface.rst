@@ -305,7 +305,7 @@ taken as 1 with a nonzero source size, and takes none otherwise.
 Malformed objects
 -----------------
 
-Malformed objects are bounded as given in the following table. Each case except the padding sets IRQ_STATUS.OBJ_ERROR.
+Malformed objects are bounded as given in the following table.
 
 =============================================== =====================================================================
 Case                                            Outcome
@@ -318,7 +318,15 @@ The object ends before SRC_HEIGHT lines         The missing lines are transparen
 Codes after line SRC_HEIGHT - 1                 Dropped up to the end of the object; zero padding is not an error
 The next commit point comes before the object's Lines not yet decoded are not shown; the rest of the object is
 end                                             discarded up to its last beat
+A code is cut off by the object's last beat     The code is dropped
+No object arrives for a frame                   At the next commit point the object is taken as late, and the first
+                                                object to arrive after it is discarded
 =============================================== =====================================================================
+
+Zero padding after a short object decodes as end-of-line codes, so it gives empty lines, which are transparent as
+well. OBJ_ERROR is raised once for each line that is cut at the width, once if a nonzero byte follows the last line,
+once when the object ends before SRC_HEIGHT lines, and once when a fabric reset or a commit point ends an object before
+its last beat.
 
 Decode time
 -----------
@@ -327,7 +335,10 @@ The decode time of a line counts the ``clk_pix`` cycles from the one in which it
 which its end-of-line code is taken, both included. The block takes up to two codes in a cycle, together with an
 end-of-line code that directly follows them. A line of 3,840 one-pixel codes and its end-of-line code therefore take
 1,920 cycles, whether the codes are one byte long or two (index 0), provided the stream has delivered the bytes and a
-line buffer is free. DECODE_MAX records the longest decode time.
+line buffer is free. The object buffers hand the parser only complete buffers of 4,096 bytes, or the buffer that holds
+the object's end, so decoding of an object starts once its first 4,096 bytes have arrived. DECODE_MAX records the
+longest decode time of a line ended by its own end-of-line code. Lines ended by the object's end or by a commit point
+are not measured.
 
 Frame timing and settings
 =========================

@@ -153,9 +153,26 @@ realign_line              13    Signed window line that the video needs next: ne
 Stream side
 -----------
 
-``spu_axis_rx`` writes 129-bit words (``s_axis_tlast`` in bit 128) into ``spu_stream_fifo``. ``spu_obj_buf`` reads the
-FIFO, fills the two buffers, and gives the parser a word stream that runs at one word per cycle across a ping-pong
-swap. The interface to the parser is given in the following table.
+``spu_axis_rx`` writes 129-bit words (``s_axis_tlast`` in bit 128) into ``spu_stream_fifo`` with ``fifo_write`` and
+``fifo_write_data``, and takes back ``fifo_write_level``, the entries counted after this cycle's write. ``spu_obj_buf``
+reads the FIFO with ``fifo_read_valid``, ``fifo_read_data`` and a combinational ``fifo_read``, fills the two buffers,
+and gives the parser a word stream that runs at one word per cycle across a ping-pong swap. ``s_axis_tready`` is the
+ready register gated by both reset synchronizer outputs, so it falls as soon as either reset asserts.
+
+The stream FIFO's crossing registers are given in the following table. The low pointer bits are held apart from the
+Gray codes as ``write_address`` and ``read_address``, so that synthesis cannot merge a Gray bit into a binary register.
+
+===================================== ========== ======================================================
+Register                              Clock      Use
+===================================== ========== ======================================================
+write_gray[3:0]                       clk_fab    Synchronized by u_write_gray_sync into clk_pix
+read_gray[3:0]                        clk_pix    Synchronized by u_read_gray_sync into clk_fab
+g_entry[0..7].entry_word[128:0]       clk_fab    Storage, each word behind its own clock gate
+fifo_read_data[128:0]                 clk_pix    Capture of the word that the synchronized write pointer
+                                                 qualifies, behind clock gate u_read_gate
+===================================== ========== ======================================================
+
+The interface to the parser is given in the following table.
 
 ========================= ===== ========== ============================================================
 Signal                    Width Direction  Meaning
@@ -179,13 +196,15 @@ Signal                    Width Direction  Meaning
 ========================= ===== ========== ============================================================
 code_valid                2     to expand  Code 0 and code 1 of this cycle are valid (code 1 only with
                                            code 0)
-code_index                2x8   to expand  Palette index of each code
-code_count                2x12  to expand  Pixels of each code, 1 to 4095
+code_index                16    to expand  Palette index of each code, code 0 in bits 7:0
+code_count                24    to expand  Pixels of each code, 1 to 4095, code 0 in bits 11:0
 code_line_end             1     to expand  The line ends after this cycle's codes
 expand_almost_full        1     to parser  Registered; the parser sends no bundle while it is high
 ========================= ===== ========== ============================================================
 
-A missing line at the end of an object is passed as a bundle with ``code_line_end`` alone. The parser also gives
+A missing line at the end of an object is passed as a bundle with ``code_line_end`` alone. ``word_ready`` comes from
+parser registers only. ``expand_almost_full`` rises at six of the expander's eight bundle entries, which leaves room
+for the three bundles that can be in flight. The expander writes nothing in the cycle after ``line_done``. The parser also gives
 ``decode_max`` (16 bits, the longest decode time since the last clear), takes ``decode_clear_toggle`` from the register
 domain, and pulses ``object_error`` for each bounded fault.
 

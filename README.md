@@ -1,0 +1,61 @@
+# Semmering-SPU
+
+Semmering-SPU is the subpicture overlay unit of the UHD disc-player SoC. It decodes one run-length coded graphics
+object per frame from a 128-bit AXI4-Stream, scales it by 1x to 2x with a 3-tap horizontal and 2-tap vertical
+polyphase filter, and blends it into 10-bit YCbCr 4:4:4 video at 3840x2160 and 120 Hz, one pixel per 1,075 MHz clock.
+The block `spu` is implemented flat on ASAP7 with the metal stack cut at M7, in an L-shaped outline with seven SRAMs.
+
+![Placed layout](runs/layout.png)
+
+The picture shows the placed database of run 002 (made by `scripts/layout_picture.py`): the SRAM columns in grey on
+the left of the long arm, standard cells in blue by density, keep-outs hatched (the notch at the upper right, and the
+halos around the SRAMs), and signal pins in orange on the left and bottom edges.
+
+The design is **not signed off**. The state of each target is given below, with the run that measured it.
+
+## Targets
+
+Figures come from commit 3bd145c (run 002, placement with ideal clocks) unless the row says otherwise.
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Pixel clock, SS, func | 930 ps | -3.0 ps setup slack after placement | 002 | open: no clock tree yet |
+| Register clock, SS, func | 1,860 ps | +488.7 ps | 002 | open: not routed |
+| Fabric clock, SS, func | 1,250 ps | +114.3 ps | 002 | open: not routed |
+| Hold at FF, every mode | 8 ps uncertainty | not measured | | open |
+| Scan shift, 100 MHz | 10 ns | +747.8 ps or more after placement | 002 | open: not routed |
+| Cells at first synthesis | about 50,000 | 50,373 at H_TAPS = 3 | 001 | met |
+| SLVT share | at most 28% | 0.43% after placement | 002 | open: final netlist |
+| Starting utilization | 53% over the L | 52.8% | 002 | met |
+| Decode of a worst-case line | at most 1,920 cycles | not measured by the bench yet | | open |
+| Video latency | at most 7 cycles | 6 by design, not measured by the bench yet | | open |
+| Static IR drop | at most 3% per rail | not measured | | open |
+| DRC and LVS on the reduced stack | clean | not run | | open |
+| No shape on M8, M9, V7, V8 | none | proof passes on the placed database | 002 | open: routed database and GDS |
+
+## Layout of the repository
+
+| Path | Content |
+|---|---|
+| doc/ | Specification, interface, integration notes, design review |
+| rtl/ | SystemVerilog RTL, one module per file |
+| model/, tb/ | Reference model and self-checking testbench |
+| constraints/ | SDC for the `func` and `shift` modes |
+| flow/ | Yosys and OpenROAD scripts, one per stage, and the flow settings |
+| scripts/ | The project's own checks and report helpers |
+| signoff/ | Sign-off configuration, locked limits, open items |
+| runs/ | Run table, run records, layout picture |
+
+## Building
+
+The flow needs the machine's OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off command `signoff`, which is the project's
+sign-off: only its SIGNOFF PASS signs the design off.
+
+| Command | Result |
+|---|---|
+| `make ci` | The test command: sign-off checks of lock, design, bench and mutants, the flow through global placement with the floorplan and constraint checks, and the early sign-off of that database |
+| `make place` | The flow through detailed placement, with timing reports per mode |
+| `make tech` | The seven-metal technology derived from the kit into build/tech |
+
+Every result is built under `build/`, which is not committed.
