@@ -70,10 +70,22 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=smoke"
-    ]
+      "+test=workload",
+      "+test=mixed",
+      "+test=malformed",
+      "+test=realign",
+      "+test=pingpong",
+      "+test=palette",
+      "+test=phase",
+      "+test=reset_fab",
+      "+test=reset_pix",
+      "+test=reset_axil",
+      "+test=reset_min",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/spu_model_pkg.sv",

@@ -19,6 +19,15 @@ set_clock_uncertainty -setup 55.8 [get_clocks clk_axil]
 set_clock_uncertainty -setup 37.5 [get_clocks clk_fab]
 set_clock_uncertainty -hold  8.0  [get_clocks {clk_pix clk_axil clk_fab}]
 
+# The integration notes allow 20 ps between the clk_pix and clk_axil edges at
+# the block pins. It is added to the capture clock's own uncertainty on every
+# path between the two, since the inter-clock value replaces that one.
+set port_skew 20.0
+set_clock_uncertainty -from [get_clocks clk_pix]  -to [get_clocks clk_axil] -setup [expr {55.8 + $port_skew}]
+set_clock_uncertainty -from [get_clocks clk_axil] -to [get_clocks clk_pix]  -setup [expr {27.9 + $port_skew}]
+set_clock_uncertainty -from [get_clocks clk_pix]  -to [get_clocks clk_axil] -hold  [expr {8.0 + $port_skew}]
+set_clock_uncertainty -from [get_clocks clk_axil] -to [get_clocks clk_pix]  -hold  [expr {8.0 + $port_skew}]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks {clk_pix clk_axil clk_fab}]
 }

@@ -451,7 +451,8 @@ module spu #(
         .vertical_parity    (vertical_parity),
         .sample_release     (sample_release),
         .gfx_flush          (gfx_flush),
-        .palette_written    (palette_written)
+        .palette_written    (palette_written),
+        .underflow          (underflow)
     );
 
     spu_tap_window #(

@@ -54,7 +54,8 @@ module spu_scale_ctrl #(
     // Graphics FIFO and palette
     input  logic        sample_release,
     output logic        gfx_flush,
-    input  logic        palette_written
+    input  logic        palette_written,
+    input  logic        underflow
 );
 
     localparam int LEFT    = (H_TAPS - 1) / 2;
@@ -95,13 +96,26 @@ module spu_scale_ctrl #(
     logic        realign_beyond;
     logic        abandon;
 
+    // A line that underflows is lost to its end, so the sequencer moves on to
+    // the next window line at once instead of waiting for vid_in_eol. That
+    // leaves it the rest of the line to build the next one. Only the line
+    // that the video is on is left this way, since the pulse can come just
+    // after realign_line has moved to the next line.
+    logic underflow_here;
+
+    assign underflow_here = underflow && {1'b0, line_number} == realign_line;
+
     always_ff @(posedge clk_pix) begin
         if (!pix_rst_n) begin
             realign_seen   <= 1'b0;
             realign_target <= '0;
         end else begin
-            realign_seen   <= realign;
-            realign_target <= realign_line;
+            realign_seen <= realign || underflow_here;
+            if (realign) begin
+                realign_target <= realign_line;
+            end else begin
+                realign_target <= realign_line + 13'd1;
+            end
         end
     end
 
