@@ -30,7 +30,7 @@ R3    MH    A reset on one side of the stream joins two   A fabric reset ends th
             objects.                                      both buffers. A pixel reset discards beats    ``reset_pix``
                                                           through the next ``s_axis_tlast`` if the
                                                           fabric was inside an object.
-R4    MH    Settings for a new frame arrive after its     Software arms a commit, and the settings are  Bench run ``scaling``
+R4    MH    Settings for a new frame arrive after its     Software arms a commit, and the settings are  Bench run ``mixed``
             first line is built.                          taken at the end of the last active line.
 R5    MH    The worst-case line needs 1,921 cycles.       The end-of-line code is folded into the       Bench run ``workload``,
                                                           two-codes-ahead table entry, and the window   figure decode_line_cycles
@@ -39,7 +39,7 @@ R6    M     Palette writes during a full-width line       A palette write waits 
             empty the graphics FIFO.                      lookup, and its response waits with it.
 R7    M     Pulses between ``clk_axil`` and ``clk_pix``   Only levels, four-phase handshakes and        Bench run ``phase``
             are lost or doubled.                          toggles cross between the two clocks.
-R8    M     Filtering straight alpha leaves dark fringes  The palettes hold premultiplied colour, and   Bench run ``scaling``
+R8    M     Filtering straight alpha leaves dark fringes  The palettes hold premultiplied colour, and   Bench run ``mixed``
             at 2x.                                        the blender forms v (1 - alpha) + g.
 R9    H     The outer SRAM column does not fit a box      The box height follows from the first         Synthesis cell area and the
             below 260 um.                                 synthesis, and OBUF0 moves to the short arm   floorplan check in CI
@@ -60,7 +60,7 @@ The cases are given in the following table.
 ===== ============================================= ============================================= ==============================
 No.   Failing case                                  Fix                                           Covered by
 ===== ============================================= ============================================= ==============================
-C1    A new object is decoded with the previous     The parser holds after each object's end      Bench run ``scaling``
+C1    A new object is decoded with the previous     The parser holds after each object's end      Bench run ``mixed``
       object's size, and lines of an object clipped until the next commit point. There it
       at the bottom stay in the buffers.            discards the decoded lines and the rest of
                                                     an unfinished object.
@@ -80,3 +80,22 @@ C5    A pixel reset between objects discards the    An in-object bit in ``clk_fa
 C6    Palette writes in vertical blanking miss the  A palette write before the first window line Bench run ``palette``
       first pixels of the next frame.               of a frame rebuilds that line.
 ===== ============================================= ============================================= ==============================
+
+Changes after the review
+========================
+
+The changes to the plan made since the review are given in the following table, each with the case that asked for it.
+
+============================================= ============================================= ==============================
+Case                                          Change                                        Covered by
+============================================= ============================================= ==============================
+A via stack from the M2 rails to the M6 and   M5 straps between the rails and the M6        The grid check of the placed
+M7 straps could not be dropped under every    straps, as in the kit's own grid              database and the IR analysis
+M6 strap, and rails stayed unconnected.
+A palette write just before the first window  The sequencer leaves a line as soon as the    Bench runs ``palette`` and
+line cost the second line as well, because    blender reports its underflow                 ``reset_min``
+the first was rebuilt until its end.
+The plan's phase bit between ``clk_axil`` and Not built: only levels, four-phase            Bench run ``phase``
+``clk_pix`` serves single-cycle strobes, of   handshakes and toggles cross, so no strobe
+which the design has none.                    needs it
+============================================= ============================================= ==============================

@@ -306,6 +306,9 @@ Stage   Step
 11      Vertical filter result written to the graphics FIFO
 ======= ========================================================================================
 
+The blender's ``underflow`` pulse also reaches the sequencer. A window line that underflows is lost to its end, so
+the sequencer leaves it at once, if it is still building it, and uses the rest of the line to build the next one.
+
 ``spu_palette`` pulses ``palette_written`` when it writes an entry, which lets the scaler rebuild a line that was looked
 up ahead of the video. ``spu_line_buf`` keeps ``line_write_ready`` high across ``line_done`` when another buffer is
 free, and holds it low for at least one cycle after ``frame_start``. Its read data are a buffer select of the registered
@@ -342,3 +345,94 @@ while STATUS.PIX_RESET is set. It also takes ``active_enable`` for STATUS.ACTIVE
 the ``H_TAPS`` coefficients of one phase, selected by a pixel-domain phase, and the selection is registered in
 ``clk_pix``. Its register port has one address for reads and writes. A coefficient write is strobed in the cycle after
 its AXI4-Lite handshake, and a read of the same coefficient accepted with the write returns the old value.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The block is L-shaped. Its bounding box is one wide by two high, and the upper-right quarter is notched for the HDMI
+transmitter's link layer. The long arm is the left column at full height, and the short arm the lower-right quarter.
+The die is the bounding box. The notch is covered by hard placement blockages and routing blockages on every layer, and
+holds no row, strap or pin. A box laid wide would leave an arm about 67 um high, in which an 84 um SRAM stands only if
+turned by 90 degrees, which is not done, because the SRAM's poly would then run across the cells' poly.
+
+The size follows from the starting utilization of 53%. With a bounding box of *W* by 2 *W*, a core inset of *m* =
+1.08 um from the die edges and *g* = 0.54 um from the notch, the L-shaped core has the area of the box less the
+notch and the insets. The floorplan script solves that area against (cell area + SRAM area) / 0.53 and rounds *W* up
+to the 0.54 um grid. The figures of run 002 are given in the following table.
+
+=============================== ===========================
+Quantity                        Value
+=============================== ===========================
+Standard cells, scan netlist    7,221 um2
+SRAM, five 256x128, two 256x32  7,725 um2
+L-shaped core needed at 53%     28,200 um2
+Die                             139.32 x 278.64 um
+Notch                           x 69.66 to 139.32 um,
+                                y 139.32 to 278.64 um
+L-shaped core                   28,330 um2
+Starting utilization            52.8%
+=============================== ===========================
+
+SRAM placement
+--------------
+
+The seven SRAMs stand upright in two columns along the left edge of the long arm, mirrored (MY) so that their pins,
+which lie on the LEF's left edge, face east towards the logic. The outer column holds OBUF0, OBUF1 and LBUF2 from the
+bottom up, 252 um of SRAM with 2 um gaps, and needs a box at least 260 um high. The box is 278.64 um high, so OBUF0
+stays in the column. The inner column holds PAL0 and PAL1 at the bottom and LBUF0 and LBUF1 above them, 4 um east of
+the outer column. The SRAMs are found by their masters and instance names, and every SRAM has a 2 um halo.
+
+The logic fills one connected L, the channel east of the SRAMs and the short arm. The stream FIFO's read side, the
+object buffer control, the parser and the expander sit low in the channel, the tap windows beside the line buffers, and
+the filters, the coefficient table and the register file in the short arm. The blender, the graphics FIFO and the video
+port registers sit near the video pins.
+
+Pins
+----
+
+The video pins (66) are on the left edge and cross the SRAM columns on M6. The stream, register and interrupt pins are
+on the bottom edge under the channel and the short arm, with the clocks, resets and test pins between them, 284 pins
+on the bottom edge in all. The notch edges carry no pin.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails under the rows, M5 straps above them, M6 horizontal straps and M7 vertical straps. The SoC
+lands each rail on the M7 straps at points 50 um apart in both directions, outside the notch, and these points are the
+sources of the IR analysis. The M5 straps were added to the plan's grid because a via stack from the M2 rails straight
+to M6 and M7 could not be dropped under every M6 strap, which left rails unconnected. The strap settings are given in
+the following table.
+
+========= ========= =========== ======================================================
+Layer     Width     Pitch       Note
+========= ========= =========== ======================================================
+M5        0.120 um  2.7 um      Standard-cell area; 0.216 um every 4.8 um over SRAMs
+M6        0.288 um  10.8 um     Horizontal, leaves tracks over the SRAM columns
+M7        0.544 um  10.8 um     Vertical, carries the SoC's feed
+========= ========= =========== ======================================================
+
+The vias between M6 and M7 use a cut pitch of 0.078 um, since the deck's V6 spacing is wider than the grid tool's
+default array. The SRAMs' M4 supply pins are reached by the M5 straps of a macro grid.
+
+Clock trees
+===========
+
+Each clock has its own tree from its bottom-edge pin, built at the slow corner with M5 wire parasitics for clock nets.
+Because paths between ``clk_pix`` and ``clk_axil`` are synchronous, the two trees are balanced to the same insertion
+delay. The SRAM clock pins are disconnected before the tree is built and hung on the register tree of their
+neighbours afterwards, so that they are clocked with the flip-flops that they exchange data with. Clock gates (ICG)
+cover every register bank with a load enable, with ``scan_en`` on their test enable. Vt is LVT, with SLVT only where
+timing repair needs it, at most 28% of cells.
+
+Scan and test
+=============
+
+Every functional flip-flop is an SDFH scan flip-flop, swapped in by the flow's own odb script after synthesis, since
+the OpenROAD scan insertion does not run on ASAP7. SDFH has only an inverted output, so chains invert. The reset
+synchronizers stay outside the chains. Chains are stitched by location after global placement, within one clock
+domain each, with at most 700 flip-flops, and none ends on a synchronizer's first stage. Run 002 gave 13 chains: nine
+in ``clk_pix`` of 635 flip-flops, two in ``clk_axil`` and two in ``clk_fab``. In the ``func`` mode case analysis
+holds ``scan_en`` and ``test_mode`` at 0, and in the ``shift`` mode at 1.
