@@ -75,12 +75,37 @@ proc serpentine {insts band} {
     return $ordered
 }
 
+# Each domain gets the fewest chains that keep to max_chain, and every spare
+# scan port then goes to the domain whose chains are longest, so that all
+# ports carry a chain and the shift takes as few cycles as possible.
+set pieces_of [dict create]
+set used 0
+foreach domain $clock_ports {
+    if {![dict exists $domains $domain]} continue
+    set count [llength [dict get $domains $domain]]
+    dict set pieces_of $domain [expr {($count + $max_chain - 1) / $max_chain}]
+    incr used [dict get $pieces_of $domain]
+}
+while {$used < $chain_ports} {
+    set longest ""
+    set longest_length 0
+    dict for {domain pieces} $pieces_of {
+        set length [expr {double([llength [dict get $domains $domain]]) / $pieces}]
+        if {$length > $longest_length} {
+            set longest $domain
+            set longest_length $length
+        }
+    }
+    dict incr pieces_of $longest
+    incr used
+}
+
 set chains {}
 foreach domain $clock_ports {
     if {![dict exists $domains $domain]} continue
     set flops [serpentine [dict get $domains $domain] $band]
     set count [llength $flops]
-    set pieces [expr {($count + $max_chain - 1) / $max_chain}]
+    set pieces [dict get $pieces_of $domain]
     set start 0
     for {set piece 0} {$piece < $pieces} {incr piece} {
         set end [expr {($count * ($piece + 1)) / $pieces}]

@@ -5,6 +5,10 @@
 include = "signoff/spu.limits.toml"
 design  = "design.json"
 
+# clk_axil is clk_pix divided by two with aligned edges, and the SDC times
+# every path between them as synchronous.
+related_clocks = [["clk_axil", "clk_pix"]]
+
 [files]
 synth = "build/flow/synth.v"
 odb   = "build/backend/6_final.odb"
@@ -43,3 +47,51 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the functional flops after synthesis and are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+
+# ----------------------------------------------------------------------------
+# Crossings between clk_fab and clk_pix, and the reset inputs
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_stream_fifo.read_gray", "u_stream_fifo.write_gray"]
+reason = "Gray-coded pointers of the stream FIFO, each synchronized by two flip-flops in the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_stream_fifo.g_entry[*].entry_word"]
+to     = ["u_stream_fifo.fifo_read_data"]
+reason = "FIFO words are captured only once the synchronized write pointer shows them written, so they are stable"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_pix_n"]
+modes  = ["func"]
+reason = "asynchronous reset input, released through a synchronizer in each domain that it reaches"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fab_n"]
+modes  = ["func"]
+reason = "asynchronous reset input, released through a synchronizer in each domain that it reaches"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_axil_n"]
+modes  = ["func"]
+reason = "asynchronous reset input, released through its domain's synchronizer"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
+reason = "registers are word aligned and the protection attribute is ignored, as the interface specification states"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp"]
+reason = "writes are answered OKAY or SLVERR and reads always OKAY, so these response bits never change"

@@ -27,8 +27,8 @@ Figures come from commit 3bd145c (run 002, placement with ideal clocks) unless t
 | Cells at first synthesis | about 50,000 | 50,373 at H_TAPS = 3 | 001 | met |
 | SLVT share | at most 28% | 0.43% after placement | 002 | open: final netlist |
 | Starting utilization | 53% over the L | 52.8% | 002 | met |
-| Decode of a worst-case line | at most 1,920 cycles | not measured by the bench yet | | open |
-| Video latency | at most 7 cycles | 6 by design, not measured by the bench yet | | open |
+| Decode of a worst-case line | at most 1,920 cycles | 1,920 for both kinds of line (bench run workload) | 79e4fda | met |
+| Video latency | at most 7 cycles | 6 (bench run workload) | 79e4fda | met |
 | Static IR drop | at most 3% per rail | not measured | | open |
 | DRC and LVS on the reduced stack | clean | not run | | open |
 | No shape on M8, M9, V7, V8 | none | proof passes on the placed database | 002 | open: routed database and GDS |
