@@ -15,20 +15,20 @@ The design is **not signed off**. The state of each target is given below, with 
 
 ## Targets
 
-Figures come from commit 3bd145c (run 002, placement with ideal clocks) unless the row says otherwise.
+Figures come from commit 0ab6242 (run 003, placement with ideal clocks) unless the row names another run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Pixel clock, SS, func | 930 ps | -3.0 ps setup slack after placement | 002 | open: no clock tree yet |
-| Register clock, SS, func | 1,860 ps | +488.7 ps | 002 | open: not routed |
-| Fabric clock, SS, func | 1,250 ps | +114.3 ps | 002 | open: not routed |
+| Pixel clock, SS, func | 930 ps | -2.9 ps setup slack after placement | 003 | open: no routed timing yet |
+| Register clock, SS, func | 1,860 ps | +465.1 ps | 003 | open: not routed |
+| Fabric clock, SS, func | 1,250 ps | +145.3 ps | 003 | open: not routed |
 | Hold at FF, every mode | 8 ps uncertainty | not measured | | open |
-| Scan shift, 100 MHz | 10 ns | +747.8 ps or more after placement | 002 | open: not routed |
+| Scan shift, 100 MHz | 10 ns | +770.5 ps or more after placement | 003 | open: not routed |
 | Cells at first synthesis | about 50,000 | 50,373 at H_TAPS = 3 | 001 | met |
 | SLVT share | at most 28% | 0.43% after placement | 002 | open: final netlist |
-| Starting utilization | 53% over the L | 52.8% | 002 | met |
-| Decode of a worst-case line | at most 1,920 cycles | 1,920 for both kinds of line (bench run workload) | 79e4fda | met |
-| Video latency | at most 7 cycles | 6 (bench run workload) | 79e4fda | met |
+| Starting utilization | 53% over the L | 52.8% | 003 | met |
+| Decode of a worst-case line | at most 1,920 cycles | 1,920 for both kinds of line (bench run workload) | bench | met |
+| Video latency | at most 7 cycles | 6 (bench run workload) | bench | met |
 | Static IR drop | at most 3% per rail | not measured | | open |
 | DRC and LVS on the reduced stack | clean | not run | | open |
 | No shape on M8, M9, V7, V8 | none | proof passes on the placed database | 002 | open: routed database and GDS |
