@@ -486,7 +486,11 @@
         spu_settings_t s;
         stream_item    item;
         stream_item    late;
+        spu_object     object;
         int            lines_before;
+        int            codes;
+        int            slowest;
+        int            cycles;
         set_watchdog(300000.0);
         f = make_format(64, 16, 80, 6);
         s = settings_1x(0, 0, 64, 16);
@@ -552,6 +556,44 @@
         show(s, random_object(64, 16, 2));
         end_frames();
         irq_expect(0, IRQ_UNDERFLOW, "after realignment");
+
+        // Lines that decode more slowly than the video passes them: every
+        // window line is late, so the lines are decoded back to back into free
+        // line buffers, and each line of one-pixel codes takes half its codes
+        f = make_format(64, 16, 16, 0);
+        change_format(f);
+        object = new();
+        slowest = 0;
+        for (int y = 0; y < 10; y++) begin
+            codes = random_range(199, 202);
+            slowest = max_int(slowest, (codes + 1) / 2);
+            for (int x = 0; x < codes; x++)
+                if (random_chance(30)) begin
+                    object.put_byte(0);
+                    object.put_byte(1);
+                end else begin
+                    object.put_byte(random_range(1, 255));
+                end
+            object.end_of_line();
+        end
+        item = queue_object(object);
+        wait_delivered(item);
+        wait_sof();
+        reg_write(REG_DECODE_MAX, 0);
+        lines_before = underflow_lines;
+        program_settings(settings_1x(0, 0, 202, 10));
+        next_lenient_until = pix_cycle + 3 * f.height * line_period;
+        wait_commit();
+        program_disable();
+        wait_commit();
+        reg_read(REG_DECODE_MAX, cycles);
+        $display("INFO decode time of late lines of %0d one-pixel codes at most: %0d cycles", 2 * slowest, cycles);
+        if (cycles != slowest)
+            fail($sformatf("late lines of one-pixel codes decode in %0d cycles, expected %0d", cycles, slowest));
+        if (underflow_lines == lines_before)
+            fail("bench: the late lines left no line without graphics");
+        irq_expect(IRQ_UNDERFLOW, 0, "late lines");
+        irq_clear(IRQ_UNDERFLOW);
     endtask
 
     // ========================================================================
@@ -608,6 +650,8 @@
         int            coef[32][8];
         int            frames;
         int            entry;
+        int            colour;
+        spu_decoded    decoded;
         set_watchdog(400000.0);
         f    = make_format(256, 32, 80, 2);
         s    = settings_1x(0, 0, 256, 32);
@@ -712,7 +756,8 @@
         feeder_on = 0;
         while (block_objects.size() > 0)
             wait_commit();
-        change_format(make_format(32, 6, 16, 6));
+        f = make_format(32, 6, 16, 6);
+        change_format(f);
         feeder_width  = 17;
         feeder_height = 6;
         feeder_style  = 0;
@@ -724,6 +769,34 @@
             while (pix_cycle < commit_cycle + 6 * 48 + 16 + 1 + 48 - (60 - 6 * k))
                 @(posedge clk_pix);
             palette_write(random_range(1, 255), opaque_colour());
+        end
+        feeder_on = 0;
+        while (block_objects.size() > 0)
+            wait_commit();
+
+        // The first samples of a frame are looked up soon after its commit
+        // point. A write to their entry after that, answered well ahead of
+        // the window, still applies to the whole frame, in every frame.
+        feeder_width  = 32;
+        feeder_style  = 9;
+        feeder_on     = 1;
+        program_settings(settings_1x(0, 0, 32, 6));
+        for (int k = 0; k < 3; k++) begin
+            wait_commit();
+            if (!pending_valid) begin
+                fail("bench: no object taken for the frame");
+                continue;
+            end
+            decoded = decode(pending_item.object, pending_settings.src_width, pending_settings.src_height);
+            entry = decoded.index[0];
+            colour = opaque_colour();
+            while (((colour - palette_model[entry]) & 32'hFF) < 32 || ((palette_model[entry] - colour) & 32'hFF) < 32)
+                colour = opaque_colour();
+            while (pix_cycle < commit_cycle + f.vblank / 2)
+                @(posedge clk_pix);
+            palette_write(entry, colour);
+            if (last_palette_response + 64 > commit_cycle + f.vblank + f.hblank)
+                fail("bench: palette write after the first samples answered too late");
         end
         feeder_on = 0;
         while (block_objects.size() > 0)
@@ -898,6 +971,30 @@
                 if (value[2] != 0)
                     fail("STATUS.FAB_RESET still set after the fabric reset");
             end
+        end
+
+        // A fabric reset held across a commit point, after the last beat of
+        // the frame's object: the next frame shows the first object to arrive
+        // after the reset, and no object was cut
+        while (block_objects.size() > 0)
+            wait_commit();
+        for (int i = 0; i < 3; i++) begin
+            show(s, random_object(128, 16, 0));
+            irq_clear(IRQ_OBJ_ERROR);
+            wait_sof();
+            wait_line(f.height - 1);
+            wait_pix(f.hblank + f.width - 12 - 2 * i);
+            #(0.2);
+            assert_resets(0, 0, 1);
+            item            = queue_object(random_object(128, 16, 0));
+            item.start_time = $realtime + 24.0 * period_ns;
+            #(24.0 * period_ns);
+            release_resets(0, 0, 1);
+            void'(queue_object(random_object(128, 16, 0)));
+            wait_commit();
+            if (item.state != ITEM_DELIVERED)
+                fail("stream: object sent after the fabric reset not accepted");
+            irq_expect(0, IRQ_OBJ_ERROR, "fabric reset across a commit point");
         end
         end_frames();
         irq_expect(0, IRQ_UNDERFLOW, "fabric resets");
@@ -1343,6 +1440,51 @@
             note($sformatf("read of 0x%03x accepted after the write", address));
     endtask
 
+    // A read of one coefficient offered up to two cycles before or after a
+    // write to another returns its own value
+    task automatic coefficient_pair(input int write_address, input int read_address, input int write_value,
+                                    input int lead);
+        int write_ticket;
+        int read_ticket;
+        int expected;
+        int mask;
+        int value;
+        expected_read(read_address, expected, mask);
+        if (lead < 0) begin
+            write_ticket = push_write(write_address, write_value);
+            repeat (-lead)
+                @(posedge clk_axil);
+            read_ticket = push_read(read_address);
+        end else begin
+            read_ticket = push_read(read_address);
+            repeat (lead)
+                @(posedge clk_axil);
+            write_ticket = push_write(write_address, write_value);
+        end
+        wait_write(write_ticket);
+        wait_read(read_ticket);
+        value = read_value[read_ticket];
+        if ((value & mask) != (expected & mask))
+            fail($sformatf("read of coefficient 0x%03x beside a write to 0x%03x (lead %0d) gave 0x%08x, expected 0x%08x",
+                           read_address, write_address, lead, value, expected));
+        reg_check(write_address);
+    endtask
+
+    task automatic coefficient_pairs();
+        int first;
+        int second;
+        for (int lead = -2; lead <= 2; lead++) begin
+            first  = REG_COEF + 32 * random_range(0, 31) + 4 * random_range(0, taps - 1);
+            second = REG_COEF + 32 * random_range(0, 31) + 4 * random_range(0, taps - 1);
+            if (second == first)
+                second = (first == REG_COEF) ? REG_COEF + 32 : REG_COEF;
+            reg_write(first, 32'h155 + 4 * lead);
+            reg_write(second, 32'h2AA - 4 * lead);
+            coefficient_pair(first, second, 32'h0C3 + lead, lead);
+            coefficient_pair(second, first, 32'h33C - lead, lead);
+        end
+    endtask
+
     // Clearing write swept across the arrival of one event
     task automatic event_sweep(input int bit_mask, input int first, input int last, input video_format_t f);
         int     value;
@@ -1477,6 +1619,9 @@
         read_before_write(REG_COEF + 32 * 3, random_next());
         read_before_write(REG_CTRL, 0);
         reg_write(REG_IRQ_ENABLE, 0);
+
+        // Read of one coefficient with a write to another
+        coefficient_pairs();
 
         // Address and data offered in different cycles, slow ready
         response = push_write(REG_OBJ_OUT, 32'h0004_0020, 4'hF, 3, 0);
