@@ -159,6 +159,12 @@ $(FLOW_STAMPS)/report_%.sha: $(FLOW_BUILD)/7_place.odb
 $(FLOW_STAMPS)/report_%.sha: private STAMP_INPUTS = $(FLOW_BUILD)/7_place.odb flow/report_timing.tcl $(OPENROAD_COMMON)
 
 # ============================================================================
+# Clock tree, routing, views and ECO
+# ============================================================================
+
+include flow/backend.mk
+
+# ============================================================================
 # Checks
 # ============================================================================
 

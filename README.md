@@ -33,6 +33,37 @@ Figures come from commit 0ab6242 (run 003, placement with ideal clocks) unless t
 | DRC and LVS on the reduced stack | clean | not run | | open |
 | No shape on M8, M9, V7, V8 | none | proof passes on the placed database | 002 | open: routed database and GDS |
 
+## Verification
+
+The sign-off checks of the function were run with `signoff run signoff/spu.toml --only lock,design,bench,coverage,mutants`
+at commit 79e4fda, and design, bench and mutants again at commit d9843b1, which added tests for surviving mutants. The
+results are given in the following table, the mutant figures from the second run.
+
+| Check | Result |
+|---|---|
+| design | PASS, 14 of 14 items |
+| bench | PASS, 12 runs (17 items), about 20 s of simulation |
+| coverage | PASS, 90% of lines and branches reached |
+| mutants | PASS, 29 of 30 caught overall and 18 of 20 in control logic |
+| crossings | PASS on the placed netlist of run 003 (`--only crossings` with the placed database) |
+| structure | 5 of 7 items passed on the netlist of run 002; the failing items were the three scan ports that the stitcher then left unused, which run 003 now connects; not run again since |
+
+## Open items
+
+- No whole sign-off run has been made, so the block is not signed off. Clock tree, routing, GDS, the hand-off views and
+  the project's own routed-layout checks are written but have not yet completed on the current netlist.
+- A palette write answered less than about 10 `clk_pix` cycles before the first pixel of the window's first line can
+  leave that line's first samples in the old colours, where the interface specification (section 3.4) says the line
+  is looked up again. Bench run `palette` shows it with `+seed=55`, `59` and `86`; seeds 1 to 24 pass. The RTL fault is
+  open.
+- Three mutants survive. Mutant 111 (an expander write at a word-aligned line end) writes only pixels at or past the
+  line's decoded length, which are transparent by rule, so no port shows it. Mutants 15 (the fabric reset reaching the
+  pixel side one cycle later) and 91 (a skip of more than one window line) change behaviour that the specification
+  does not fix to the cycle, so no test can tell them apart yet.
+- The outline is still derived from each synthesis; RTL freeze, which fixes it, has not been declared.
+- The power grid adds M5 straps to the plan's M6 and M7 straps (Semmering-SPU Design Review, section 3), and its IR
+  drop at the SoC's landing points has not been measured.
+
 ## Layout of the repository
 
 | Path | Content |
