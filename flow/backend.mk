@@ -1,0 +1,221 @@
+# ============================================================================
+# backend.mk  Clock tree, routing, views and ECO after placement
+# ============================================================================
+
+# Included by the Makefile after flow/config.mk, whose libraries, threads,
+# technology and placed database it takes.
+
+# ----------------------------------------------------------------------------
+# Folders and inputs
+# ----------------------------------------------------------------------------
+
+BACKEND_BUILD   ?= build/backend
+BACKEND_REPORTS := $(BACKEND_BUILD)/reports
+BACKEND_LOGS    := $(BACKEND_BUILD)/logs
+VIEWS_DIR       := $(BACKEND_BUILD)/views
+PLACED_ODB      ?= $(FLOW_BUILD)/7_place.odb
+SCAN_CHAIN_FILE ?= $(FLOW_BUILD)/scan_chains.tsv
+CONSTRAINTS_DIR ?= constraints
+SIGNOFF_REPORT  ?= build/signoff/spu/report.json
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+LIBS_SLOW    ?= $(LIBS_SS_L) $(LIBS_SS_SL) $(MACRO_LIBS)
+LIBS_FAST    ?= $(LIBS_FF_L) $(LIBS_FF_SL) $(MACRO_LIBS)
+LIBS_TYPICAL ?= $(call cell_libs,L,TT) $(call cell_libs,SL,TT) $(MACRO_LIBS)
+RCX_RULES    := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+SETUP_MARGIN_PS ?= 10
+HOLD_MARGIN_PS  ?= 10
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+GRT_ADJUSTMENTS ?= M2 0.50 M3 0.30 M4 0.20 M5 0.20 M6 0.10 M7 0.10
+# Each gap takes the filler of its neighbours' flavour, so both are listed.
+FILL_CELLS      := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                   $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+# ----------------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------------
+
+# ECO = 1 makes the ECO database the final one for the GDS, views and checks.
+ECO        ?= 0
+CTS_ODB    := $(BACKEND_BUILD)/cts.odb
+GRT_ODB    := $(BACKEND_BUILD)/groute.odb
+ROUTE_ODB  := $(BACKEND_BUILD)/droute.odb
+ROUTED_ODB := $(BACKEND_BUILD)/final.odb
+ECO_ODB    := $(BACKEND_BUILD)/eco.odb
+FINAL_ODB  := $(if $(filter 1,$(ECO)),$(ECO_ODB),$(ROUTED_ODB))
+FINAL_STEM := $(basename $(FINAL_ODB))
+
+backend_env = THREADS=$(THREADS) FLOW_DIR=flow TECH_DIR=$(TECH_DIR) \
+              LIBS_SLOW="$(LIBS_SLOW)" LIBS_FAST="$(LIBS_FAST)" DONT_USE="$(DONT_USE)" \
+              CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) BACKEND_REPORTS=$(BACKEND_REPORTS) \
+              SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+              GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" FILL_CELLS="$(FILL_CELLS)"
+
+# $(call backend_stage,script,input,output,log,more environment)
+backend_stage = @echo "openroad $(1): $(2) -> $(3), log $(4)" && \
+    mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS) $(dir $(3)) && \
+    $(backend_env) $(5) STAGE_IN=$(2) STAGE_OUT=$(3) \
+    taskset -c $(CPU_LIST) openroad -threads $(THREADS) -exit -no_init $(1) > $(4) 2>&1 \
+    || { tail -n 30 $(4); echo "failed: $(1), log $(4)"; exit 1; }
+
+.PHONY: cts groute droute final eco gds views backend-checks power-sources
+
+cts: $(CTS_ODB)
+groute: $(GRT_ODB)
+droute: $(ROUTE_ODB)
+final: $(ROUTED_ODB)
+eco: $(ECO_ODB)
+
+# The timing-driven stages run again when the constraints change.
+TIMING_INPUTS := flow/corners.tcl $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
+
+$(CTS_ODB): $(PLACED_ODB) flow/cts.tcl $(TIMING_INPUTS)
+	$(call backend_stage,flow/cts.tcl,$<,$@,$(BACKEND_LOGS)/cts.log)
+
+$(GRT_ODB): $(CTS_ODB) flow/groute.tcl $(TIMING_INPUTS)
+	$(call backend_stage,flow/groute.tcl,$<,$@,$(BACKEND_LOGS)/groute.log)
+	sed -n '/Final congestion report/,/^Total/p' $(BACKEND_LOGS)/groute.log > $(BACKEND_REPORTS)/grt_layer_usage.rpt
+
+$(ROUTE_ODB): $(GRT_ODB) flow/droute.tcl
+	$(call backend_stage,flow/droute.tcl,$<,$@,$(BACKEND_LOGS)/droute.log)
+
+$(ROUTED_ODB): $(ROUTE_ODB) flow/final.tcl
+	$(call backend_stage,flow/final.tcl,$<,$@,$(BACKEND_LOGS)/final.log)
+
+# The ECO starts from the routed database, with the sign-off parasitics
+# when a sign-off run has left them.
+$(ECO_ODB): $(ROUTED_ODB) flow/eco.tcl $(TIMING_INPUTS)
+	$(call backend_stage,flow/eco.tcl,$<,$@,$(BACKEND_LOGS)/eco.log,SIGNOFF_PARASITICS=$(dir $(SIGNOFF_REPORT))parasitics RCX_RULES=$(RCX_RULES))
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: $(FINAL_STEM).gds
+
+$(FINAL_STEM).gds: $(FINAL_ODB) flow/gds.py $(TECH_DIR)/asap7_m7.lyt
+	$(PYTHON_EXE) flow/gds.py --tech $(TECH_DIR)/asap7_m7.lyt --def $(FINAL_STEM).def \
+	    --top $(DESIGN_TOP) --cells $(CELL_GDS) --black-box 'fakeram.*' --out $@ \
+	    > $(BACKEND_LOGS)/$(notdir $(FINAL_STEM))_gds.log 2>&1 \
+	    || { tail -n 20 $(BACKEND_LOGS)/$(notdir $(FINAL_STEM))_gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
+VIEW_FILES   := $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef) \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+
+views: $(VIEW_FILES)
+
+libs_of_corner = $(if $(filter SS,$(1)),$(LIBS_SLOW),$(if $(filter FF,$(1)),$(LIBS_FAST),$(LIBS_TYPICAL)))
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_STEM).gds
+	mkdir -p $(VIEWS_DIR) && cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).v: $(FINAL_ODB)
+	mkdir -p $(VIEWS_DIR) && cp $(FINAL_STEM).v $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FINAL_ODB) flow/abstract.tcl
+	$(call backend_stage,flow/abstract.tcl,$(FINAL_ODB),$@,$(BACKEND_LOGS)/views_lef.log)
+
+# One extraction serves every corner: the kit has a single set of rules.
+$(FINAL_STEM).spef: $(FINAL_ODB) flow/extract.tcl
+	$(call backend_stage,flow/extract.tcl,$(FINAL_ODB),$@,$(BACKEND_LOGS)/$(notdir $(FINAL_STEM))_spef.log,RCX_RULES=$(RCX_RULES))
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(FINAL_STEM).spef
+	mkdir -p $(VIEWS_DIR) && cp $< $@
+
+# Each corner's timing model is written in a session of its own.
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef flow/timing_model.tcl
+	$(call backend_stage,flow/timing_model.tcl,$(FINAL_ODB),$@,$(BACKEND_LOGS)/views_lib_$*.log,\
+	    VIEW_CORNER=$* VIEW_LIBS="$(call libs_of_corner,$*)" VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_$*.spef)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef flow/write_constraints.tcl
+	$(call backend_stage,flow/write_constraints.tcl,$(FINAL_ODB),$@,$(BACKEND_LOGS)/views_sdc_$*.log,\
+	    VIEW_MODE=$* VIEW_LIBS="$(LIBS_SLOW)" VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef)
+
+# ----------------------------------------------------------------------------
+# The project's own checks on the final layout
+# ----------------------------------------------------------------------------
+
+CHECKS_DIR    := $(BACKEND_BUILD)/checks
+SIM_DIR       := $(BACKEND_BUILD)/sim
+MODELS_DIR    := $(SIM_DIR)/models
+SLVT_MAX_PCT  := 28
+CHECK_MODES   := func shift
+CHECK_CORNERS := SS TT FF
+SRAM_MODELS   := $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/fakeram7_256x32.v
+
+check_env = CHECK_ODB=$(FINAL_ODB) CHECK_DIR=$(CHECKS_DIR) CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) PYTHON_EXE=$(PYTHON_EXE)
+check_openroad = taskset -c $(CPU_LIST) openroad -threads $(THREADS) -exit -no_init
+
+.PHONY: check-clock-tree check-vt check-utilization check-grid check-scan check-reset-x
+
+backend-checks: check-clock-tree check-vt check-utilization check-grid check-scan check-reset-x
+
+# Each mode and corner in a session of its own; all six run before the
+# target fails.
+check-clock-tree: $(FINAL_STEM).spef
+	@mkdir -p $(CHECKS_DIR); failed=0; \
+	for run in $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode):$(corner))); do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    case $$corner in SS) libs="$(LIBS_SLOW)";; FF) libs="$(LIBS_FAST)";; *) libs="$(LIBS_TYPICAL)";; esac; \
+	    log=$(CHECKS_DIR)/clock_tree_$${mode}_$${corner}.log; \
+	    $(check_env) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_SPEF=$(FINAL_STEM).spef \
+	        $(check_openroad) scripts/clock_tree_report.tcl > $$log 2>&1 || failed=1; \
+	    grep -E "^(clk_|CLOCKS|note|over limit|Error)" $$log | head -n 40; \
+	done; exit $$failed
+
+check-vt: $(FINAL_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	@$(check_env) SLVT_MAX_PCT=$(SLVT_MAX_PCT) $(check_openroad) scripts/check_vt_share.tcl > $(CHECKS_DIR)/vt_share.log 2>&1; \
+	    status=$$?; grep -E "^(flavour|[A-Z]+ +[0-9]|total|VT)" $(CHECKS_DIR)/vt_share.log; exit $$status
+
+check-utilization: $(FINAL_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	@$(check_env) $(check_openroad) scripts/check_utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1; \
+	    status=$$?; grep -E "^(L-shaped|cells|UTIL)" $(CHECKS_DIR)/utilization.log; exit $$status
+
+check-grid: $(FINAL_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	@$(check_env) SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(check_openroad) scripts/grid_report.tcl > $(CHECKS_DIR)/grid.log 2>&1; \
+	    status=$$?; grep -E "^(layer|M[67] |IR |GRID)" $(CHECKS_DIR)/grid.log; exit $$status
+
+$(MODELS_DIR)/primitives.v: scripts/cell_models.py
+	$(PYTHON_EXE) scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $(MODELS_DIR) --macros $(SRAM_MODELS)
+
+SIM_MODELS = $(MODELS_DIR)/primitives.v $(MODELS_DIR)/cells_L.v $(MODELS_DIR)/cells_SL.v \
+             $(addprefix $(MODELS_DIR)/,$(notdir $(SRAM_MODELS)))
+
+check-scan: $(FINAL_ODB) $(MODELS_DIR)/primitives.v scripts/scan_shift.py
+	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(FINAL_STEM).v --chains $(SCAN_CHAIN_FILE) \
+	    --models $(SIM_MODELS) --top $(DESIGN_TOP) --work $(SIM_DIR)/scan_shift
+
+check-reset-x: $(FINAL_ODB) $(MODELS_DIR)/primitives.v scripts/reset_xcheck.py scripts/scan_shift.py
+	$(PYTHON_EXE) scripts/reset_xcheck.py --netlist $(FINAL_STEM).v \
+	    --models $(SIM_MODELS) --top $(DESIGN_TOP) --work $(SIM_DIR)/reset_xcheck
+
+# ----------------------------------------------------------------------------
+# Supply landing points for the IR analysis
+# ----------------------------------------------------------------------------
+
+power-sources: $(PLACED_ODB)
+	@CHECK_ODB=$(PLACED_ODB) $(check_openroad) scripts/power_sources.tcl 2>&1 | sed -n '/^\[power\]/,$$p'

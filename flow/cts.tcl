@@ -1,0 +1,375 @@
+# ============================================================================
+# cts.tcl  Clock trees, post-tree repair and legalization
+# ============================================================================
+
+source $::env(FLOW_DIR)/corners.tcl
+read_repair_constraints
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock wires
+# ----------------------------------------------------------------------------
+
+# The kit's clock estimate is 51 ohm/um. The trees are routed on M4 to M7
+# and mostly on M5, whose 19 ohm/um is taken instead.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a tree of their own, balanced with
+# the registers only roughly. Their clock pins leave the net here and join
+# the register tree after the build.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        error "cts: SRAM [$inst getName] has no connected clk pin"
+    }
+    dict set sram_clocks [$inst getName] [[$pin getNet] getName]
+    $pin disconnect
+}
+puts "cts: [dict size $sram_clocks] SRAM clock pins taken off the clock nets"
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# One tree for each clock port on the bottom edge, through the clock gates.
+# BUFx12 in LVT drives the sinks' slew at the slow corner.
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Tree helpers
+# ----------------------------------------------------------------------------
+
+proc is_tree_buffer {inst} {
+    set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+    return [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
+}
+
+# A clock gate has GCLK; a register is any other flop, the SRAMs aside.
+proc is_clock_gate {inst} {
+    return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isSequential] && ![$master isBlock] && ![is_clock_gate $inst]}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return ""
+}
+
+# The clock nets that a net feeds through one buffer or inverter
+proc child_nets {net} {
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![is_tree_buffer [$iterm getInst]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend children [$output getNet] }
+        }
+    }
+    return $children
+}
+
+proc registers_on {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} { lappend found $iterm }
+    }
+    return $found
+}
+
+proc gates_on {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend found [$iterm getInst]
+        }
+    }
+    return $found
+}
+
+# Nets below one clock net, through buffers and inverters only, that clock
+# at least one register
+proc register_leaves {root} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[llength [registers_on $net]]} { lappend leaves $net }
+        lappend queue {*}[child_nets $net]
+    }
+    return $leaves
+}
+
+# Clock pins of the registers below a net, through buffers and clock gates
+proc all_registers_below {net} {
+    set found [registers_on $net]
+    foreach child [child_nets $net] { lappend found {*}[all_registers_below $child] }
+    foreach gate [gates_on $net] {
+        set gated [[$gate findITerm GCLK] getNet]
+        if {$gated ne "NULL"} { lappend found {*}[all_registers_below $gated] }
+    }
+    return $found
+}
+
+# 1 if a clock gate hangs anywhere below the net
+proc gate_below {net} {
+    if {[llength [gates_on $net]]} { return 1 }
+    foreach child [child_nets $net] {
+        if {[gate_below $child]} { return 1 }
+    }
+    return 0
+}
+
+# The highest nets of a tree below which no clock gate hangs, and that
+# clock registers
+proc free_subtrees {net} {
+    if {![gate_below $net]} {
+        return [expr {[llength [all_registers_below $net]] ? [list $net] : {}}]
+    }
+    set found {}
+    foreach child [child_nets $net] { lappend found {*}[free_subtrees $child] }
+    return $found
+}
+
+proc mean_arrival {iterms} {
+    set total 0.0
+    set count 0
+    foreach iterm $iterms {
+        set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        if {[string is double -strict $value] && abs($value) < 1e6} {
+            set total [expr {$total + $value}]
+            incr count
+        }
+    }
+    return [expr {$count ? $total / $count : ""}]
+}
+
+# count BUFx12f in series between a net's driver and its loads
+proc delay_net {net count prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+        lassign [[$driver getInst] getLocation] x y
+    } else {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+    }
+    for {set step 0} {$step < $count} {incr step} {
+        set name ${prefix}_$step
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $output
+    }
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    lappend clock_ports [get_full_name [lindex [get_property $clock sources] 0]]
+}
+proc port_net {port} {
+    return [[[ord::get_db_block] findBTerm $port] getNet]
+}
+
+# ----------------------------------------------------------------------------
+# Gated and free branches
+# ----------------------------------------------------------------------------
+
+# The tree builder pads the free register tree to meet the branches behind
+# the clock gates, but not far enough: the gated registers can come out
+# about 100 ps late, and the scan and data paths between the two then need
+# thousands of hold buffers. Each free subtree gets BUFx12f stages at its
+# top, about 17 ps each at the slow corner, up to the mean arrival of the
+# gated registers of its clock.
+set stage_ps 17.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach port $clock_ports {
+    set root [port_net $port]
+    set all [all_registers_below $root]
+    set tops [free_subtrees $root]
+    set free [dict create]
+    foreach top $tops {
+        foreach iterm [all_registers_below $top] { dict set free $iterm 1 }
+    }
+    set gated [lmap iterm $all {expr {[dict exists $free $iterm] ? [continue] : $iterm}}]
+    set gated_mean [mean_arrival $gated]
+    if {$gated_mean eq "" || ![llength $tops]} {
+        puts "cts: $port has no gated or no free registers to balance"
+        continue
+    }
+    set index 0
+    foreach top $tops {
+        set free_mean [mean_arrival [all_registers_below $top]]
+        set count [expr {$free_mean eq "" ? 0 : int(round(($gated_mean - $free_mean) / $stage_ps))}]
+        puts [format "cts: %s free subtree %s at %.1f ps, gated registers at %.1f ps, %d stages added" \
+            $port [$top getName] $free_mean $gated_mean [expr {max($count, 0)}]]
+        if {$count > 0} { delay_net $top $count clkdelay_${port}_$index }
+        incr index
+    }
+}
+
+# clk_pix and clk_axil are timed as one clock domain. The earlier of the two
+# trees gets stages at its root, so that their registers meet on average.
+# A stage at the port also unloads the port's driver, so the gap is measured
+# again after each round.
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set pix_mean  [mean_arrival [all_registers_below [port_net clk_pix]]]
+    set axil_mean [mean_arrival [all_registers_below [port_net clk_axil]]]
+    set count [expr {int(round(abs($pix_mean - $axil_mean) / $stage_ps))}]
+    set earlier [expr {$pix_mean < $axil_mean ? "clk_pix" : "clk_axil"}]
+    puts [format "cts: clk_pix registers at %.1f ps, clk_axil registers at %.1f ps, %d stages added to %s" \
+        $pix_mean $axil_mean $count $earlier]
+    if {$count == 0} break
+    delay_net [port_net $earlier] $count clkdelay_${earlier}_${round}
+}
+
+# ----------------------------------------------------------------------------
+# SRAMs onto the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM takes a copy of the leaf buffer nearest its clock pin, placed at
+# the pin, so that its 25 fF clock pin loads no register's buffer. The copy
+# is fed one level above the leaf, and further up while the SRAM is not at
+# least lead_ps ahead of the leaf's registers: the SRAM's inputs need 50 ps
+# of hold, and a lead costs their setup no more than hold buffers would.
+set lead_ps 40.0
+set copies {}
+set index 0
+dict for {name net_name} $sram_clocks {
+    set inst  [$block findInst $name]
+    set pin   [$inst findITerm clk]
+    set root  [$block findNet $net_name]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf [register_leaves $root] {
+        set driver [driver_of $leaf]
+        if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} continue
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+
+    # A clock net that reaches no register keeps the SRAM at its root.
+    if {$best eq ""} {
+        $pin connect $root
+        puts "cts: $name clk on $net_name, which has no register tree"
+        continue
+    }
+    set leaf_buffer [[driver_of $best] getInst]
+    set copy [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$index]
+    set net  [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$copy findITerm Y] connect $net
+    [$copy findITerm A] connect [input_net $leaf_buffer]
+    $pin connect $net
+    $copy setLocation $pin_x $pin_y
+    $copy setPlacementStatus PLACED
+    lappend copies [list $name $copy $best]
+    incr index
+}
+
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    foreach entry $copies {
+        lassign $entry name copy leaf
+        set sram  [get_property [get_pins $name/clk] arrival_max_rise]
+        set peers [mean_arrival [registers_on $leaf]]
+        set feed  [input_net $copy]
+        set upper [driver_of $feed]
+        set ahead [expr {$peers - $sram}]
+        if {$ahead < $lead_ps && $upper ne "" && [is_tree_buffer [$upper getInst]] && [input_net [$upper getInst]] ne ""} {
+            [$copy findITerm A] disconnect
+            [$copy findITerm A] connect [input_net [$upper getInst]]
+            incr moved
+        }
+    }
+    if {!$moved} break
+}
+foreach entry $copies {
+    lassign $entry name copy leaf
+    set ahead [expr {[mean_arrival [registers_on $leaf]] - [get_property [get_pins $name/clk] arrival_max_rise]}]
+    puts [format "cts: %s clk from %s on %s, %.1f ps ahead of its leaf %s" $name [$copy getName] \
+        [[input_net $copy] getName] $ahead [$leaf getName]]
+}
+global_connect
+
+estimate_parasitics -placement
+repair_clock_nets
+report_clock_skew -digits 1 > [stage_report cts_skew_before_repair.rpt]
+
+# ----------------------------------------------------------------------------
+# Port budgets against the built tree
+# ----------------------------------------------------------------------------
+
+# With the tree in place the clocks are propagated, and each port budget is
+# taken from the mean arrival at its registers.
+set ::clock_tree_built 1
+read_repair_constraints
+estimate_parasitics -placement
+
+# scan_en reaches every scan flop and clock gate. The placement held it at a
+# constant and left it unbuffered, so it gets its tree here, with the slew
+# and load repair that the clock tree's hookups need too.
+repair_design -verbose
+
+# ----------------------------------------------------------------------------
+# Timing repair at both corners
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports and checkpoint
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew -digits 1 > [stage_report cts_skew.rpt]
+report_clock_latency -digits 1 > [stage_report cts_latency.rpt]
+report_corner_slack [stage_report cts_timing.rpt]
+report_design_area
+
+write_db $::env(STAGE_OUT)
