@@ -11,7 +11,8 @@ Run   Commit    Stage         WNS       TNS        Hold      Overflow  DRC     A
 001   ae4e1d7   synthesis     n/a       n/a        n/a       n/a       n/a     6,557     50,373   001-synthesis-taps.rst
 002   3bd145c   placement     -3.0      -9.5       +16.6     n/a       n/a     7,540     53,741   002-first-placement.rst
 003   0ab6242   placement     -2.9      -11.1      +26.3     n/a       n/a     7,527     50,677   003-placement-head.rst
+004   5466f70   global route  +8.8      0.0        +8.5      0         n/a     n/a       n/a      004-clock-tree-global-route.rst
 ===== ========= ============= ========= ========== ========= ========= ======= ========= ======== =========================
 
-Hold at placement is with ideal clocks. Overflow and DRC counts come from global and detailed routing, which these
-runs did not reach.
+Hold at placement is with ideal clocks, and from run 004 on it is the worst of the slow and fast corners. Overflow is
+the global router's total, and DRC counts come from detailed routing.

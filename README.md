@@ -15,15 +15,13 @@ The design is **not signed off**. The state of each target is given below, with 
 
 ## Targets
 
-Figures come from commit 0ab6242 (run 003, placement with ideal clocks) unless the row names another run.
+Timing figures come from run 004 (commit 5466f70, clock trees built, global-route parasitics), the others from the run that the row names.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Pixel clock, SS, func | 930 ps | -2.9 ps setup slack after placement | 003 | open: no routed timing yet |
-| Register clock, SS, func | 1,860 ps | +465.1 ps | 003 | open: not routed |
-| Fabric clock, SS, func | 1,250 ps | +145.3 ps | 003 | open: not routed |
-| Hold at FF, every mode | 8 ps uncertainty | not measured | | open |
-| Scan shift, 100 MHz | 10 ns | +770.5 ps or more after placement | 003 | open: not routed |
+| Setup, SS, func, every clock | 930, 1,860, 1,250 ps | +8.8 ps worst, after global route | 004 | open: not yet extracted from a routed layout |
+| Hold, SS and FF, func | 8 ps uncertainty | +8.5 ps worst, after global route | 004 | open: not yet extracted from a routed layout |
+| Scan shift, 100 MHz | 10 ns | +770.5 ps or more after placement, ideal clocks | 003 | open: not routed |
 | Cells at first synthesis | about 50,000 | 50,373 at H_TAPS = 3 | 001 | met |
 | SLVT share | at most 28% | 0.43% after placement | 002 | open: final netlist |
 | Starting utilization | 53% over the L | 52.8% | 003 | met |
