@@ -99,6 +99,24 @@ spu_position           clk_pix    Video position, commit point, active settings,
 spu_regs               clk_axil   AXI4-Lite slave, register file, staged settings, interrupt              2,500
 ====================== ========== ======================================================================= =========
 
+Horizontal taps
+---------------
+
+The plan leaves ``H_TAPS`` between 2 and 6 until the first synthesis gives the area. The first synthesis of the full
+RTL gave the counts in the following table, before scan, clock tree and repair.
+
+======== ========= ============
+H_TAPS   Cells     Cell area
+======== ========= ============
+2        44,568    5,813 um2
+3        50,373    6,557 um2
+4        57,631    7,445 um2
+======== ========= ============
+
+Each tap adds about 6,500 cells, mostly in the horizontal filters and the coefficient table. ``H_TAPS`` is 3, which
+comes nearest the planned 50,000 instances. The unit cell counts in the table above are the plan's estimates at 4
+taps.
+
 Memories and wrappers
 ---------------------
 
