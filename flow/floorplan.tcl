@@ -195,10 +195,16 @@ proc stack_column {names x_left x_right} {
     foreach name $names {
         set inst [$::block findInst $name]
         set master [$inst getMaster]
-        set y [snap_up $y 0.27]
-        # East edges line up, to the site grid, so the narrow palettes' pins
-        # face the channel too.
-        set x [expr {floor(($x_right - [um [$master getWidth]]) / 0.054 + 1e-9) * 0.054}]
+        # The SRAM pins are 24 nm M4 bars on a 288 nm pitch at the LEF's
+        # left edge. Placed off the track grid, the router could not reach
+        # them cleanly, so each SRAM stands where its pins are centred on M4
+        # tracks (y on 48 nm, kept on the 270 nm rows: 2.16 um) and on M3
+        # tracks (x: 9 nm plus a multiple of 36 nm).
+        set y [snap_up $y 2.16]
+        # East edges line up, so the narrow palettes' pins face the channel
+        # too.
+        set pin_centre [expr {ceil(($x_right - 0.012 - 0.009) / 0.036 - 1e-9) * 0.036 + 0.009}]
+        set x [expr {round(($pin_centre + 0.012 - [um [$master getWidth]]) * 1000.0) / 1000.0}]
         place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
         $inst setPlacementStatus LOCKED
         note [format "%-36s %-16s x %7.2f y %7.2f MY" $name [$master getName] $x $y]

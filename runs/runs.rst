@@ -12,7 +12,12 @@ Run   Commit    Stage         WNS       TNS        Hold      Overflow  DRC     A
 002   3bd145c   placement     -3.0      -9.5       +16.6     n/a       n/a     7,540     53,741   002-first-placement.rst
 003   0ab6242   placement     -2.9      -11.1      +26.3     n/a       n/a     7,527     50,677   003-placement-head.rst
 004   5466f70   global route  +8.8      0.0        +8.5      0         n/a     n/a       n/a      004-clock-tree-global-route.rst
+005   0207585+  detailed      +9.6      n/a        +9.9      0         234     n/a       n/a      005-snapshot-routing.rst
 ===== ========= ============= ========= ========== ========= ========= ======= ========= ======== =========================
+
+Run 005 started from a placement of the working tree after commit 0207585, before the sequencer's underflow change,
+and its slacks are those of its global route; its detailed route stopped converging at 234 markers at the SRAM pin
+edges. Runs 004 and 005 ran side by side.
 
 Hold at placement is with ideal clocks, and from run 004 on it is the worst of the slow and fast corners. Overflow is
 the global router's total, and DRC counts come from detailed routing.

@@ -1,6 +1,6 @@
-=========================================
-Run 003: clock trees, global and detailed route
-=========================================
+===========================================================
+Run 005: clock trees, global and detailed route, snapshot
+===========================================================
 
 The placed database built from the working tree after commit 0207585 went through the clock-tree stage, the global
 route and the detailed route on 8 threads. The first clock-tree runs took an earlier placement of the same commit. The slacks below are the resizer's own, on placement or
@@ -102,3 +102,11 @@ reset X check      ``irq`` cut from its driver in the netlist                   
 On the unaltered global-route netlist the scan shift passed on all 13 chains (8,253 flops, 1,374 cycles, 3.5 min in
 Icarus), and the reset check found all 10 control outputs known in each of 200 ``clk_pix`` cycles after the minimum
 reset.
+
+Fix that followed
+=================
+
+The SRAM pins are 24 nm M4 bars at the LEF's left edge, on a 288 nm pitch from 48 nm. Mirrored at x = 1.08 um and at
+y = 3.24 um, the outer column's pins lay 5 nm off the nearest M3 track and 24 nm off the M4 tracks, exactly between two
+of them. The floorplan now places every SRAM at a y that is a multiple of 2.16 um (48 nm tracks, 270 nm rows) and at
+an x that centres its pins on an M3 track, which moves each SRAM by at most 36 nm in x and 2.16 um in y.
