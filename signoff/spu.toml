@@ -11,8 +11,8 @@ related_clocks = [["clk_axil", "clk_pix"]]
 
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/backend/6_final.odb"
-gds   = "build/backend/6_final.gds"
+odb   = "build/backend/final.odb"
+gds   = "build/backend/final.gds"
 
 # Functional mode comes first, so it is the main mode.
 [[mode]]
@@ -95,3 +95,15 @@ reason = "registers are word aligned and the protection attribute is ignored, as
 what   = "constant_output"
 names  = ["s_axil_bresp[0]", "s_axil_rresp"]
 reason = "writes are answered OKAY or SLVERR and reads always OKAY, so these response bits never change"
+
+# ----------------------------------------------------------------------------
+# IR-drop feed
+# ----------------------------------------------------------------------------
+
+# The SoC lands each rail on the M7 straps at points 50 um apart in both
+# directions, none in the notch: a lattice from 25 um inside the lower-left
+# corner, each point on the nearest strap of its rail, computed from the
+# placed design by scripts/power_sources.tcl.
+[power]
+sources.VDD = [["M7", 19.980, 25.000], ["M7", 73.980, 25.000], ["M7", 127.980, 25.000], ["M7", 19.980, 75.000], ["M7", 73.980, 75.000], ["M7", 127.980, 75.000], ["M7", 19.980, 125.000], ["M7", 73.980, 125.000], ["M7", 127.980, 125.000], ["M7", 19.980, 175.000], ["M7", 19.980, 225.000], ["M7", 19.980, 275.000]]
+sources.VSS = [["M7", 25.380, 25.000], ["M7", 79.380, 25.000], ["M7", 122.580, 25.000], ["M7", 25.380, 75.000], ["M7", 79.380, 75.000], ["M7", 122.580, 75.000], ["M7", 25.380, 125.000], ["M7", 79.380, 125.000], ["M7", 122.580, 125.000], ["M7", 25.380, 175.000], ["M7", 25.380, 225.000], ["M7", 25.380, 275.000]]
