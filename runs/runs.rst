@@ -13,6 +13,7 @@ Run   Commit    Stage         WNS       TNS        Hold      Overflow  DRC     A
 003   0ab6242   placement     -2.9      -11.1      +26.3     n/a       n/a     7,527     50,677   003-placement-head.rst
 004   5466f70   global route  +8.8      0.0        +8.5      0         n/a     n/a       n/a      004-clock-tree-global-route.rst
 005   0207585+  detailed      +9.6      n/a        +9.9      0         234     n/a       n/a      005-snapshot-routing.rst
+006   e405ac6   global route  +5.6      0.0        +10.0     0         n/a     8,617     n/a      006-pins-on-track.rst
 ===== ========= ============= ========= ========== ========= ========= ======= ========= ======== =========================
 
 Run 005 started from a placement of the working tree after commit 0207585, before the sequencer's underflow change,
