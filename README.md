@@ -7,7 +7,7 @@ The block `spu` is implemented flat on ASAP7 with the metal stack cut at M7, in 
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the placed database of run 002 (made by `scripts/layout_picture.py`): the SRAM columns in grey on
+The picture shows the placed database of run 006 (made by `scripts/layout_picture.py`): the SRAM columns in grey on
 the left of the long arm, standard cells in blue by density, keep-outs hatched (the notch at the upper right, and the
 halos around the SRAMs), and signal pins in orange on the left and bottom edges.
 
@@ -15,12 +15,12 @@ The design is **not signed off**. The state of each target is given below, with 
 
 ## Targets
 
-Timing figures come from run 004 (commit 5466f70, clock trees built, global-route parasitics), the others from the run that the row names.
+Timing figures come from run 006 (commit e405ac6, clock trees built, global-route parasitics), the others from the run that the row names.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, SS, func, every clock | 930, 1,860, 1,250 ps | +8.8 ps worst, after global route | 004 | open: not yet extracted from a routed layout |
-| Hold, SS and FF, func | 8 ps uncertainty | +8.5 ps worst, after global route | 004 | open: not yet extracted from a routed layout |
+| Setup, SS, func, every clock | 930, 1,860, 1,250 ps | +5.6 ps worst, after global route | 006 | open: not yet extracted from a routed layout |
+| Hold, SS and FF, func | 8 ps uncertainty | +10.0 ps worst, after global route | 006 | open: not yet extracted from a routed layout |
 | Scan shift, 100 MHz | 10 ns | +770.5 ps or more after placement, ideal clocks | 003 | open: not routed |
 | Cells at first synthesis | about 50,000 | 50,373 at H_TAPS = 3 | 001 | met |
 | SLVT share | at most 28% | 0.43% after placement | 002 | open: final netlist |
@@ -48,8 +48,10 @@ results are given in the following table, the mutant figures from the second run
 
 ## Open items
 
-- No whole sign-off run has been made, so the block is not signed off. Clock tree, routing, GDS, the hand-off views and
-  the project's own routed-layout checks are written but have not yet completed on the current netlist.
+- No whole sign-off run has been made, so the block is not signed off. Clock trees and global route meet timing at the
+  router's estimate (run 006). The detailed route of that database, the GDS, the hand-off views, `make signoff` and
+  the project's own routed-layout checks have not completed on the current netlist; an earlier snapshot's detailed
+  route stalled at 234 markers at the SRAM pin edges (run 005), which the floorplan of run 006 addresses.
 - A palette write answered less than about 10 `clk_pix` cycles before the first pixel of the window's first line can
   leave that line's first samples in the old colours, where the interface specification (section 3.4) says the line
   is looked up again. Bench run `palette` shows it with `+seed=55`, `59` and `86`; seeds 1 to 24 pass. The RTL fault is
@@ -58,6 +60,8 @@ results are given in the following table, the mutant figures from the second run
   line's decoded length, which are transparent by rule, so no port shows it. Mutants 15 (the fabric reset reaching the
   pixel side one cycle later) and 91 (a skip of more than one window line) change behaviour that the specification
   does not fix to the cycle, so no test can tell them apart yet.
+- The clock tree stage inserts about 7,700 hold buffers (run 006), mostly on SRAM inputs and on scan connections
+  between gated and free branches of the trees.
 - The outline is still derived from each synthesis; RTL freeze, which fixes it, has not been declared.
 - The power grid adds M5 straps to the plan's M6 and M7 straps (Semmering-SPU Design Review, section 3), and its IR
   drop at the SoC's landing points has not been measured.
