@@ -239,7 +239,12 @@ foreach inst [$block getInsts] {
         lappend bad "$name leaves the die"
     }
     if {[overlaps $box {*}$notch]} { lappend bad "$name is in the notch" }
-    if {[$box xMin] % 54 != 0 || [$box yMin] % 270 != 0} { lappend bad "$name is off the site grid" }
+    # Pins centred on tracks: the pin bars (24 nm, on the SRAM's west edge
+    # before mirroring) on an M3 track in x, and the origin on the 2.16 um
+    # grid of M4 tracks and rows in y.
+    set pin_edge [expr {$orient eq "MY" ? [$box xMax] - 12 : [$box xMin] + 12}]
+    if {$pin_edge % 36 != 9} { lappend bad "$name has its pins off the M3 tracks" }
+    if {[$box yMin] % 2160 != 0} { lappend bad "$name is off the 2.16 um grid of M4 tracks and rows" }
     # Pins face the logic: east in the columns (MY), west in the short arm (R0).
     if {([$box xMin] < $half) != ($orient eq "MY")} { lappend bad "$name faces away from the logic" }
 }
