@@ -38,5 +38,27 @@ area grew to 16,342 um2 including the SRAMs, or 8,617 um2 of cells::
 Most of those buffers sit on the SRAM inputs, whose hold time is 50 ps, and on scan connections between gated and free
 branches of the trees. Stitching the chains after the tree, by clock leaf, is the next change to try for the scan part.
 
-Detailed routing was started on this database. Whether the pin-edge markers of run 005 are gone is to be read from its
-iterations; the session ended before the route finished.
+Detailed routing of this database (``make droute``, eight threads, about 30 minutes) converged to no marker, against
+the 234 at which run 005 stalled. The router's markers after each iteration are given in the following table.
+
+=========== =========== ===========
+Iteration   Run 005     Run 006
+=========== =========== ===========
+0           17,540      16,012
+1           3,762       2,660
+2           3,042       2,052
+3           510         132
+4           331         14
+5           291         4
+6           271         4
+7           near 234    0
+=========== =========== ===========
+
+The router's own antenna check found no violation::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+Timing was not extracted from the routed layout, and fill, the GDS and the sign-off checks had not run on it when this
+record was written.

@@ -13,12 +13,13 @@ Run   Commit    Stage         WNS       TNS        Hold      Overflow  DRC     A
 003   0ab6242   placement     -2.9      -11.1      +26.3     n/a       n/a     7,527     50,677   003-placement-head.rst
 004   5466f70   global route  +8.8      0.0        +8.5      0         n/a     n/a       n/a      004-clock-tree-global-route.rst
 005   0207585+  detailed      +9.6      n/a        +9.9      0         234     n/a       n/a      005-snapshot-routing.rst
-006   e405ac6   global route  +5.6      0.0        +10.0     0         n/a     8,617     n/a      006-pins-on-track.rst
+006   e405ac6   detailed      +5.6      0.0        +10.0     0         0       8,617     n/a      006-pins-on-track.rst
 ===== ========= ============= ========= ========== ========= ========= ======= ========= ======== =========================
 
 Run 005 started from a placement of the working tree after commit 0207585, before the sequencer's underflow change,
 and its slacks are those of its global route; its detailed route stopped converging at 234 markers at the SRAM pin
-edges. Runs 004 and 005 ran side by side.
+edges. Runs 004 and 005 ran side by side. Run 006's slacks are those of its global route, and its detailed route
+converged to no marker.
 
 Hold at placement is with ideal clocks, and from run 004 on it is the worst of the slow and fast corners. Overflow is
 the global router's total, and DRC counts come from detailed routing.

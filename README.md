@@ -49,9 +49,9 @@ results are given in the following table, the mutant figures from the second run
 ## Open items
 
 - No whole sign-off run has been made, so the block is not signed off. Clock trees and global route meet timing at the
-  router's estimate (run 006). The detailed route of that database, the GDS, the hand-off views, `make signoff` and
-  the project's own routed-layout checks have not completed on the current netlist; an earlier snapshot's detailed
-  route stalled at 234 markers at the SRAM pin edges (run 005), which the floorplan of run 006 addresses.
+  router's estimate, and the detailed route of that database converged to no marker (run 006), where an earlier
+  snapshot had stalled at 234 markers at the SRAM pin edges (run 005). Timing extracted from the routed layout, the
+  GDS, the hand-off views, `make signoff` and the project's own routed-layout checks have not been run on it.
 - A palette write answered less than about 10 `clk_pix` cycles before the first pixel of the window's first line can
   leave that line's first samples in the old colours, where the interface specification (section 3.4) says the line
   is looked up again. Bench run `palette` shows it with `+seed=55`, `59` and `86`; seeds 1 to 24 pass. The RTL fault is
