@@ -60,5 +60,11 @@ The router's own antenna check found no violation::
     [INFO ANT-0002] Found 0 net violations.
     [INFO ANT-0001] Found 0 pin violations.
 
-Timing was not extracted from the routed layout, and fill, the GDS and the sign-off checks had not run on it when this
-record was written.
+``make final gds`` then added fill and wrote the GDS, with the SRAMs as black boxes, since the kit's fakeram macros
+have no layout. The stack proof (``make check-stack``) passed on both::
+
+    STACK PASS: no shape on M8, M9, V7, V8 or above in build/lead/backend/final.odb
+    STACK PASS: no shape on M8, M9, V7, V8 or V9 in build/lead/backend/final.gds
+
+Timing was not extracted from the routed layout, and the sign-off checks, the views and the project's other layout
+checks were not run on it.

@@ -29,7 +29,7 @@ Timing figures come from run 006 (commit e405ac6, clock trees built, global-rout
 | Video latency | at most 7 cycles | 6 (bench run workload) | bench | met |
 | Static IR drop | at most 3% per rail | not measured | | open |
 | DRC and LVS on the reduced stack | clean | not run | | open |
-| No shape on M8, M9, V7, V8 | none | proof passes on the placed database | 002 | open: routed database and GDS |
+| No shape on M8, M9, V7, V8 | none | proof passes on the routed database and its GDS | 006 | met for run 006 |
 
 ## Verification
 
@@ -50,8 +50,9 @@ results are given in the following table, the mutant figures from the second run
 
 - No whole sign-off run has been made, so the block is not signed off. Clock trees and global route meet timing at the
   router's estimate, and the detailed route of that database converged to no marker (run 006), where an earlier
-  snapshot had stalled at 234 markers at the SRAM pin edges (run 005). Timing extracted from the routed layout, the
-  GDS, the hand-off views, `make signoff` and the project's own routed-layout checks have not been run on it.
+  snapshot had stalled at 234 markers at the SRAM pin edges (run 005). Its GDS passed the stack proof. Timing
+  extracted from the routed layout, the hand-off views, `make signoff` and the project's other routed-layout checks
+  have not been run on it.
 - A palette write answered less than about 10 `clk_pix` cycles before the first pixel of the window's first line can
   leave that line's first samples in the old colours, where the interface specification (section 3.4) says the line
   is looked up again. Bench run `palette` shows it with `+seed=55`, `59` and `86`; seeds 1 to 24 pass. The RTL fault is
