@@ -102,4 +102,9 @@ first samples in the old colours (bench run   dropped, and the interval ends at 
 The plan's phase bit between ``clk_axil`` and Not built: only levels, four-phase            Bench run ``phase``
 ``clk_pix`` serves single-cycle strobes, of   handshakes and toggles cross, so no strobe
 which the design has none.                    needs it
+The AXI4-Lite readies and valids fell only at ``s_axil_awready``, ``s_axil_wready``,        The testbench's AXI4-Lite
+the first ``clk_axil`` edge after             ``s_axil_bvalid``, ``s_axil_arready`` and     check at reset assertion
+``rst_axil_n`` was asserted, so a transfer    ``s_axil_rvalid`` are gated with the register
+could complete in the rest of that cycle and  domain's reset synchronizer, which clears at
+be lost by the slave.                         once, as ``s_axis_tready`` already is
 ============================================= ============================================= ==============================

@@ -136,7 +136,8 @@ partial byte strobes update only the strobed bytes of a register, except in the 
 low is answered SLVERR and writes nothing. Addresses without a register read as zero, and writes to them are answered
 OKAY and have no effect.
 
-While the register domain is in reset, every ready and valid output of the slave is low.
+While the register domain is in reset, every ready and valid output of the slave is low. They fall as soon as
+``rst_axil_n`` is asserted, not at the next ``clk_axil`` edge, so no transfer completes once the reset has begun.
 
 Registers
 =========
@@ -459,8 +460,10 @@ every register behind them is reset on its clock's next edge.
 Reset            Effect alone
 ================ ====================================================================================================
 rst_pix_n        The video path, the object buffers, the parser, the line buffers, the scaler and the blender are
-                 reset. ``vid_out_valid`` is low during the reset, and the video passes through again from the first
-                 valid pixel after it. The active settings return to their reset values, so graphics are off. The
+                 reset. ``vid_out_valid`` falls at the first rising edge of ``clk_pix`` after the reset is asserted,
+                 so the pixel already on the outputs is still delivered, and it stays low during the reset. The video
+                 passes through again from the first valid pixel after the reset. The active settings return to their
+                 reset values, so graphics are off. The
                  position is unknown until the next ``vid_in_sof``, and the first commit point after that takes the
                  staged fields whether or not CTRL.COMMIT is set, so graphics return from then on. ``s_axis_tready`` is low during the reset. If the fabric was in the
                  middle of an object when the reset began, the beats after the reset are accepted and discarded up to

@@ -237,9 +237,11 @@ module spu_regs #(
         end
     end
 
-    assign s_axil_awready = write_ready;
-    assign s_axil_wready  = write_ready;
-    assign s_axil_bvalid  = bvalid_q;
+    // The reset synchronizer clears at once, so the readies and the response
+    // fall with the reset instead of at the next clk_axil edge.
+    assign s_axil_awready = write_ready & axil_rst_n;
+    assign s_axil_wready  = write_ready & axil_rst_n;
+    assign s_axil_bvalid  = bvalid_q & axil_rst_n;
     assign s_axil_bresp   = bresp_q;
 
     // ========================================================================
@@ -727,8 +729,9 @@ module spu_regs #(
         end
     end
 
-    assign s_axil_arready = read_ready;
-    assign s_axil_rvalid  = rvalid_q;
+    // Cleared with the reset, as on the write channel
+    assign s_axil_arready = read_ready & axil_rst_n;
+    assign s_axil_rvalid  = rvalid_q & axil_rst_n;
     assign s_axil_rdata   = rdata_q;
     assign s_axil_rresp   = RESP_OKAY;
 

@@ -97,3 +97,9 @@ max    = 1920
 [[goal]]
 figure = "bench_video_latency_cycles"
 max    = 7
+
+# Outline fixed at RTL freeze (specification, section RTL freeze): the
+# 139.32 x 278.64 um bounding box of the L-shaped block
+[[goal]]
+figure = "die_area_um2"
+max    = 38821
