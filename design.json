@@ -82,7 +82,7 @@
       "+test=reset_fab",
       "+test=reset_pix",
       "+test=reset_axil",
-      "+test=reset_min",
+      "+test=reset_min +trial_seeds=3,18",
       "+test=registers"
     ],
     "timescale": "1ns/1ps"

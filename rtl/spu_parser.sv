@@ -693,7 +693,7 @@ module spu_parser (
     assign window_nonzero = (valid0 && (window_byte_nonzero != 16'd0)) || (valid1 && !(&zero1)) || (valid2 && !(&zero2));
     assign drop_nonzero   = (state == STATE_DROP) && (window_nonzero || (accept && !(&word_zero)));
 
-    assign short_error    = in_parse && !frame_start && (object_abort || (shift && last0 && !final_eol));
+    assign short_error    = in_parse && (object_abort || (!frame_start && shift && last0 && !final_eol));
     assign commit_error   = frame_start && (in_parse || (state == STATE_DROP)) && !object_done;
     assign drop_error     = drop_nonzero && !drop_error_seen;
     assign overflow_error = stage_valid && overflow && !line_overflowed;

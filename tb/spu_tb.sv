@@ -43,6 +43,9 @@ module spu_tb;
     // Inputs change this long after the clock edge that they follow
     localparam real DRIVE          = 0.05;
 
+    // Outputs are judged this long after a change, once zero-delay paths settle
+    localparam real SETTLE         = 0.001;
+
     // ========================================================================
     // Ports and block
     // ========================================================================
@@ -267,7 +270,6 @@ module spu_tb;
         write_pending_since   = 0;
         read_pending          = 0;
         read_pending_since    = 0;
-        axil_reset_before     = 0;
         last_bvalid           = 0;
         last_bready           = 0;
         last_bresp            = 0;
@@ -275,7 +277,7 @@ module spu_tb;
         last_rready           = 0;
         last_rdata            = 0;
         pix_axil_before       = 0;
-        fab_reset_before      = 0;
+        pix_output_reset      = 1;
         feeder_on             = 0;
         feeder_width          = 0;
         feeder_height         = 0;
@@ -399,6 +401,21 @@ module spu_tb;
         if (!rst_pix_n) {pix_fab_sync2, pix_fab_sync1} <= 2'b00;
         else            {pix_fab_sync2, pix_fab_sync1} <= {pix_fab_sync1, 1'b1};
 
+    // Each domain is in reset from the falling edge of its reset input until
+    // the release has passed its second clock edge
+    logic axil_port_reset;
+    logic stream_port_reset;
+
+    assign axil_port_reset   = !rst_axil_n || !axil_sync2;
+    assign stream_port_reset = !rst_fab_n || !fab_sync2 || !rst_pix_n || !pix_fab_sync2;
+
+    // The video output has no ready: the pixel on it when rst_pix_n falls is
+    // still delivered, and vid_out_valid is low from the next clk_pix edge on
+    logic pix_output_reset;
+
+    always @(posedge clk_pix)
+        pix_output_reset <= !rst_pix_n || !pix_sync2;
+
     function automatic real minimum_reset_ns();
         return 4.0 * period_ns;
     endfunction
@@ -412,9 +429,9 @@ module spu_tb;
             rst_axil_n = 0;
     endtask
 
-    // The masters in a domain stop with its reset, and the model follows
+    // The model follows each reset at once. The masters keep valid across
+    // the falling edge and drop it after the next clock edge of their domain.
     always @(negedge rst_fab_n) begin
-        s_axis_tvalid = 0;
         fab_reset_count++;
         model_fab_reset();
     end
@@ -425,9 +442,6 @@ module spu_tb;
     end
 
     always @(negedge rst_axil_n) begin
-        s_axil_awvalid = 0;
-        s_axil_wvalid  = 0;
-        s_axil_arvalid = 0;
         axil_reset_count++;
         model_axil_reset();
     end
@@ -1480,7 +1494,7 @@ module spu_tb;
             @(posedge clk_axil);
             if (axil_reset_count != reset_mark)
                 break;
-            if (s_axil_awvalid && s_axil_wvalid && s_axil_awready && s_axil_wready) begin
+            if (s_axil_awvalid && s_axil_wvalid && s_axil_awready && s_axil_wready && !axil_port_reset) begin
                 accepted              = 1;
                 last_write_accept     = axil_cycle;
                 last_write_accept_pix = pix_cycle;
@@ -1511,7 +1525,7 @@ module spu_tb;
                 @(posedge clk_axil);
                 if (axil_reset_count != reset_mark)
                     break;
-                if (s_axil_bvalid && s_axil_bready) begin
+                if (s_axil_bvalid && s_axil_bready && !axil_port_reset) begin
                     response = s_axil_bresp;
                     break;
                 end
@@ -1553,7 +1567,7 @@ module spu_tb;
             @(posedge clk_axil);
             if (axil_reset_count != reset_mark)
                 break;
-            if (s_axil_arvalid && s_axil_arready) begin
+            if (s_axil_arvalid && s_axil_arready && !axil_port_reset) begin
                 accepted         = 1;
                 last_read_accept = axil_cycle;
                 break;
@@ -1577,7 +1591,7 @@ module spu_tb;
                 @(posedge clk_axil);
                 if (axil_reset_count != reset_mark)
                     break;
-                if (s_axil_rvalid && s_axil_rready) begin
+                if (s_axil_rvalid && s_axil_rready && !axil_port_reset) begin
                     data     = s_axil_rdata;
                     response = s_axil_rresp;
                     break;
@@ -1698,7 +1712,6 @@ module spu_tb;
     longint write_pending_since;
     bit     read_pending;
     longint read_pending_since;
-    bit     axil_reset_before;
     bit     last_bvalid;
     bit     last_bready;
     logic [1:0]  last_bresp;
@@ -1717,8 +1730,7 @@ module spu_tb;
             write_pending = 0;
             read_pending  = 0;
         end else if (in_reset) begin
-            if (axil_reset_before && (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready ||
-                                      s_axil_rvalid))
+            if (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid)
                 fail($sformatf("AXI4-Lite ready or valid high in register-domain reset (aw %b w %b b %b ar %b r %b)",
                                s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
             write_pending = 0;
@@ -1769,7 +1781,6 @@ module spu_tb;
             if (irq && irq_enable_shadow == 0 && !irq_enable_pending && axil_cycle > irq_enable_changed + 3)
                 fail("irq high with every interrupt disabled");
         end
-        axil_reset_before = in_reset;
         last_bvalid       = s_axil_bvalid && !in_reset;
         last_bready       = s_axil_bready;
         last_bresp        = s_axil_bresp;
@@ -1918,7 +1929,7 @@ module spu_tb;
                 @(posedge clk_fab);
                 if (fab_reset_count != reset_mark)
                     break;
-                if (s_axis_tready)
+                if (s_axis_tready && !stream_port_reset)
                     break;
             end
             if (fab_reset_count != reset_mark)
@@ -1946,8 +1957,13 @@ module spu_tb;
         s_axis_tlast  = 0;
         after_reset   = 0;
         forever begin
-            while (stream_queue.size() == 0)
+            // The first beat after a reset goes out as the reset is released,
+            // between clock edges. One that waited for its object is driven
+            // after an edge like any other.
+            while (stream_queue.size() == 0) begin
                 @(posedge clk_fab);
+                after_reset = 0;
+            end
             item       = stream_queue[0];
             reset_mark = fab_reset_count;
             stream_send(item, after_reset);
@@ -1955,6 +1971,7 @@ module spu_tb;
             if (stream_queue.size() > 0 && stream_queue[0] == item && item.state != ITEM_QUEUED)
                 void'(stream_queue.pop_front());
             if (fab_reset_count != reset_mark) begin
+                #(DRIVE);
                 s_axis_tvalid = 0;
                 if (!rst_fab_n)
                     @(posedge rst_fab_n);
@@ -1990,14 +2007,29 @@ module spu_tb;
         end
     end
 
+    // ========================================================================
+    // Ready and valid outputs from the reset edge on
+    // ========================================================================
+
+    always @(axil_port_reset or s_axil_awready or s_axil_wready or s_axil_bvalid or s_axil_arready or s_axil_rvalid) begin
+        #(SETTLE);
+        if (checks_armed && axil_port_reset &&
+            (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid))
+            fail($sformatf("AXI4-Lite ready or valid high after rst_axil_n fell (aw %b w %b b %b ar %b r %b)",
+                           s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
+    end
+
+    always @(pix_output_reset or vid_out_valid) begin
+        #(SETTLE);
+        if (checks_armed && pix_output_reset && vid_out_valid)
+            fail("vid_out_valid high after the first clk_pix edge of a pixel reset");
+    end
+
     // tready only while both the fabric and the pixel domain are out of reset
-    bit fab_reset_before;
-    always @(posedge clk_fab) begin
-        bit in_reset;
-        in_reset = !fab_sync2 || !pix_fab_sync2;
-        if (checks_armed && in_reset && fab_reset_before && s_axis_tready)
-            fail("s_axis_tready high while the fabric or pixel domain is in reset");
-        fab_reset_before = in_reset;
+    always @(stream_port_reset or s_axis_tready) begin
+        #(SETTLE);
+        if (checks_armed && stream_port_reset && s_axis_tready)
+            fail("s_axis_tready high after rst_fab_n or rst_pix_n fell");
     end
 
     // ========================================================================

@@ -912,6 +912,53 @@
     // Run 8: fabric reset in mid-object
     // ========================================================================
 
+    // Lines 0 to 4 complete, then line 5 carried past the first 4,096 bytes
+    // by runs of length 0, so that the parser holds the object in mid-line
+    // while its last beat is held back
+    function automatic spu_object unfinished_object();
+        spu_object object;
+        object = new();
+        for (int y = 0; y < 5; y++) begin
+            put_pixels(object, 32);
+            object.end_of_line();
+        end
+        while (object.data.size() < 4200)
+            object.put_run(random_range(1, 255), 0, 1);
+        put_pixels(object, 32);
+        object.end_of_line();
+        return object;
+    endfunction
+
+    // Either the reset or the commit point ends the object before its last
+    // beat, so OBJ_ERROR is raised whichever comes first
+    task automatic fab_reset_at_commit(input int offset);
+        spu_settings_t s;
+        stream_item    item;
+        longint        next_commit;
+        int            count;
+        s            = settings_1x(0, 0, 32, 6);
+        s.out_height = 4;
+        item            = queue_object(unfinished_object());
+        item.hold_beat  = item.object.beats() - 1;
+        item.hold_until = 1.0e12;
+        program_settings(s);
+        wait_commit();
+        irq_clear(IRQ_OBJ_ERROR);
+        program_disable();
+        count       = commit_count;
+        next_commit = commit_cycle + (format.width + format.hblank) * format.height + format.vblank;
+        while (pix_cycle < next_commit + offset)
+            @(posedge clk_pix);
+        #(0.2);
+        assert_resets(0, 0, 1);
+        #(minimum_reset_ns());
+        release_resets(0, 0, 1);
+        while (commit_count == count)
+            @(commit_event);
+        wait_pix(40);
+        irq_expect(IRQ_OBJ_ERROR, 0, $sformatf("fabric reset %0d cycles from a commit point", offset));
+    endtask
+
     task automatic run_reset_fab();
         video_format_t f;
         spu_settings_t s;
@@ -998,6 +1045,11 @@
         end
         end_frames();
         irq_expect(0, IRQ_UNDERFLOW, "fabric resets");
+
+        // Fabric reset swept across a commit point, the object in mid-line
+        for (int offset = -3; offset <= 3; offset++)
+            fab_reset_at_commit(offset);
+        end_frames();
     endtask
 
     // ========================================================================
@@ -1147,6 +1199,8 @@
         int            data;
         int            response;
         int            value;
+        int            write_ticket;
+        int            read_ticket;
         set_watchdog(400000.0);
         f    = make_format(128, 12, 80, 4);
         wide = settings_1x(0, 0, 128, 12);
@@ -1220,6 +1274,24 @@
             reg_check(REG_COEF + 32 * p + 4 * ((taps - 1) / 2));
         end_frames();
         irq_expect(0, IRQ_UNDERFLOW, "register resets");
+
+        // Reset edge swept across a write and a read whose valids are held
+        // over it, from before the readies rise to the responses
+        for (int d = 0; d < 10; d++) begin
+            @(posedge clk_axil);
+            write_ticket = push_write(REG_OBJ_POS, 32'h0009_000B, 4'hF, 0, 4);
+            read_ticket  = push_read(REG_OBJ_SRC, 0, 0, 4);
+            @(posedge s_axil_awvalid);
+            #(0.15 + d * period_ns);
+            assert_resets(0, 1, 0);
+            #(minimum_reset_ns());
+            release_resets(0, 1, 0);
+            wait_write(write_ticket);
+            wait_read(read_ticket);
+            reg_write(REG_VIDEO_SIZE, (f.height << 16) | f.width);
+            reg_check(REG_OBJ_POS);
+            reg_check(REG_OBJ_SRC);
+        end
     endtask
 
     // ========================================================================
@@ -1258,11 +1330,32 @@
         traffic_running = 0;
     endtask
 
+    // Settings that the next commit point takes
+    function automatic spu_settings_t next_commit_settings();
+        return (commit_armed || take_after_pix_reset) ? staged_settings() : active;
+    endfunction
+
     task automatic recover(input spu_settings_t s, input video_format_t f);
+        spu_settings_t next;
+        int            count;
+
+        // A commit point that falls among the writes of the new settings
+        // would take their object under the old ones. The frame up to the
+        // next commit point gets its own object at once, and the new
+        // settings are written after that commit point.
+        count = commit_count;
+        next  = next_commit_settings();
+        if (block_objects.size() == 0 && next.enable && next.src_width > 0 && next.src_height > 0)
+            void'(queue_object(random_object(next.src_width, next.src_height, 0)));
         reg_write(REG_VIDEO_SIZE, (f.height << 16) | f.width);
         for (int e = 0; e < 256; e++)
             if (palette_uncertain[e])
                 palette_write(e, palette_alternate[e]);
+        while (commit_count == count)
+            @(commit_event);
+        repeat (4)
+            @(posedge clk_axil);
+
         void'(queue_object(random_object(s.src_width, s.src_height, 0)));
         program_settings(s);
         wait_commit();
@@ -1290,27 +1383,9 @@
         endcase
     endfunction
 
-    task automatic run_reset_min();
-        video_format_t f;
-        spu_settings_t s;
+    task automatic reset_trials(input video_format_t f);
         spu_settings_t r;
-        stream_item    item;
         int            domains;
-        int            entry;
-        longint        mark;
-        set_watchdog(500000.0);
-        f = make_format(32, 6, 16, 6);
-        s = settings_1x(0, 0, 32, 6);
-        spu_images::colour_limit = 199;
-        load_palette();
-        start_video(f);
-        show(s, random_object(32, 6, 0));
-
-        // Random traffic for a random time, then one domain or all three
-        traffic_on = 1;
-        fork
-            random_traffic();
-        join_none
         for (int trial = 0; trial < 8; trial++) begin
             domains = (trial % 4 == 3) ? 7 : (1 << random_range(0, 2));
             repeat (random_range(1, 2)) begin
@@ -1322,6 +1397,54 @@
                      domains[1] ? "axil " : "", domains[2] ? "fab" : "", pix_cycle);
             reset_pulse(domains[0], domains[1], domains[2], minimum_reset_ns());
             recover(random_settings(f), f);
+        end
+    endtask
+
+    task automatic run_reset_min();
+        video_format_t f;
+        spu_settings_t s;
+        stream_item    item;
+        int            entry;
+        longint        mark;
+        string         seeds;
+        int            comma;
+        int            trial_seed;
+        set_watchdog(500000.0);
+        f = make_format(32, 6, 16, 6);
+        s = settings_1x(0, 0, 32, 6);
+        spu_images::colour_limit = 199;
+        load_palette();
+        start_video(f);
+        show(s, random_object(32, 6, 0));
+
+        // Random traffic for a random time, then one domain or all three. The
+        // trials run again with the generator reseeded to each of trial_seeds.
+        traffic_on = 1;
+        fork
+            random_traffic();
+        join_none
+        reset_trials(f);
+        if ($value$plusargs("trial_seeds=%s", seeds)) begin
+            while (seeds.len() > 0) begin
+                comma = 0;
+                while (comma < seeds.len() && seeds[comma] != ",")
+                    comma++;
+                trial_seed = seeds.substr(0, comma - 1).atoi();
+                seeds      = (comma < seeds.len()) ? seeds.substr(comma + 1, seeds.len() - 1) : "";
+                $display("INFO trials with seed %0d", trial_seed);
+                random_seed(trial_seed);
+                reset_trials(f);
+            end
+        end
+
+        // Fabric reset late in a frame, so that the next commit point falls
+        // where the recovery writes its settings
+        for (int k = 0; k < 4; k++) begin
+            show(s, random_object(32, 6, 0));
+            while (pix_cycle < commit_cycle + (f.width + f.hblank) * f.height + f.vblank - 20 - 25 * k)
+                @(posedge clk_pix);
+            reset_pulse(0, 0, 1, minimum_reset_ns());
+            recover(s, f);
         end
         traffic_on = 0;
         while (traffic_running)
