@@ -19,6 +19,11 @@ set_clock_uncertainty -setup 55.8 [get_clocks clk_axil]
 set_clock_uncertainty -setup 37.5 [get_clocks clk_fab]
 set_clock_uncertainty -hold  8.0  [get_clocks {clk_pix clk_axil clk_fab}]
 
+# Clock-path slew: the 60 ps typical-corner limit of the clock pins, scaled
+# by the clock buffers' slow-to-typical ratio of 1.33 (specification,
+# Clock trees), holds at every pin of each tree at the slow corner.
+set_max_transition 80 -clock_path [get_clocks {clk_pix clk_axil clk_fab}]
+
 # The integration notes allow 20 ps between the clk_pix and clk_axil edges at
 # the block pins. It is added to the capture clock's own uncertainty on every
 # path between the two, since the inter-clock value replaces that one.

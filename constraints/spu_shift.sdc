@@ -16,6 +16,11 @@ create_clock -name clk_fab  -period 10000 [get_ports clk_fab]
 set_clock_uncertainty -setup 300.0 [get_clocks {clk_pix clk_axil clk_fab}]
 set_clock_uncertainty -hold  8.0   [get_clocks {clk_pix clk_axil clk_fab}]
 
+# Clock-path slew: the 60 ps typical-corner limit of the clock pins, scaled
+# by the clock buffers' slow-to-typical ratio of 1.33 (specification,
+# Clock trees), holds at every pin of each tree at the slow corner.
+set_max_transition 80 -clock_path [get_clocks {clk_pix clk_axil clk_fab}]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks {clk_pix clk_axil clk_fab}]
 }

@@ -46,6 +46,13 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -repair_clock_nets
 
+# Clock wires longer than 80 um get a buffer, here and once more after the
+# SRAMs join the tree, which keeps the slew at every pin of the trees under
+# the constraints' 80 ps at the slow corner. The default length of 151 um
+# left 82 ps at an SRAM copy's input.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 80
+
 # ----------------------------------------------------------------------------
 # Tree helpers
 # ----------------------------------------------------------------------------
@@ -133,26 +140,6 @@ proc all_registers_below {net} {
     return $found
 }
 
-# 1 if a clock gate hangs anywhere below the net
-proc gate_below {net} {
-    if {[llength [gates_on $net]]} { return 1 }
-    foreach child [child_nets $net] {
-        if {[gate_below $child]} { return 1 }
-    }
-    return 0
-}
-
-# The highest nets of a tree below which no clock gate hangs, and that
-# clock registers
-proc free_subtrees {net} {
-    if {![gate_below $net]} {
-        return [expr {[llength [all_registers_below $net]] ? [list $net] : {}}]
-    }
-    set found {}
-    foreach child [child_nets $net] { lappend found {*}[free_subtrees $child] }
-    return $found
-}
-
 proc mean_arrival {iterms} {
     set total 0.0
     set count 0
@@ -205,40 +192,129 @@ proc port_net {port} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gate sizes
+# ----------------------------------------------------------------------------
+
+# Synthesis maps every gate to ICGx1, which drives a gated subtree of up to
+# 16 buffers and then passes the clock 20 to 40 ps later than a free leaf,
+# with a slow edge. Each gate takes the size that gives its registers the
+# earliest arrival; the sizes stay out of the resizer's reach (DONT_USE), so
+# that no later repair changes them again.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set resized 0
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} continue
+    set output [get_pins [$inst getName]/GCLK]
+    set best_size [[$inst getMaster] getName]
+    set best_arrival [get_property $output arrival_max_rise]
+    foreach size $gate_sizes {
+        if {$size eq [[$inst getMaster] getName]} continue
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$size] 0]
+        set value [get_property $output arrival_max_rise]
+        if {$value < $best_arrival - 1.0} {
+            set best_arrival $value
+            set best_size $size
+        }
+    }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$best_size] 0]
+    if {$best_size ne "ICGx1_ASAP7_75t_L"} { incr resized }
+}
+puts "cts: $resized clock gates sized up"
+
+# ----------------------------------------------------------------------------
 # Gated and free branches
 # ----------------------------------------------------------------------------
 
-# The tree builder pads the free register tree to meet the branches behind
-# the clock gates, but not far enough: the gated registers can come out
-# about 100 ps late, and the scan and data paths between the two then need
-# thousands of hold buffers. Each free subtree gets BUFx12f stages at its
-# top, about 17 ps each at the slow corner, up to the mean arrival of the
-# gated registers of its clock.
-set stage_ps 17.0
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# The tree builder balances the branches behind the clock gates against the
+# free tree only coarsely: in an earlier layout the gated register groups of
+# clk_pix spread over 130 ps at the slow corner. Each group is taken as a
+# whole, the registers behind one gate or on one free leaf net, and a group
+# that comes early gets BUFx2 stages ahead of its gate or leaf buffer, up to
+# the arrival that most registers of its clock already have. Late groups are
+# left as they are.
+
+# Registers below a gate or on a free leaf, with the pin where stages go in
+proc balance_groups {root} {
+    set groups {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set driver [driver_of $net]
+        set leaf_registers [registers_on $net]
+        set other_loads [expr {[llength [child_nets $net]] + [llength [gates_on $net]]}]
+        if {[llength $leaf_registers] && !$other_loads && $driver ne "" && [is_tree_buffer [$driver getInst]]} {
+            lappend groups [list [[$driver getInst] findITerm A] $leaf_registers]
+        }
+        foreach gate [gates_on $net] {
+            set gated [[$gate findITerm GCLK] getNet]
+            if {$gated eq "NULL"} continue
+            set registers [all_registers_below $gated]
+            if {[llength $registers]} { lappend groups [list [$gate findITerm CLK] $registers] }
+        }
+        lappend queue {*}[child_nets $net]
+    }
+    return $groups
+}
+
+# count BUFx2 stages in series ahead of one input pin
+proc delay_pin {pin count prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    lassign [[$pin getInst] getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+        set name ${prefix}_$step
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        set feed [$pin getNet]
+        $pin disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $output
+        $pin connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+}
+
+proc percentile {values fraction} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+set stage_ps 16.0
+set balance_index 0
 foreach port $clock_ports {
     set root [port_net $port]
-    set all [all_registers_below $root]
-    set tops [free_subtrees $root]
-    set free [dict create]
-    foreach top $tops {
-        foreach iterm [all_registers_below $top] { dict set free $iterm 1 }
-    }
-    set gated [lmap iterm $all {expr {[dict exists $free $iterm] ? [continue] : $iterm}}]
-    set gated_mean [mean_arrival $gated]
-    if {$gated_mean eq "" || ![llength $tops]} {
-        puts "cts: $port has no gated or no free registers to balance"
-        continue
-    }
-    set index 0
-    foreach top $tops {
-        set free_mean [mean_arrival [all_registers_below $top]]
-        set count [expr {$free_mean eq "" ? 0 : int(round(($gated_mean - $free_mean) / $stage_ps))}]
-        puts [format "cts: %s free subtree %s at %.1f ps, gated registers at %.1f ps, %d stages added" \
-            $port [$top getName] $free_mean $gated_mean [expr {max($count, 0)}]]
-        if {$count > 0} { delay_net $top $count clkdelay_${port}_$index }
-        incr index
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set groups [balance_groups $root]
+        set arrivals {}
+        foreach group $groups {
+            foreach iterm [lindex $group 1] {
+                set value [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+                if {[string is double -strict $value] && abs($value) < 1e6} { lappend arrivals $value }
+            }
+        }
+        if {![llength $arrivals]} break
+        set target [percentile $arrivals 0.8]
+        set added 0
+        set padded 0
+        foreach group $groups {
+            lassign $group pin registers
+            set count [expr {int(round(($target - [mean_arrival $registers]) / $stage_ps))}]
+            if {$count <= 0} continue
+            delay_pin $pin $count clkbal_${balance_index}
+            incr balance_index
+            incr added $count
+            incr padded
+        }
+        puts [format "cts: %s round %d, %d groups, %d registers from %.1f to %.1f ps, target %.1f ps, %d stages ahead of %d groups" \
+            $port $round [llength $groups] [llength $arrivals] [percentile $arrivals 0.0] [percentile $arrivals 1.0] \
+            $target $added $padded]
+        if {!$added} break
     }
 }
 
@@ -250,7 +326,7 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set pix_mean  [mean_arrival [all_registers_below [port_net clk_pix]]]
     set axil_mean [mean_arrival [all_registers_below [port_net clk_axil]]]
-    set count [expr {int(round(abs($pix_mean - $axil_mean) / $stage_ps))}]
+    set count [expr {int(round(abs($pix_mean - $axil_mean) / 17.0))}]
     set earlier [expr {$pix_mean < $axil_mean ? "clk_pix" : "clk_axil"}]
     puts [format "cts: clk_pix registers at %.1f ps, clk_axil registers at %.1f ps, %d stages added to %s" \
         $pix_mean $axil_mean $count $earlier]
@@ -262,12 +338,15 @@ for {set round 0} {$round < 3} {incr round} {
 # SRAMs onto the register tree
 # ----------------------------------------------------------------------------
 
-# Each SRAM takes a copy of the leaf buffer nearest its clock pin, placed at
-# the pin, so that its 25 fF clock pin loads no register's buffer. The copy
-# is fed one level above the leaf, and further up while the SRAM is not at
-# least lead_ps ahead of the leaf's registers: the SRAM's inputs need 50 ps
-# of hold, and a lead costs their setup no more than hold buffers would.
-set lead_ps 40.0
+# Each SRAM takes a copy of the leaf buffer nearest its clock pin, so that
+# its 25 fF clock pin loads no register's buffer. The SRAM inputs need 50 ps
+# of hold, which took most of the hold buffers of earlier layouts, so each
+# SRAM is clocked up to lead_ps ahead of the registers of its leaf. An SRAM
+# whose inputs then miss setup_floor_ps of setup slack gives lead back, down
+# to min_lead_ps.
+set lead_ps       100.0
+set min_lead_ps    40.0
+set setup_floor_ps 30.0
 set copies {}
 set index 0
 dict for {name net_name} $sram_clocks {
@@ -303,38 +382,86 @@ dict for {name net_name} $sram_clocks {
     $pin connect $net
     $copy setLocation $pin_x $pin_y
     $copy setPlacementStatus PLACED
-    lappend copies [list $name $copy $best]
+
+    # The head buffer drives the wire from the tree to the copy
+    set head [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_head_$index]
+    set head_net [odb::dbNet_create $block clknet_sram_head_$index]
+    $head_net setSigType CLOCK
+    [$copy findITerm A] disconnect
+    [$head findITerm A] connect [input_net $leaf_buffer]
+    [$head findITerm Y] connect $head_net
+    [$copy findITerm A] connect $head_net
+    $head setPlacementStatus PLACED
+    lappend copies [list $name $head $best]
     incr index
 }
 
-for {set round 0} {$round < 4} {incr round} {
+# The copy stands at the SRAM's clock pin, and a head buffer beside the tree
+# buffer that feeds it drives the wire between the two, so that neither the
+# tree's net nor the copy sees a long branch. The head moves up one level at
+# a time until the SRAM leads by lead_ps, and BUFx2 stages ahead of it then
+# take back what it leads by beyond that.
+proc place_head {head} {
+    set upper [driver_of [input_net $head]]
+    if {$upper ne ""} { $head setLocation {*}[[$upper getInst] getLocation] }
+}
+foreach entry $copies { place_head [lindex $entry 1] }
+for {set round 0} {$round < 16} {incr round} {
     estimate_parasitics -placement
     set moved 0
     foreach entry $copies {
-        lassign $entry name copy leaf
+        lassign $entry name head leaf
         set sram  [get_property [get_pins $name/clk] arrival_max_rise]
         set peers [mean_arrival [registers_on $leaf]]
-        set feed  [input_net $copy]
+        set feed  [input_net $head]
         set upper [driver_of $feed]
         set ahead [expr {$peers - $sram}]
         if {$ahead < $lead_ps && $upper ne "" && [is_tree_buffer [$upper getInst]] && [input_net [$upper getInst]] ne ""} {
-            [$copy findITerm A] disconnect
-            [$copy findITerm A] connect [input_net [$upper getInst]]
+            [$head findITerm A] disconnect
+            [$head findITerm A] connect [input_net [$upper getInst]]
+            place_head $head
             incr moved
         }
     }
     if {!$moved} break
 }
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_repair_constraints
+proc sram_lead {name leaf} {
+    return [expr {[mean_arrival [registers_on $leaf]] - [get_property [get_pins $name/clk] arrival_max_rise]}]
+}
+proc sram_input_slack {name} {
+    set worst 1e9
+    foreach pin [get_pins $name/*_in*] {
+        set value [get_property $pin slack_max]
+        if {[string is double -strict $value] && $value < $worst} { set worst $value }
+    }
+    return $worst
+}
 foreach entry $copies {
-    lassign $entry name copy leaf
+    lassign $entry name head leaf
+    set count [expr {int(floor(([sram_lead $name $leaf] - $lead_ps) / $stage_ps))}]
+    if {$count > 0} { delay_pin [$head findITerm A] $count clkbal_sram_[$head getName] }
+    set index 0
+    estimate_parasitics -placement
+    while {[sram_input_slack $name] < $setup_floor_ps && [sram_lead $name $leaf] - $stage_ps >= $min_lead_ps} {
+        delay_pin [$head findITerm A] 1 clkbal_sram_setup_[$head getName]_$index
+        incr index
+        estimate_parasitics -placement
+    }
+}
+estimate_parasitics -placement
+foreach entry $copies {
+    lassign $entry name head leaf
     set ahead [expr {[mean_arrival [registers_on $leaf]] - [get_property [get_pins $name/clk] arrival_max_rise]}]
-    puts [format "cts: %s clk from %s on %s, %.1f ps ahead of its leaf %s" $name [$copy getName] \
-        [[input_net $copy] getName] $ahead [$leaf getName]]
+    puts [format "cts: %s clk from %s on %s, %.1f ps ahead of its leaf %s, input setup slack %.1f ps" $name \
+        [$head getName] [[input_net $head] getName] $ahead [$leaf getName] [sram_input_slack $name]]
 }
 global_connect
 
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length 80
 report_clock_skew -digits 1 > [stage_report cts_skew_before_repair.rpt]
 
 # ----------------------------------------------------------------------------

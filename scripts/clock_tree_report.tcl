@@ -119,6 +119,13 @@ foreach clock [all_clocks] {
         if {![string is double -strict $value] || abs($value) > 1e6} { fail "$name has no arrival at $sink" }
         lappend latencies $value
     }
+    set register_latencies {}
+    foreach sink $sinks value $latencies {
+        set sink_inst [[ord::get_db_block] findInst [file dirname $sink]]
+        if {![[$sink_inst getMaster] isBlock]} { lappend register_latencies $value }
+    }
+    set register_latencies [lsort -real $register_latencies]
+    set register_skew [expr {[lindex $register_latencies end] - [lindex $register_latencies 0]}]
     set latencies [lsort -real $latencies]
     set earliest [lindex $latencies 0]
     set latest   [lindex $latencies end]
@@ -136,8 +143,8 @@ foreach clock [all_clocks] {
         }
         if {$limit ne "" && $slew > $limit} { lappend over [format "%s %s %.1f ps" $name $pin $slew] }
     }
-    lappend lines [format "%-8s %-6s %-3s sinks %6d  pins %6d  insertion %6.1f %6.1f %6.1f ps  skew %6.1f ps  slew %6.1f ps at %s  limit %s" \
-        $name $mode $corner [llength $sinks] [llength $pins] $earliest $mean $latest [expr {$latest - $earliest}] \
+    lappend lines [format "%-8s %-6s %-3s sinks %6d  pins %6d  insertion %6.1f %6.1f %6.1f ps  skew %6.1f ps, registers %6.1f ps  slew %6.1f ps at %s  limit %s" \
+        $name $mode $corner [llength $sinks] [llength $pins] $earliest $mean $latest [expr {$latest - $earliest}] $register_skew \
         $worst $worst_pin [expr {$limit eq "" ? "none" : "$limit ps"}]]
 }
 
