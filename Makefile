@@ -281,7 +281,8 @@ check-stack-final: $(FINAL_ODB) $(FINAL_STEM).gds
 selftests: check-stack-selftest check-floorplan-selftest layout-selftests
 
 # The grid report reads the IR drop from the sign-off run's report.
-layout-checks: check-stack-final check-clock-tree check-vt check-utilization check-scan check-reset-x check-grid
+layout-checks: check-stack-final check-clock-tree check-vt check-utilization check-scan check-reset-x check-grid \
+               report-hold-buffers report-worst-paths
 
 signoff: signoff-inputs
 	@status=0; \

@@ -459,15 +459,59 @@ third on M6 and to a half on M7.
 The vias between M6 and M7 use a cut pitch of 0.078 um, since the deck's V6 spacing is wider than the grid tool's
 default array. The SRAMs' M4 supply pins are reached by the M5 straps of a macro grid.
 
+The drop depends on how densely the SoC feeds the straps, so the sign-off's IR check was also run with two sparser
+feeds on the same layout and power (``make ir-bounds``). The 100 um lattice keeps every other point of the sign-off
+lattice in both directions. The edge feed lands each rail on the lower end of every M7 strap, on the upper end of
+every strap that reaches the top of the long arm, and every 5.4 um along the rail's leftmost strap, and leaves the
+right edge of the short arm and the notch edges unfed. The figures for the final layout of run 011 are given in the
+following table. The check judges the drop against the typical corner's 0.7 V, at the workload's 40.9 mW. The share
+of 0.63 V divides the same drop by the slow corner's supply, and the slow corner itself was not analysed.
+
+==================== ==== ====== ======= ======== ========= =========
+Feed                 Rail Points Drop    Of 0.7 V Of 0.63 V Within 3%
+==================== ==== ====== ======= ======== ========= =========
+50 um lattice        VDD  12     15.3 mV 2.19%    2.43%     Yes
+50 um lattice        VSS  12     14.6 mV 2.08%    2.31%     Yes
+100 um lattice       VDD  5      29.6 mV 4.23%    4.70%     No
+100 um lattice       VSS  5      29.8 mV 4.25%    4.73%     No
+Edge                 VDD  87     22.1 mV 3.16%    3.51%     No
+Edge                 VSS  89     21.1 mV 3.02%    3.36%     No
+==================== ==== ====== ======= ======== ========= =========
+
+The 50 um lattice is the sign-off feed. With either lattice the worst drop lies at the SRAMs, and with the edge feed
+at the upper right corner of the short arm, which is farthest from the fed edges.
+
 Clock trees
 ===========
 
 Each clock has its own tree from its bottom-edge pin, built at the slow corner with M5 wire parasitics for clock nets.
-Because paths between ``clk_pix`` and ``clk_axil`` are synchronous, the two trees are balanced to the same insertion
-delay. The SRAM clock pins are disconnected before the tree is built and hung on the register tree of their
-neighbours afterwards, so that they are clocked with the flip-flops that they exchange data with. Clock gates (ICG)
-cover every register bank with a load enable, with ``scan_en`` on their test enable. Vt is LVT, with SLVT only where
-timing repair needs it, at most 28% of cells.
+Clock gates (ICG) cover every register bank with a load enable, with ``scan_en`` on their test enable. Vt is LVT,
+with SLVT only where timing repair needs it, at most 28% of cells.
+
+The tree builder balances the branches behind the clock gates against the free tree only coarsely. On the layout of
+run 011 the register groups of ``clk_pix`` behind one gate or on one free leaf spread over 130 ps at the slow corner,
+and the register skew was 124 ps. The clock-tree stage therefore works in three steps after the build.
+
+1. Each clock gate takes the size, from ICGx1 to ICGx5, that gives its registers the earliest arrival. Synthesis maps
+   every gate to ICGx1, which drives a gated subtree of up to 16 buffers.
+2. Each register group (the registers behind one gate, or on one free leaf net) that arrives early gets BUFx2 stages
+   ahead of its gate or leaf buffer, up to the arrival of the 80th percentile of its clock's registers. Late groups
+   are left as they are. Three rounds are run, each on fresh estimates.
+3. Because paths between ``clk_pix`` and ``clk_axil`` are synchronous, the earlier of the two trees gets BUFx12f
+   stages at its root until their registers meet on average.
+
+The SRAM clock pins are disconnected before the build and hung on the register tree afterwards. Each SRAM gets a copy
+of the leaf buffer nearest its clock pin, placed at the pin, and a head buffer beside the tree buffer that feeds it,
+so that neither the tree's net nor the copy drives a long branch. The SRAM inputs need 50 ps of hold, which took most
+of the hold buffers of earlier layouts. The head is therefore moved up the tree until the SRAM is clocked 100 ps
+ahead of the registers of its leaf, and BUFx2 stages take back any lead beyond that. An SRAM whose inputs then have
+less than 30 ps of setup slack gives lead back in steps, down to 40 ps. Clock wires longer than 80 um get a buffer.
+
+The clock-path slew limit is 80 ps in both modes (``set_max_transition -clock_path``). It is the sign-off's
+typical-corner bar of 60 ps at the clock pins, scaled by the slow-to-typical delay ratio of the clock trees, which was
+1.32 to 1.33 for the insertion delay of all three trees on the layout of run 011. The limit holds at every pin of
+every tree at the slow corner, and the project's clock-tree report reads the slew at each of those pins in every mode
+and corner on the final layout and fails where one is over.
 
 Scan and test
 =============
@@ -490,6 +534,16 @@ RTL freeze
 ==========
 
 The RTL is frozen from commit ca0ed79 on, with the outline of section Outline. From here on an RTL change needs a
-reason from a report, a review or a failing test, and its commit names it. One such change followed: commit 0ed83d3
-took the blender's take of the first sample out of the sequencer's hold, for a 13.6 ps setup miss at run 010's global
-route.
+reason from a report, a review or a failing test, and its commit names it. The changes since are given in the
+following table.
+
+======= ==================================================================== ==========================================
+Commit  Change                                                               Reason
+======= ==================================================================== ==========================================
+0ed83d3 The blender's take of the first sample leaves the sequencer's hold    13.6 ps setup miss at run 010's global
+                                                                             route
+eb3968d The AXI4-Lite readies and valids are gated with the register          Design review, outputs at reset assertion
+        domain's reset synchronizer
+be56de4 The parser raises OBJ_ERROR on an abort in the cycle of a commit      Bench run ``reset_fab``, commit-point
+        point                                                                sweep
+======= ==================================================================== ==========================================

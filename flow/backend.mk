@@ -242,6 +242,44 @@ check-reset-x: $(CHECKED_ODB) $(MODELS_DIR)/primitives.v scripts/reset_xcheck.py
 	    --models $(SIM_MODELS) --top $(DESIGN_TOP) --work $(SIM_DIR)/reset_xcheck
 
 # ----------------------------------------------------------------------------
+# Hold buffers and worst paths of the final layout
+# ----------------------------------------------------------------------------
+
+# The stage checkpoints tell which stage added each hold buffer.
+CHECKED_TREE_ODB   ?= $(CTS_ODB)
+CHECKED_GROUTE_ODB ?= $(GRT_ODB)
+CHECKED_ROUTED_ODB ?= $(ROUTED_ODB)
+HOLD_REPORT        ?= $(BACKEND_REPORTS)/hold_buffers.rst
+PATHS_REPORT       ?= $(BACKEND_REPORTS)/worst_paths.rst
+PATHS_RUNS         := func:SS shift:SS func:FF shift:FF
+
+.PHONY: report-hold-buffers report-worst-paths
+
+report-hold-buffers: $(CHECKED_SPEF)
+	@mkdir -p $(CHECKS_DIR)
+	@$(check_env) CHECK_LIBS="$(LIBS_FAST)" CHECK_SPEF=$(CHECKED_SPEF) HOLD_REPORT=$(HOLD_REPORT) \
+	    CHECK_TREE_ODB=$(CHECKED_TREE_ODB) CHECK_GROUTE_ODB=$(CHECKED_GROUTE_ODB) CHECK_ROUTED_ODB=$(CHECKED_ROUTED_ODB) \
+	    $(check_openroad) scripts/hold_buffer_classes.tcl > $(CHECKS_DIR)/hold_buffers.log 2>&1; status=$$?; \
+	    grep -E "^(Class +Tree|(SRAM input|scan link|gated/free branch|clk_pix/clk_axil crossing|other|Total) +[0-9])|^(unclassified|HOLD)" $(CHECKS_DIR)/hold_buffers.log \
+	    || { tail -n 20 $(CHECKS_DIR)/hold_buffers.log; status=1; }; exit $$status
+
+# Setup at SS and hold at FF, each mode and corner in a session of its own,
+# gathered into one file for the run record
+report-worst-paths: $(CHECKED_SPEF)
+	@mkdir -p $(CHECKS_DIR) $(dir $(PATHS_REPORT)); rm -f $(PATHS_REPORT); failed=0; \
+	for run in $(PATHS_RUNS); do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    case $$corner in SS) libs="$(LIBS_SLOW)";; *) libs="$(LIBS_FAST)";; esac; \
+	    log=$(CHECKS_DIR)/worst_paths_$${mode}_$${corner}.log; \
+	    part=$(basename $(PATHS_REPORT))_$${mode}_$${corner}.rst; \
+	    if $(check_env) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_SPEF=$(CHECKED_SPEF) \
+	        PATHS_REPORT=$$part $(check_openroad) scripts/worst_paths.tcl > $$log 2>&1; then \
+	        cat $$part >> $(PATHS_REPORT); \
+	    else failed=1; fi; \
+	    grep -E "^(PATHS|note)" $$log || { tail -n 20 $$log; failed=1; }; \
+	done; exit $$failed
+
+# ----------------------------------------------------------------------------
 # Self-tests: each layout check must fail on a bad input
 # ----------------------------------------------------------------------------
 
@@ -252,16 +290,16 @@ BAD_LAYOUT    = mkdir -p $(SELFTEST_DIR) && BAD_KIND=$(1) BAD_IN=$(FINAL_ODB) BA
 
 # $(call expect_failure,make arguments,name,line that the failure prints)
 expect_failure = @mkdir -p $(SELFTEST_DIR); \
-    if $(MAKE) --no-print-directory $(1) > $(SELFTEST_DIR)/$(2).log 2>&1; then \
+    if $(MAKE) --no-print-directory $(1) CHECKS_DIR=$(SELFTEST_DIR)/$(2) > $(SELFTEST_DIR)/$(2).log 2>&1; then \
         tail -n 20 $(SELFTEST_DIR)/$(2).log; echo "SELFTEST FAIL: $(2) passed on its bad input"; exit 1; fi; \
     grep -E "$(3)" $(SELFTEST_DIR)/$(2).log | head -n 3; \
     echo "SELFTEST PASS: $(2) failed on its bad input, as it must"
 
 .PHONY: layout-selftests check-vt-selftest check-utilization-selftest check-grid-selftest \
-        check-scan-selftest check-reset-x-selftest check-clock-tree-selftest
+        check-scan-selftest check-reset-x-selftest check-clock-tree-selftest report-hold-buffers-selftest
 
 layout-selftests: check-vt-selftest check-utilization-selftest check-grid-selftest check-scan-selftest \
-                  check-reset-x-selftest check-clock-tree-selftest
+                  check-reset-x-selftest check-clock-tree-selftest report-hold-buffers-selftest
 
 # Every third LVT cell swapped for SLVT
 check-vt-selftest: $(FINAL_ODB)
@@ -298,12 +336,42 @@ check-clock-tree-selftest: $(FINAL_STEM).spef
 	@echo 'set_max_transition 30 -clock_path [all_clocks]' >> $(SELFTEST_DIR)/constraints/spu.sdc
 	$(call expect_failure,check-clock-tree CHECK_CONSTRAINTS=$(SELFTEST_DIR)/constraints CHECK_MODES=func CHECK_CORNERS=SS,check-clock-tree,CLOCKS FAIL)
 
+# One hold buffer's loads moved onto its input net, so that it serves no path
+report-hold-buffers-selftest: $(FINAL_STEM).spef
+	@$(call BAD_LAYOUT,hold,$(SELFTEST_DIR)/bad_hold.odb)
+	$(call expect_failure,report-hold-buffers CHECKED_ODB=$(SELFTEST_DIR)/bad_hold.odb \
+	    HOLD_REPORT=$(SELFTEST_DIR)/bad_hold_buffers.rst,report-hold-buffers,HOLD FAIL)
+
 # ----------------------------------------------------------------------------
 # Supply landing points for the IR analysis
 # ----------------------------------------------------------------------------
 
 power-sources: $(PLACED_ODB)
 	@CHECK_ODB=$(PLACED_ODB) $(check_openroad) scripts/power_sources.tcl 2>&1 | sed -n '/^\[power\]/,$$p'
+
+# IR drop of two sparser feeds beside the sign-off figure, on the final
+# layout as built. Each feed's points are written again into its file under
+# signoff/ before its run. A drop over the limit fails that run but still
+# goes into the table; a missing figure fails the target.
+IR_BOUNDS_OUT ?= build/signoff/ir_bounds
+IR_FEEDS      := pitch100:POWER_PITCH_UM=100 edge:POWER_FEED=edge
+SLOW_SUPPLY_V := 0.63
+ir_feed_names  = $(foreach entry,$(IR_FEEDS),$(firstword $(subst :, ,$(entry))))
+
+.PHONY: ir-bounds
+ir-bounds:
+	@mkdir -p $(IR_BOUNDS_OUT); \
+	for entry in $(IR_FEEDS); do \
+	    feed=$${entry%%:*}; \
+	    env CHECK_ODB=$(FINAL_ODB) POWER_OUT=signoff/spu_ir_$$feed.toml $${entry#*:} \
+	        $(check_openroad) scripts/power_sources.tcl > $(IR_BOUNDS_OUT)/$$feed.sources.log 2>&1 \
+	        || { tail -n 5 $(IR_BOUNDS_OUT)/$$feed.sources.log; exit 1; }; \
+	    taskset -c $(CPU_LIST) signoff run signoff/spu_ir.toml --only ir -j $(THREADS) -D feed=$$feed \
+	        -D flow=$(FLOW_BUILD) -D backend=$(BACKEND_BUILD) --out $(IR_BOUNDS_OUT)/$$feed > $(IR_BOUNDS_OUT)/$$feed.log 2>&1; \
+	    echo "$$feed: $$(tail -n 1 $(IR_BOUNDS_OUT)/$$feed.log), log $(IR_BOUNDS_OUT)/$$feed.log"; \
+	done
+	tclsh scripts/ir_bounds.tcl $(SLOW_SUPPLY_V) pitch50=$(patsubst %/,%,$(dir $(SIGNOFF_REPORT))) \
+	    $(foreach feed,$(ir_feed_names),$(feed)=$(IR_BOUNDS_OUT)/$(feed)) | tee $(IR_BOUNDS_OUT)/ir_bounds.txt
 
 # ----------------------------------------------------------------------------
 # A script of one's own on a stage database, with the stages' settings:

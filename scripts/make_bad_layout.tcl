@@ -4,6 +4,7 @@
 
 # BAD_KIND vt:   every third LVT standard cell swapped for its SLVT twin
 # BAD_KIND util: one scan flop moved into the notch
+# BAD_KIND hold: one hold buffer's loads moved onto its input net
 # Reads BAD_IN and writes BAD_OUT. The copies serve only to show that the
 # checks fail; they are never routed or signed off.
 
@@ -35,6 +36,28 @@ switch $::env(BAD_KIND) {
             $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
             puts "moved [$inst getName] into the notch"
             break
+        }
+    }
+    hold {
+        set moved ""
+        foreach inst [$block getInsts] {
+            if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+            set input [[$inst findITerm A] getNet]
+            set output [[$inst findITerm Y] getNet]
+            if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} continue
+            set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {![llength $loads]} continue
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $input
+            }
+            set moved [$inst getName]
+            puts "moved the loads of $moved onto its input net [$input getName]"
+            break
+        }
+        if {$moved eq ""} {
+            puts stderr "make_bad_layout: no hold buffer with loads found"
+            exit 1
         }
     }
     default {
