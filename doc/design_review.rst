@@ -77,8 +77,8 @@ C4    Skew between the ``clk_pix`` and ``clk_axil`` A maximum port-to-port skew 
 C5    A pixel reset between objects discards the    An in-object bit in ``clk_fab``, reset only   Bench run ``reset_pix``
       next complete object.                         by ``rst_fab_n``, decides whether beats are
                                                     discarded after a pixel reset.
-C6    Palette writes in vertical blanking miss the  A palette write before the first window line Bench run ``palette``
-      first pixels of the next frame.               of a frame rebuilds that line.
+C6    Palette writes in vertical blanking miss the  A palette write before the first window       Bench run ``palette``
+      first pixels of the next frame.               line of a frame rebuilds that line.
 ===== ============================================= ============================================= ==============================
 
 Changes after the review

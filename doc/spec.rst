@@ -78,26 +78,26 @@ graphics FIFO until the blender mixes it into the video.
 
 The units are given in the following table, with the planned cell counts at ``H_TAPS`` = 4.
 
-====================== ========== ======================================================================= =========
-Module                 Clock      Function                                                                Cells
-====================== ========== ======================================================================= =========
-spu_axis_rx            clk_fab    AXI4-Stream slave, object tracking, discard after a pixel reset          300
-spu_stream_fifo        both       Eight words of 129 bits, Gray pointers, into clk_pix                    2,700
-spu_obj_buf            clk_pix    Two 256x128 object buffers in ping-pong, word stream to the parser        800
-spu_parser             clk_pix    32-byte window, two codes per cycle, line and object bounds             3,500
-spu_expander           clk_pix    Codes into 16-index words, one word per cycle                           2,500
-spu_line_buf           clk_pix    Three 256x128 line buffers rotating by source line                        800
-spu_scale_ctrl         clk_pix    Output line and sample sequencer, realignment, FIFO credit               1,000
-spu_tap_window (x2)    clk_pix    Word register, index select, palette address, H_TAPS window            2,400
-spu_palette            both       Two 256x32 palettes, premultiplying write path, write handshake            600
-spu_coef               clk_axil   32 phases x H_TAPS coefficients of 10 bits in flip-flops               3,000
-spu_hscale (x2)        clk_pix    H_TAPS x 4 products of 8 by 10 bits, pipelined sum                     10,000
-spu_vscale             clk_pix    Two-tap filter with 6-bit weight per component                         1,200
-spu_gfx_fifo           clk_pix    16 tagged samples between scaler and blender                            1,200
-spu_blend              clk_pix    Video pipeline, sample pop and realignment, blend, port registers       2,500
-spu_position           clk_pix    Video position, commit point, active settings, event toggles            1,500
-spu_regs               clk_axil   AXI4-Lite slave, register file, staged settings, interrupt              2,500
-====================== ========== ======================================================================= =========
+====================== ========== =========================================================================== =========
+Module                 Clock      Function                                                                    Cells
+====================== ========== =========================================================================== =========
+spu_axis_rx            clk_fab    AXI4-Stream slave, object tracking, discard after a pixel reset             300
+spu_stream_fifo        both       Eight words of 129 bits, Gray pointers, into clk_pix                        2,700
+spu_obj_buf            clk_pix    Two 256x128 object buffers in ping-pong, word stream to the parser          800
+spu_parser             clk_pix    32-byte window, two codes per cycle, line and object bounds                 3,500
+spu_expander           clk_pix    Codes into 16-index words, one word per cycle                               2,500
+spu_line_buf           clk_pix    Three 256x128 line buffers rotating by source line                          800
+spu_scale_ctrl         clk_pix    Output line and sample sequencer, realignment, FIFO credit                  1,000
+spu_tap_window (x2)    clk_pix    Word register, index select, palette address, H_TAPS window                 2,400
+spu_palette            both       Two 256x32 palettes, premultiplying write path, write handshake             600
+spu_coef               clk_axil   32 phases x H_TAPS coefficients of 10 bits in flip-flops                    3,000
+spu_hscale (x2)        clk_pix    H_TAPS x 4 products of 8 by 10 bits, pipelined sum                          10,000
+spu_vscale             clk_pix    Two-tap filter with 6-bit weight per component                              1,200
+spu_gfx_fifo           clk_pix    16 tagged samples between scaler and blender                                1,200
+spu_blend              clk_pix    Video pipeline, sample pop and realignment, blend, port registers           2,500
+spu_position           clk_pix    Video position, commit point, active settings, event toggles                1,500
+spu_regs               clk_axil   AXI4-Lite slave, register file, staged settings, interrupt                  2,500
+====================== ========== =========================================================================== =========
 
 Horizontal taps
 ---------------
@@ -537,13 +537,13 @@ The RTL is frozen from commit ca0ed79 on, with the outline of section Outline. F
 reason from a report, a review or a failing test, and its commit names it. The changes since are given in the
 following table.
 
-======= ==================================================================== ==========================================
-Commit  Change                                                               Reason
-======= ==================================================================== ==========================================
-0ed83d3 The blender's take of the first sample leaves the sequencer's hold    13.6 ps setup miss at run 010's global
-                                                                             route
-eb3968d The AXI4-Lite readies and valids are gated with the register          Design review, outputs at reset assertion
-        domain's reset synchronizer
-be56de4 The parser raises OBJ_ERROR on an abort in the cycle of a commit      Bench run ``reset_fab``, commit-point
-        point                                                                sweep
-======= ==================================================================== ==========================================
+======= ================================================== ====================================
+Commit  Change                                             Reason
+======= ================================================== ====================================
+0ed83d3 The blender's take of the first sample leaves      13.6 ps setup miss at run 010's
+        the sequencer's hold                               global route
+eb3968d The AXI4-Lite readies and valids are gated with    Design review, outputs at reset
+        the register domain's reset synchronizer           assertion
+be56de4 The parser raises OBJ_ERROR on an abort in the     Bench run ``reset_fab``,
+        cycle of a commit point                            commit-point sweep
+======= ================================================== ====================================
