@@ -59,28 +59,151 @@ VSS  14.6 mV    69% of 21.0 mV   6.4 mV        77% of 18.9 mV    4.3 mV
 Outline and routing
 ===================
 
-The block is L-shaped. The upper-right quarter of its bounding box is notched for the HDMI transmitter's link layer and
-holds no cell, pin, strap or wire of the block on any layer. The block uses M1 to M7. M8 and M9 do not exist in the
-reduced stack. The SoC's own M7 routing must avoid the block, whose M7 carries signals and straps.
+The block is L-shaped. Its bounding box is 139.32 um wide and 278.64 um high, and the upper-right quarter of the box
+is notched for the HDMI transmitter's link layer. The notch holds no cell, pin, strap, wire or obstruction of the block
+on any layer. The block uses M1 to M7. M8 and M9 do not exist in the reduced stack. The SoC's own M7 routing must avoid
+the block, whose M7 carries signals and straps.
 
-Video pins are on the left edge, and stream, register, clock, reset and test pins on the bottom edge. The notch edges
-carry no pin.
+The parts of the bounding box are given in the following table, in micrometres from the block's lower left corner.
+
+=================== ======= ======= ======= =======
+Part                x0      y0      x1      y1
+=================== ======= ======= ======= =======
+Lower half          0.00    0.00    139.32  139.32
+Upper left arm      0.00    139.32  69.66   278.64
+Notch               69.66   139.32  139.32  278.64
+=================== ======= ======= ======= =======
+
+The technology of the reduced stack has no OVERLAP layer, because the kit's technology LEF leaves that layer's
+definition out and the reduced stack removes layers without adding any. The LEF abstract therefore cannot draw the L as
+an outline polygon. Its SIZE is the whole bounding box, and the L shows as the obstructions, which cover the lower half
+and the upper left arm on M1 to M7 and leave the notch empty.
+
+A floorplanner that reads the abstract takes the whole box as the block's footprint, so the SoC floorplan must free the
+notch itself. With the installed OpenROAD, a hard macro placed in the notch passes check_placement beside the block,
+and SoC routing can cross the notch on every layer, since the abstract has no obstruction there. The detailed placer
+keeps standard cells out of the block's whole box (a cell placed in the notch was moved to the box's right edge), so
+the link layer must enter the notch as a hard macro or a partition with an abstract of its own. The SoC's placement
+blockages and keep-outs around the block must be drawn on the L, not on the box.
+
+Pins
+====
+
+Video pins are on the left edge, on M6, and stream, register, clock, reset, test and scan pins on the bottom edge, on
+M5. The notch edges carry no pin. The supply pins are the VDD and VSS straps on M7 over the whole L. On its own layer,
+the obstruction stops at the layer's minimum spacing from every pin, so that a wire from outside the block reaches the
+pin without a spacing error, and the straps are open for the SoC's supply connections.
+
+.. include:: integration_pins.rst
 
 Hand-off views
 ==============
 
-The block is delivered as the views given in the following table, all built by ``make views`` from the repository.
+The block is delivered as the views given in the following table. ``make views`` builds all of them into
+``build/backend/views`` from the final layout. ``make views-commit`` runs the views' checks and copies the text views
+that integration reads into ``views/`` of the repository. Each committed view starts with a comment that names the
+script that wrote it, and holds no date or commit, so that sign-off can compare the committed views with those just
+built.
 
-================ ====================================================================================
-View             Content
-================ ====================================================================================
-GDS              Final layout, cells as instances, the SRAMs as the kit's fakeram abstracts
-LEF              Abstract with pins, obstructions and the notch
-Liberty          Timing model for each of the SS, TT and FF corners
-Verilog          Final netlist with scan chains
-SPEF             Extracted parasitics for each corner
-SDC              Constraints for the ``func`` and ``shift`` modes
-================ ====================================================================================
+========================= =================================== ===================== =====================
+View                      File                                Corner and mode       Committed
+========================= =================================== ===================== =====================
+LEF abstract              ``spu.lef``                         All                   Yes
+Timing model, late        ``spu_MODE_CORNER.lib``             Each of the six       Yes
+Timing model, early       ``spu_MODE_CORNER_early.lib``       Each of the six       Yes
+Constraints               ``spu_func.sdc``, ``spu_shift.sdc`` Each mode             Yes
+GDS                       ``spu.gds``                         All                   No
+Netlist                   ``spu.v``                           All                   No
+Parasitics                ``spu_SS.spef``, ``spu_TT.spef``,   Each corner           No
+                          ``spu_FF.spef``
+========================= =================================== ===================== =====================
+
+MODE is ``func`` or ``shift`` and CORNER is ``SS``, ``TT`` or ``FF``, the kit's corners as its Liberty gives them (SS
+at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C). The constraints of each mode hold the port budgets
+resolved to delays against a register of the built clock tree, so they stand without the project's procedures. The
+GDS, the netlist and the parasitics are built from the repository but not committed.
+
+Parasitics
+==========
+
+The SS, TT and FF parasitics files are copies of one extraction, because the kit has one set of extraction rules. The
+block's timing therefore uses the same RC at every corner, in the flow and in sign-off alike, and slow and fast RC are
+not separate extractions. The variation of the interconnect is covered instead by the constraints, which derate
+every net delay by 5%, late and early, at every corner, as they derate cell delays.
+
+Timing models
+=============
+
+Each mode has a late and an early timing model at each corner, written by OpenROAD's ``write_timing_model`` from the
+final layout and its parasitics, with one corner loaded in each session. Both carry the same setup and hold arcs at
+the inputs and the clock trees' insertion delays at the clock pins. They differ in the clock-to-output arcs, where the
+late model gives the latest arrival at each output, for setup analysis, and the early model the earliest, for hold
+analysis. The SoC reads them as a pair at each corner, in OpenSTA for example with ``read_liberty -max spu_func_SS.lib``
+and ``read_liberty -min spu_func_SS_early.lib``.
+
+The models' arcs start at the block's pins. The constraints drive every input with ``BUFx2_ASAP7_75t_L``, and that
+cell's delay would enter every arc and be counted again by the SoC's own drivers and clock tree, so the models are
+written without it. Each input keeps the slew that the cell gives it in the layout, which sets the first stage's delay
+inside the block. The models hold no derate and no clock uncertainty, and the SoC applies its own to the block's arcs.
+The shift models time the registers behind the clock gates with ``scan_en`` held on the scan flops alone, because
+OpenSTA passes no clock edge through a clock gate whose SE pin is held at 1.
+
+``write_timing_model`` writes one clock-to-output table for each output, which holds the latest arrival at the pin's own
+load and extends it along the load axis by the driving cell's delay into a lumped load. Because the pin's wire shields
+an external load from the driving cell, the table read late at the constraints' load of 5 fF, by 5.5 to 9.6 ps at SS in
+run 011, and it held the latest arrival only, so that the earliest arrival at ``s_axis_tready`` lay 188 ps before it at
+SS. The flow therefore moves each table so that it meets the arrival of the layout at 5 fF, the latest in the late model
+and the earliest in the early model, and keeps the table's slope along the load axis.
+
+The models are checked against flat timing of the final layout at every corner and mode by ``make view-checks``. The
+check times the layout with its parasitics and the mode's constraints, and the model in a wrapper with the same
+constraints, both without derates. It compares setup and hold at the inputs and the latest and earliest clock-to-output
+at the outputs, for the ports given in the following table.
+
+=================== ======================================================================================
+Interface           Ports
+=================== ======================================================================================
+Video in            ``vid_in_valid``, ``vid_in_sof``, ``vid_in_eol``, ``vid_in_y[0]``, ``vid_in_cb[5]``,
+                    ``vid_in_cr[9]``
+Video out           ``vid_out_valid``, ``vid_out_sof``, ``vid_out_eol``, ``vid_out_y[0]``, ``vid_out_cb[5]``,
+                    ``vid_out_cr[9]``
+Stream              ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tdata[0]``, ``s_axis_tdata[127]``,
+                    ``s_axis_tready``
+Registers           ``s_axil_awvalid``, ``s_axil_awaddr[2]``, ``s_axil_wvalid``, ``s_axil_wdata[0]``,
+                    ``s_axil_wdata[31]``, ``s_axil_wstrb[3]``, ``s_axil_bready``, ``s_axil_arvalid``,
+                    ``s_axil_araddr[11]``, ``s_axil_rready``, ``s_axil_awready``, ``s_axil_wready``,
+                    ``s_axil_bvalid``, ``s_axil_arready``, ``s_axil_rvalid``, ``s_axil_rdata[0]``,
+                    ``s_axil_rdata[31]``
+Interrupt           ``irq``
+Scan                ``scan_in[0]``, ``scan_in[15]``, ``scan_out[0]``, ``scan_out[15]``
+=================== ======================================================================================
+
+Setup and hold must agree with flat timing within 6 ps, and clock-to-output within 2 ps. Both tolerances follow from
+what a Liberty model leaves out, since the check drives each input with the constraints' cell in both timings. The SoC's
+timer computes a driver's delay into an input pin from the pin's capacitance as one lumped load, while flat timing sees
+the wire inside the block as a resistive net, which shields part of that load. The difference grows with the wire
+between pin and input buffer. It is largest on the video inputs, whose pins on the left edge carry up to 11.0 fF
+(``vid_in_sof``) in run 011, where it reached 5.1 ps at SS. The clock-to-output tables meet flat timing at 5 fF, so they
+differ from it only by the same effect on the clock pins' short nets, and because a Liberty pin has one capacitance
+where flat timing takes a smaller one for the earliest arrival. That reached 1.7 ps at SS in run 011. In run 011 the
+clock-to-output figures of SS and FF lie more than 200 ps apart, the model written with the driving cell's delay inside
+its arcs missed by 27 ps at SS, and one with a setup arc scaled by 1.1 missed by 18 ps, which ``make view-selftests``
+shows. The check does not tell the two modes apart, since their arcs at these ports are equal.
+
+The largest differences of run 011 between model and flat timing, model less flat, over the ports above are given in
+the following table. The mode changes none of them.
+
+=========== ============ ============ ======================== ========================
+Corner      Setup        Hold         Clock-to-output, late    Clock-to-output, early
+=========== ============ ============ ======================== ========================
+SS          +4.2 ps      -5.1 ps      +0.2 ps                  +1.7 ps
+TT          +3.8 ps      -4.4 ps      +0.2 ps                  +1.1 ps
+FF          +3.7 ps      -4.1 ps      +0.2 ps                  +0.8 ps
+=========== ============ ============ ======================== ========================
+
+Every worst case leaves the models slightly pessimistic for setup and slightly optimistic for hold. The hold
+requirement at ``vid_in_sof`` reads up to 5.1 ps lower than flat timing's, and the earliest output change up to 1.7 ps
+later, so the SoC's hold margin on paths into the video inputs and out of the block must cover them.
 
 Test
 ====

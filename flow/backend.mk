@@ -140,13 +140,16 @@ $(BACKEND_STAMPS)/gds.sha: private STAMP_INPUTS = $(FINAL_STEM).def flow/gds.py 
 
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
+VIEW_MODELS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+                    $(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner)_early.lib))
+VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 VIEW_FILES   := $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v \
-                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef) \
-                $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+                $(VIEW_MODELS) $(VIEW_SDCS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
 
 views: $(VIEW_FILES)
 
-libs_of_corner = $(if $(filter SS,$(1)),$(LIBS_SLOW),$(if $(filter FF,$(1)),$(LIBS_FAST),$(LIBS_TYPICAL)))
+libs_of_corner   = $(if $(filter SS,$(1)),$(LIBS_SLOW),$(if $(filter FF,$(1)),$(LIBS_FAST),$(LIBS_TYPICAL)))
+VIEW_CONSTRAINTS = $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
 
 $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_STEM).gds
 	mkdir -p $(VIEWS_DIR) && cp $< $@
@@ -164,14 +167,118 @@ $(FINAL_STEM).spef: $(FINAL_ODB) flow/extract.tcl
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(FINAL_STEM).spef
 	mkdir -p $(VIEWS_DIR) && cp $< $@
 
-# Each corner's timing model is written in a session of its own.
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef flow/timing_model.tcl
-	$(call backend_stage,flow/timing_model.tcl,$(FINAL_ODB),$@,$(BACKEND_LOGS)/views_lib_$*.log,\
-	    VIEW_CORNER=$* VIEW_LIBS="$(call libs_of_corner,$*)" VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_$*.spef)
+# The slew that the constraints' driving cell gives each input, in each
+# corner, for the timing models, which leave the cell's delay out
+$(BACKEND_BUILD)/port_slews_%.tcl: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef flow/port_slews.tcl $(VIEW_CONSTRAINTS)
+	$(call backend_stage,flow/port_slews.tcl,$(FINAL_ODB),$@,$(BACKEND_LOGS)/views_slews_$*.log,\
+	    VIEW_LIBS="$(call libs_of_corner,$*)" VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_$*.spef)
+
+# Each mode's late and early timing models at each corner are written in a
+# session of its own: $(call timing_model_rule,mode,corner).
+define timing_model_rule
+$(VIEWS_DIR)/$(DESIGN_TOP)_$(1)_$(2).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(1)_$(2)_early.lib &: \
+        $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN_TOP)_$(2).spef $(BACKEND_BUILD)/port_slews_$(2).tcl \
+        flow/timing_model.tcl flow/shift_mode.tcl $(VIEW_CONSTRAINTS)
+	$$(call backend_stage,flow/timing_model.tcl,$(FINAL_ODB),$(VIEWS_DIR)/$(DESIGN_TOP)_$(1)_$(2).lib,\
+	    $(BACKEND_LOGS)/views_lib_$(1)_$(2).log,VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$$(call libs_of_corner,$(2))" \
+	    VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_$(2).spef VIEW_SLEWS=$(BACKEND_BUILD)/port_slews_$(2).tcl)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model_rule,$(mode),$(corner)))))
 
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef flow/write_constraints.tcl
 	$(call backend_stage,flow/write_constraints.tcl,$(FINAL_ODB),$@,$(BACKEND_LOGS)/views_sdc_$*.log,\
 	    VIEW_MODE=$* VIEW_LIBS="$(LIBS_SLOW)" VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef)
+
+# ----------------------------------------------------------------------------
+# Checks of the hand-off views
+# ----------------------------------------------------------------------------
+
+VIEW_CHECKS_DIR      = $(CHECKS_DIR)/views
+CHECKED_ABSTRACT    ?= $(VIEWS_DIR)/$(DESIGN_TOP).lef
+CHECKED_MODELS_DIR  ?= $(VIEWS_DIR)
+MODEL_CHECK_MODES   ?= $(VIEW_MODES)
+MODEL_CHECK_CORNERS ?= $(VIEW_CORNERS)
+
+# Tolerances on setup and hold and on clock-to-output, as the integration
+# notes derive them
+MODEL_TOLERANCE_PS        := 6
+MODEL_OUTPUT_TOLERANCE_PS := 2
+
+.PHONY: view-checks check-abstract check-timing-model views-commit
+
+view-checks: check-abstract check-timing-model
+
+# make signoff runs them with the layout checks and their self-tests.
+layout-checks: view-checks
+selftests: view-selftests
+
+check-abstract: $(CHECKED_ABSTRACT) $(VIEWS_DIR)/$(DESIGN_TOP).v
+	@mkdir -p $(VIEW_CHECKS_DIR)
+	@$(PYTHON_EXE) scripts/check_abstract.py --lef $(CHECKED_ABSTRACT) --tech $(TECH_LEF) \
+	    --netlist $(VIEWS_DIR)/$(DESIGN_TOP).v --top $(DESIGN_TOP) --width $(DIE_WIDTH_UM) \
+	    > $(VIEW_CHECKS_DIR)/abstract_$(notdir $(CHECKED_ABSTRACT)).log 2>&1; \
+	    status=$$?; cat $(VIEW_CHECKS_DIR)/abstract_$(notdir $(CHECKED_ABSTRACT)).log; exit $$status
+
+# Each model against flat timing of the final layout, in one mode and corner
+# a session; every mode and corner runs before the target fails.
+check-timing-model: $(VIEW_MODELS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
+	@mkdir -p $(VIEW_CHECKS_DIR); failed=0; \
+	for run in $(foreach mode,$(MODEL_CHECK_MODES),$(foreach corner,$(MODEL_CHECK_CORNERS),$(mode):$(corner))); do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    case $$corner in SS) libs="$(LIBS_SLOW)";; FF) libs="$(LIBS_FAST)";; *) libs="$(LIBS_TYPICAL)";; esac; \
+	    model=$(CHECKED_MODELS_DIR)/$(DESIGN_TOP)_$${mode}_$${corner}; \
+	    stem=$(VIEW_CHECKS_DIR)/model_$(notdir $(CHECKED_MODELS_DIR))_$${mode}_$${corner}; \
+	    PORT_TIMING_DESIGN=flat PORT_TIMING_OUT=$$stem.flat.tsv CHECK_MODE=$$mode CHECK_LIBS="$$libs" \
+	        CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.spef \
+	        CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) THREADS=$(THREADS) \
+	        $(check_openroad) scripts/port_timing.tcl > $$stem.flat.log 2>&1 \
+	        || { tail -n 5 $$stem.flat.log; failed=1; continue; }; \
+	    PORT_TIMING_DESIGN=model PORT_TIMING_OUT=$$stem.model.tsv CHECK_MODE=$$mode CHECK_LIBS="$$libs" \
+	        MODEL_LIB=$$model.lib MODEL_EARLY_LIB=$${model}_early.lib CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) \
+	        taskset -c $(CPU_LIST) sta -threads $(THREADS) -no_init -exit scripts/port_timing.tcl > $$stem.model.log 2>&1 \
+	        || { tail -n 5 $$stem.model.log; failed=1; continue; }; \
+	    $(PYTHON_EXE) scripts/check_timing_model.py --flat $$stem.flat.tsv --model $$stem.model.tsv \
+	        --tolerance $(MODEL_TOLERANCE_PS) --output-tolerance $(MODEL_OUTPUT_TOLERANCE_PS) \
+	        --label "$$mode $$corner" > $$stem.log 2>&1 || failed=1; \
+	    grep -E "^(MODEL|worst|  FAIL )" $$stem.log; \
+	done; exit $$failed
+
+# The views that integration reads, copied into the repository's views/
+# once they pass their checks
+COMMITTED_VIEWS := $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_MODELS) $(VIEW_SDCS)
+
+views-commit: $(COMMITTED_VIEWS)
+	@$(MAKE) --no-print-directory view-checks
+	mkdir -p views && cp $(COMMITTED_VIEWS) views/
+
+# The integration notes' pin list, from the abstract of the run that
+# LAYOUT_RUN names
+.PHONY: pin-table
+pin-table: $(VIEWS_DIR)/$(DESIGN_TOP).lef
+	@test -n "$(LAYOUT_RUN)" || { echo "pin-table: name the run of this layout, LAYOUT_RUN=NNN"; exit 1; }
+	$(PYTHON_EXE) scripts/pin_table.py --lef $< --run $(LAYOUT_RUN) --out doc/integration_pins.rst
+
+# Each view check must fail on a bad copy of its view.
+VIEW_SELFTEST_DIR = $(SELFTEST_DIR)/views
+BAD_VIEW = mkdir -p $(VIEW_SELFTEST_DIR) && $(PYTHON_EXE) scripts/make_bad_views.py $(1) $(2) $(3)
+
+.PHONY: view-selftests check-abstract-selftest check-timing-model-selftest
+
+view-selftests: check-abstract-selftest check-timing-model-selftest
+
+# An obstruction in the notch, and apart from that a pin on the top edge
+check-abstract-selftest: $(VIEWS_DIR)/$(DESIGN_TOP).lef
+	@$(call BAD_VIEW,notch,$<,$(VIEW_SELFTEST_DIR)/bad_notch.lef)
+	$(call expect_failure,check-abstract CHECKED_ABSTRACT=$(VIEW_SELFTEST_DIR)/bad_notch.lef,check-abstract-notch,ABSTRACT FAIL|notch)
+	@$(call BAD_VIEW,top_pin,$<,$(VIEW_SELFTEST_DIR)/bad_top_pin.lef)
+	$(call expect_failure,check-abstract CHECKED_ABSTRACT=$(VIEW_SELFTEST_DIR)/bad_top_pin.lef,check-abstract-top-pin,ABSTRACT FAIL|top)
+
+# One setup arc of the functional SS model scaled by 1.1
+check-timing-model-selftest: $(VIEWS_DIR)/$(DESIGN_TOP)_func_SS.lib
+	@mkdir -p $(VIEW_SELFTEST_DIR)/models
+	@$(call BAD_VIEW,scaled_arc,$<,$(VIEW_SELFTEST_DIR)/models/$(DESIGN_TOP)_func_SS.lib)
+	@cp $(VIEWS_DIR)/$(DESIGN_TOP)_func_SS_early.lib $(VIEW_SELFTEST_DIR)/models/
+	$(call expect_failure,check-timing-model CHECKED_MODELS_DIR=$(VIEW_SELFTEST_DIR)/models MODEL_CHECK_MODES=func MODEL_CHECK_CORNERS=SS,check-timing-model,MODEL FAIL|over)
 
 # ----------------------------------------------------------------------------
 # The project's own checks on the final layout

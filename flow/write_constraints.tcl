@@ -24,7 +24,7 @@ set body [read $source]
 close $source
 file delete $written
 set output [open $::env(STAGE_OUT) w]
-puts $output "# spu_${mode}.sdc  written by make views from constraints/spu_${mode}.sdc"
-puts $output "# and constraints/spu.sdc on the routed block; times in ps, loads in fF"
+puts $output "# spu_${mode}.sdc  written by flow/write_constraints.tcl from constraints/spu_${mode}.sdc"
+puts $output "# and constraints/spu.sdc on the final layout; times in ps, loads in fF"
 puts -nonewline $output $body
 close $output
