@@ -112,11 +112,13 @@ $(BACKEND_STAMPS)/routed.sha: $(ROUTE_ODB)
 $(BACKEND_STAMPS)/routed.sha: private STAMP_INPUTS = $(ROUTE_ODB) flow/final.tcl
 
 # The ECO times the routed database on the kit's extraction, in each corner
-# with its own parasitics, and repairs it where it misses.
+# with its own parasitics, and repairs it where it misses. Only the nets that
+# a repair round touches are routed again, and each round is extracted and
+# timed again in the stage.
 $(FINAL_ODB): $(BACKEND_STAMPS)/eco.sha
-	$(call backend_stage,flow/eco.tcl,$(ROUTED_ODB),$@,$(BACKEND_LOGS)/eco.log,RCX_RULES=$(RCX_RULES))
+	$(call backend_stage,flow/eco.tcl,$(ROUTED_ODB),$@,$(BACKEND_LOGS)/eco.log,RCX_RULES=$(RCX_RULES) ECO_LOGS=$(BACKEND_LOGS))
 $(BACKEND_STAMPS)/eco.sha: $(ROUTED_ODB)
-$(BACKEND_STAMPS)/eco.sha: private STAMP_INPUTS = $(ROUTED_ODB) flow/eco.tcl $(TIMING_INPUTS)
+$(BACKEND_STAMPS)/eco.sha: private STAMP_INPUTS = $(ROUTED_ODB) flow/eco.tcl flow/extract.tcl flow/mode_timing.tcl $(TIMING_INPUTS)
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -2,62 +2,213 @@
 # eco.tcl  Repair of the routed block on extracted parasitics
 # ============================================================================
 
-# Reads the filled, routed database, times it on the kit's extraction at
-# both corners, and repairs slew, load, setup and hold where they miss. New
-# and resized cells are legalized with the rest locked, the signal wires are
-# routed again from the updated guides, and the gaps are filled again. Where
-# nothing needs repair, the routed database is written out unchanged.
-
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
 
-set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
+set block       [ord::get_db_block]
+set stem        [file rootname $::env(STAGE_OUT)]
+set stage_start [clock seconds]
 
 # ----------------------------------------------------------------------------
-# Parasitics
+# Procedures shared by the rounds
 # ----------------------------------------------------------------------------
 
-# The kit has one set of extraction rules for every corner. Each corner
-# reads the file on its own, so fast-corner hold is timed on its own copy.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set start_spef [file rootname $::env(STAGE_OUT)]_start.spef
-write_spef $start_spef
-read_spef -corner slow $start_spef
-read_spef -corner fast $start_spef
+# Extraction reorders every wire of the database that it reads and drops the
+# router's patches. It therefore runs in a session of its own on a
+# checkpoint, so that the wires kept here are never extracted in place. The
+# kit has one set of extraction rules, and each corner reads the file on its
+# own.
+proc extract_apart {odb spef name} {
+    exec env STAGE_IN=$odb STAGE_OUT=$spef \
+        openroad -no_init -exit -threads $::env(THREADS) $::env(FLOW_DIR)/extract.tcl \
+        >& [file join $::env(ECO_LOGS) eco_extract_$name.log]
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
 
+# Worst slack in ps: slow setup, slow hold, fast setup, fast hold
+proc corner_slacks {} {
+    set slacks {}
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            lappend slacks [expr {1e12 * [sta::worst_slack_scene $corner $delay]}]
+        }
+    }
+    return $slacks
+}
+
+proc slack_line {slacks} {
+    return [format "slow setup %.1f hold %.1f, fast setup %.1f hold %.1f ps" {*}$slacks]
+}
+
+# The fanout count is left out because it crashes in this OpenSTA.
+# report_corner_slack lists the fanout violators.
+proc slew_load_violators {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Each signal net's pins, with the master and place of their cells. A net
+# whose record changes across the repair and legalization is routed again.
+proc net_pin_places {block} {
+    set places [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] {*}[$inst getLocation]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set places [$net getName] [lsort $pins]
+    }
+    return $places
+}
+
+proc destroy_wires {nets} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+# The router splits its wires on the edges of the global-routing cells. Read
+# back from the database, a wire that ends there with no extension (a short
+# M2 stub onto a scan flop's pin) leaves that pin without an access point
+# inside the router's window, and the route stops with DRT-1231 even where
+# nothing changed. Those nets are found here and routed again as well.
+proc nets_ending_on_gcell_edges {block} {
+    set grid [$block getGCellGrid]
+    set columns [dict create]
+    foreach x [$grid getGridX] {
+        dict set columns $x 1
+    }
+    set rows [dict create]
+    foreach y [$grid getGridY] {
+        dict set rows $y 1
+    }
+    set decoder [odb::dbWireDecoder]
+    set nets {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} continue
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode != $odb::dbWireDecoder_POINT_EXT} continue
+            lassign [$decoder getPoint_ext] x y extension
+            if {$extension == 0 && ([dict exists $columns $x] || [dict exists $rows $y])} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+# Signal nets of the pins and ports that the router's DRT-1231 lines name
+proc nets_without_access {block route_log} {
+    set nets {}
+    foreach line [lsearch -all -inline [split $route_log \n] *DRT-1231*] {
+        foreach word [split $line] {
+            set word [string trimright $word .,:;]
+            set net NULL
+            if {[string first / $word] > 0} {
+                set iterm [$block findITerm $word]
+                if {$iterm ne "NULL"} {
+                    set net [$iterm getNet]
+                }
+            } elseif {[set bterm [$block findBTerm $word]] ne "NULL"} {
+                set net [$bterm getNet]
+            }
+            if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+                lappend nets $net
+            }
+        }
+    }
+    return $nets
+}
+
+# ----------------------------------------------------------------------------
+# Routing settings
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Timing of the routed database
+# ----------------------------------------------------------------------------
+
+# The port constraints take their clock reference from the timing in place
+# when they are read, so they are read after the first extraction.
+set spef ${stem}_start.spef
+extract_apart $::env(STAGE_IN) $spef start
 read_repair_constraints
 report_corner_slack [stage_report eco_timing_before.rpt]
 
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+set slacks    [corner_slacks]
+set violators [slew_load_violators]
+puts "eco: routed database, [slack_line $slacks], $violators slew or load violators"
+set rounds [list [list start - - - - - - - - $slacks]]
 
 # ----------------------------------------------------------------------------
-# Repair
+# Repair rounds
 # ----------------------------------------------------------------------------
 
-global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+# Each round repairs on the last extraction, legalizes only the new and
+# resized cells, routes again only the nets whose pins changed, and is
+# extracted and timed again. Rounds end when nothing misses, when the repair
+# changes no cell, or after the third.
+set max_rounds 3
+for {set round 1} {$round <= $max_rounds} {incr round} {
+    if {$violators == 0 && [lindex [lsort -real $slacks] 0] >= 0} break
+    set round_start [clock seconds]
 
-# New cells, and cells whose master the repair changed
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-        incr changed
+    # Records before the repair
+    set masters_before [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
     }
-}
-puts "eco: $changed cells added or resized"
+    set pins_before [net_pin_places $block]
 
-if {$changed == 0} {
-    global_route -end_incremental -congestion_report_file [stage_report eco_congestion.rpt]
-    puts "eco: nothing to repair, the routed database is kept as it was"
-} else {
-    # Only new and resized cells move: the rest are locked while legalizing.
+    # Repair
+    global_route -start_incremental
+    repair_design -verbose
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+
+    # Added, resized and removed cells
+    set added   0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        if {![dict exists $masters_before $name]} {
+            incr added
+        } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+    }
+    set removed 0
+    dict for {name master} $masters_before {
+        if {[$block findInst $name] eq "NULL"} {
+            incr removed
+        }
+    }
+    puts "eco: round $round: $added cells added, $resized resized, $removed removed"
+    if {$added + $resized + $removed == 0} {
+        global_route -end_incremental -congestion_report_file [stage_report eco_congestion.rpt]
+        puts "eco: round $round: the repair changed no cell, the routing is kept"
+        break
+    }
+
+    # Legalization of new and resized cells, the rest locked
     remove_fillers
     set locked {}
     foreach inst [$block getInsts] {
@@ -71,37 +222,68 @@ if {$changed == 0} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+
+    # Wires of nets whose pins were added, resized or moved
+    set pins_after [net_pin_places $block]
+    set touched {}
+    dict for {name pins} $pins_after {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            lappend touched [$block findNet $name]
+        }
+    }
+    destroy_wires $touched
+    set edge_nets [nets_ending_on_gcell_edges $block]
+    destroy_wires $edge_nets
+    puts "eco: round $round: wires of [llength $touched] nets with changed pins and [llength $edge_nets] nets ending on gcell edges removed"
     global_route -end_incremental -congestion_report_file [stage_report eco_congestion.rpt]
 
-    # A detailed route over the old wires routed every net a second time on
-    # top of them. The signal wires are removed, and the router starts again
-    # from the guides, which the incremental global route has brought up to
-    # date.
-    set removed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr removed
-    }
-    puts "eco: wires of $removed nets removed"
-
-    # ------------------------------------------------------------------------
-    # Fill and detailed route
-    # ------------------------------------------------------------------------
-
+    # Fill
     filler_placement $::env(FILL_CELLS)
     check_placement -verbose
     global_connect
 
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    detailed_route \
-        -output_drc [stage_report eco_drc.rpt] \
-        -verbose 1
+    # Detailed route
+    #
+    # Should the router still stop with DRT-1231 on a pin of a net that kept
+    # its wires, that net loses them too, and the route starts again.
+    set stuck {}
+    set attempts 0
+    while {[catch {tee -variable route_log \
+            [list detailed_route -output_drc [stage_report eco_drc.rpt] -verbose 1]} route_error]} {
+        set nets [nets_without_access $block $route_log]
+        if {![string match *DRT-1231* $route_error] || [llength $nets] == 0 || [incr attempts] > 2} {
+            error "eco: detailed route of round $round failed ($route_error)"
+        }
+        destroy_wires $nets
+        lappend stuck {*}$nets
+        puts "eco: round $round: DRT-1231, wires of [llength $nets] more nets removed, routing again"
+    }
+    set drc [drt::detailed_route_num_drvs]
     check_antennas -report_file [stage_report eco_antennas.rpt]
     if {![design_is_routed]} {
-        write_db [file rootname $::env(STAGE_OUT)]_unrouted.odb
-        error "eco: the design has unrouted nets, database kept as [file rootname $::env(STAGE_OUT)]_unrouted.odb"
+        write_db ${stem}_unrouted.odb
+        error "eco: the design has unrouted nets, database kept as ${stem}_unrouted.odb"
     }
+
+    # Timing on the new wires
+    global_connect
+    write_db $::env(STAGE_OUT)
+    set spef ${stem}_after.spef
+    extract_apart $::env(STAGE_OUT) $spef round$round
+    report_corner_slack [stage_report eco_timing_round$round.rpt]
+
+    set slacks    [corner_slacks]
+    set violators [slew_load_violators]
+    set rerouted  [expr {[llength $touched] + [llength $edge_nets] + [llength $stuck]}]
+    set minutes   [expr {([clock seconds] - $round_start) / 60.0}]
+    puts [format "eco: round %d: %d nets rerouted (%d for DRT-1231), %d DRC, %s, %d slew or load violators, %.1f min" \
+        $round $rerouted [llength $stuck] $drc [slack_line $slacks] $violators $minutes]
+    lappend rounds [list $round $added $resized $removed $rerouted [llength $edge_nets] [llength $stuck] $drc \
+        [format %.1f $minutes] $slacks]
+}
+
+if {$violators > 0 || [lindex [lsort -real $slacks] 0] < 0} {
+    puts "eco: misses remain after the last round, [slack_line $slacks], $violators slew or load violators"
 }
 
 # ----------------------------------------------------------------------------
@@ -110,7 +292,7 @@ if {$changed == 0} {
 
 global_connect
 write_db $::env(STAGE_OUT)
-write_def [file rootname $::env(STAGE_OUT)].def
+write_def $stem.def
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -119,14 +301,49 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $physical [file rootname $::env(STAGE_OUT)].v
+write_verilog -remove_cells $physical $stem.v
 
-# Slack after the round, on the kit's extraction
-if {$changed != 0} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set final_spef [file rootname $::env(STAGE_OUT)]_after.spef
-    write_spef $final_spef
-    read_spef -corner slow $final_spef
-    read_spef -corner fast $final_spef
-}
+# Slack on the last extraction
 report_corner_slack [stage_report eco_timing_after.rpt]
+
+# ----------------------------------------------------------------------------
+# Slack of each mode
+# ----------------------------------------------------------------------------
+
+# Each mode is timed in a session of its own, because the shared port
+# constraints can be read only once in a session.
+foreach mode {func shift} {
+    exec env STAGE_IN=$::env(STAGE_OUT) TIMING_SPEF=$spef TIMING_MODE=$mode \
+        TIMING_REPORT=[stage_report eco_timing_$mode.rpt] \
+        openroad -no_init -exit -threads $::env(THREADS) $::env(FLOW_DIR)/mode_timing.tcl \
+        >& [file join $::env(ECO_LOGS) eco_timing_$mode.log]
+}
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+set stage_minutes [expr {([clock seconds] - $stage_start) / 60.0}]
+set summary [open [stage_report eco_summary.rpt] w]
+puts $summary "ECO of $::env(STAGE_IN) on extracted parasitics, worst slack in ps\n"
+set columns "%-6s %6s %8s %8s %9s %6s %8s %5s %8s %11s %10s %11s %10s"
+puts $summary [format $columns round added resized removed rerouted edge DRT-1231 DRC minutes \
+    "slow setup" "slow hold" "fast setup" "fast hold"]
+foreach row $rounds {
+    lassign $row round added resized removed rerouted edge stuck drc minutes slacks
+    set slack_columns [lmap slack $slacks {format %.1f $slack}]
+    puts $summary [format $columns $round $added $resized $removed $rerouted $edge $stuck $drc $minutes \
+        {*}$slack_columns]
+}
+puts $summary "\nEach mode on the final parasitics, [file tail $spef]\n"
+foreach mode {func shift} {
+    set report [open [stage_report eco_timing_$mode.rpt]]
+    for {set line 0} {$line < 4} {incr line} {
+        puts $summary "$mode  [gets $report]"
+    }
+    close $report
+}
+puts $summary [format "\nStage time %.1f min" $stage_minutes]
+close $summary
+
+puts [exec cat [stage_report eco_summary.rpt]]
