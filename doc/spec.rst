@@ -445,9 +445,12 @@ the following table.
 Layer     Width     Pitch       Note
 ========= ========= =========== ======================================================
 M5        0.120 um  2.7 um      Standard-cell area; 0.216 um every 4.8 um over SRAMs
-M6        0.544 um  5.4 um      Horizontal, 20% of the layer's tracks
-M7        0.544 um  5.4 um      Vertical, carries the SoC's feed, 20% of the tracks
+M6        0.544 um  5.4 um      Horizontal, 23.0% of the core's tracks
+M7        0.544 um  5.4 um      Vertical, carries the SoC's feed, 23.7% of the core's tracks
 ========= ========= =========== ======================================================
+
+The track shares are those that the grid report (``make check-grid``) gave on the final layout of run 012, over the
+L-shaped core.
 
 The first grid had M6 straps of 0.288 um and M7 straps of 0.544 um every 10.8 um. On the routed layout of run 006 the
 sign-off's static analysis at the landing points gave 4.16% of drop on VDD and 4.51% on VSS, against the limit of 3%,

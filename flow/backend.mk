@@ -223,18 +223,21 @@ check-abstract: $(CHECKED_ABSTRACT) $(VIEWS_DIR)/$(DESIGN_TOP).v
 
 # Each model against flat timing of the final layout, in one mode and corner
 # a session; every mode and corner runs before the target fails.
-check-timing-model: $(VIEW_MODELS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
+check-timing-model: $(VIEW_MODELS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef \
+                    $(BACKEND_BUILD)/port_slews_$(corner).tcl)
 	@mkdir -p $(VIEW_CHECKS_DIR); failed=0; \
 	for run in $(foreach mode,$(MODEL_CHECK_MODES),$(foreach corner,$(MODEL_CHECK_CORNERS),$(mode):$(corner))); do \
 	    mode=$${run%:*}; corner=$${run#*:}; \
 	    case $$corner in SS) libs="$(LIBS_SLOW)";; FF) libs="$(LIBS_FAST)";; *) libs="$(LIBS_TYPICAL)";; esac; \
 	    model=$(CHECKED_MODELS_DIR)/$(DESIGN_TOP)_$${mode}_$${corner}; \
 	    stem=$(VIEW_CHECKS_DIR)/model_$(notdir $(CHECKED_MODELS_DIR))_$${mode}_$${corner}; \
+	    PORT_SLEWS=$(BACKEND_BUILD)/port_slews_$$corner.tcl \
 	    PORT_TIMING_DESIGN=flat PORT_TIMING_OUT=$$stem.flat.tsv CHECK_MODE=$$mode CHECK_LIBS="$$libs" \
 	        CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.spef \
 	        CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) THREADS=$(THREADS) \
 	        $(check_openroad) scripts/port_timing.tcl > $$stem.flat.log 2>&1 \
 	        || { tail -n 5 $$stem.flat.log; failed=1; continue; }; \
+	    PORT_SLEWS=$(BACKEND_BUILD)/port_slews_$$corner.tcl \
 	    PORT_TIMING_DESIGN=model PORT_TIMING_OUT=$$stem.model.tsv CHECK_MODE=$$mode CHECK_LIBS="$$libs" \
 	        MODEL_LIB=$$model.lib MODEL_EARLY_LIB=$${model}_early.lib CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) \
 	        taskset -c $(CPU_LIST) sta -threads $(THREADS) -no_init -exit scripts/port_timing.tcl > $$stem.model.log 2>&1 \

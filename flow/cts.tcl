@@ -224,6 +224,79 @@ foreach inst [$block getInsts] {
 puts "cts: $resized clock gates sized up"
 
 # ----------------------------------------------------------------------------
+# Clock drivers
+# ----------------------------------------------------------------------------
+
+# A tree buffer or gate that drives its net's loads with a slow edge takes
+# the next larger size. The tree builder gave one gated tree's root BUFx12f
+# sixteen BUFx12f loads, whose inputs then saw 84 ps at the slow corner on
+# the routed layout against 75 ps in the estimate, so the estimate is held
+# to drive_limit_ps.
+set drive_limit_ps 65.0
+set larger_size {
+    BUFx12_ASAP7_75t_L  BUFx16f_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+    BUFx2_ASAP7_75t_L   BUFx4f_ASAP7_75t_L
+    BUFx4f_ASAP7_75t_L  BUFx8_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L   BUFx12f_ASAP7_75t_L
+    ICGx1_ASAP7_75t_L   ICGx2_ASAP7_75t_L
+    ICGx2_ASAP7_75t_L   ICGx3_ASAP7_75t_L
+    ICGx3_ASAP7_75t_L   ICGx4_ASAP7_75t_L
+    ICGx4_ASAP7_75t_L   ICGx5_ASAP7_75t_L
+}
+
+proc clock_nets {root} {
+    set nets {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        lappend queue {*}[child_nets $net]
+        foreach gate [gates_on $net] {
+            set gated [[$gate findITerm GCLK] getNet]
+            if {$gated ne "NULL"} { lappend queue $gated }
+        }
+    }
+    return $nets
+}
+
+proc load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        if {[string is double -strict $value] && $value > $worst} { set worst $value }
+    }
+    return $worst
+}
+
+proc strengthen_drivers {} {
+    set block [ord::get_db_block]
+    set upsized 0
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set changed 0
+        foreach port $::clock_ports {
+            foreach net [clock_nets [port_net $port]] {
+                set driver [driver_of $net]
+                if {$driver eq "" || [load_slew $net] <= $::drive_limit_ps} continue
+                set inst [$driver getInst]
+                set master [[$inst getMaster] getName]
+                if {![dict exists $::larger_size $master]} continue
+                replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[dict get $::larger_size $master]] 0]
+                incr changed
+            }
+        }
+        incr upsized $changed
+        if {!$changed} break
+    }
+    puts "cts: $upsized clock drivers sized up for the slew at their loads"
+}
+strengthen_drivers
+
+# ----------------------------------------------------------------------------
 # Gated and free branches
 # ----------------------------------------------------------------------------
 
@@ -462,6 +535,7 @@ global_connect
 
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 80
+strengthen_drivers
 report_clock_skew -digits 1 > [stage_report cts_skew_before_repair.rpt]
 
 # ----------------------------------------------------------------------------

@@ -77,7 +77,7 @@ Setup, ``func``, SS / TT / FF   +14.9 / +199.8 / +294.6 ps
 Hold, ``func``, SS / TT / FF    +11.2 / +13.8 / +7.4 ps
 Setup, ``shift``, SS            +695.4 ps
 Clock skew, latency, port skew  124.0 ps, 340.1 ps, 62.4 ps (each within its bar)
-Static IR drop                  2.19% (15.3 mV), VDD and VSS at the 12 landing points each
+Static IR drop                  2.19% (15.3 mV) on VDD and 2.08% (14.6 mV) on VSS, 12 landing points each
 Power (TT, bench workload)      40.9 mW, 32.8 mW of it in the SRAMs
 Cells placed, cell area         56,873, 8,232.7 um2 (SRAMs 7,724.6 um2)
 Wire                            381,201 um, M2 to M7, no router violation

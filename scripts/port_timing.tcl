@@ -74,10 +74,17 @@ if {$design eq "flat"} {
     link_design spu_wrapper
 }
 
+# Both timings drive each input pin as the models were written: without the
+# constraints' driving cell and with the slew that it gives the pin. The
+# driving cell would add a top-level timer's lumped-load delay into the pin
+# net, which the models cannot hold and the integration notes give apart.
+proc set_driving_cell {args} {}
+
 set mode $::env(CHECK_MODE)
 set ::clock_tree_built 1
 read_sdc [file join $::env(CONSTRAINTS_DIR) spu_${mode}.sdc]
 read_sdc [file join $::env(CONSTRAINTS_DIR) spu.sdc]
+source $::env(PORT_SLEWS)
 # The layout in shift mode is timed as the shift models are written.
 if {$design eq "flat" && $mode eq "shift"} {
     source flow/shift_mode.tcl
