@@ -157,8 +157,9 @@ and the earliest in the early model, and keeps the table's slope along the load 
 
 The models are checked against flat timing of the final layout at every corner and mode by ``make view-checks``. The
 check times the layout with its parasitics and the mode's constraints, and the model in a wrapper with the same
-constraints, both without derates. It compares setup and hold at the inputs and the latest and earliest clock-to-output
-at the outputs, for the ports given in the following table.
+constraints, both without derates. Both drive each input pin as the models are written, without the constraints'
+driving cell and with the slew that the cell gives the pin. The check compares setup and hold at the inputs and the
+latest and earliest clock-to-output at the outputs, for the ports given in the following table.
 
 =================== ======================================================================================
 Interface           Ports
@@ -178,32 +179,19 @@ Interrupt           ``irq``
 Scan                ``scan_in[0]``, ``scan_in[15]``, ``scan_out[0]``, ``scan_out[15]``
 =================== ======================================================================================
 
-Setup and hold must agree with flat timing within 6 ps, and clock-to-output within 2 ps. Both tolerances follow from
-what a Liberty model leaves out, since the check drives each input with the constraints' cell in both timings. The SoC's
-timer computes a driver's delay into an input pin from the pin's capacitance as one lumped load, while flat timing sees
-the wire inside the block as a resistive net, which shields part of that load. The difference grows with the wire
-between pin and input buffer. It is largest on the video inputs, whose pins on the left edge carry up to 11.0 fF
-(``vid_in_sof``) in run 011, where it reached 5.1 ps at SS. The clock-to-output tables meet flat timing at 5 fF, so they
-differ from it only by the same effect on the clock pins' short nets, and because a Liberty pin has one capacitance
-where flat timing takes a smaller one for the earliest arrival. That reached 1.7 ps at SS in run 011. In run 011 the
-clock-to-output figures of SS and FF lie more than 200 ps apart, the model written with the driving cell's delay inside
-its arcs missed by 27 ps at SS, and one with a setup arc scaled by 1.1 missed by 18 ps, which ``make view-selftests``
-shows. The check does not tell the two modes apart, since their arcs at these ports are equal.
+Setup and hold must agree with flat timing within 6 ps, and clock-to-output within 2 ps. A model written from the
+layout at the pins' own slews and loads reproduces flat timing up to the interpolation of its tables, which gave at
+most 0.001 ps on run 012's views. The tolerances are far above that and far below the errors that the check must
+catch: a model with one setup arc scaled by 1.1 misses by 18 ps, which ``make view-selftests`` shows, and one written
+with the driving cell's delay inside its arcs missed by 27 ps at SS in run 011. The check does not tell the two modes
+apart, since their arcs at these ports are equal.
 
-The largest differences of run 011 between model and flat timing, model less flat, over the ports above are given in
-the following table. The mode changes none of them.
-
-=========== ============ ============ ======================== ========================
-Corner      Setup        Hold         Clock-to-output, late    Clock-to-output, early
-=========== ============ ============ ======================== ========================
-SS          +4.2 ps      -5.1 ps      +0.2 ps                  +1.7 ps
-TT          +3.8 ps      -4.4 ps      +0.2 ps                  +1.1 ps
-FF          +3.7 ps      -4.1 ps      +0.2 ps                  +0.8 ps
-=========== ============ ============ ======================== ========================
-
-Every worst case leaves the models slightly pessimistic for setup and slightly optimistic for hold. The hold
-requirement at ``vid_in_sof`` reads up to 5.1 ps lower than flat timing's, and the earliest output change up to 1.7 ps
-later, so the SoC's hold margin on paths into the video inputs and out of the block must cover them.
+A top-level timer adds what no Liberty model can hold. It computes its own driver's delay into an input pin from the
+pin's capacitance as one lumped load, while flat timing sees the wire inside the block as a resistive net, which
+shields part of that load. The difference grows with the wire between pin and input buffer and is largest on the video
+inputs, whose pin nets cross the SRAM columns. With ``BUFx2_ASAP7_75t_L`` as the driver, the models read ``vid_in_cb[5]``'s
+hold requirement 6.3 ps lower and its setup requirement 5.3 ps higher than flat timing at SS on the layout of run 012.
+The SoC's hold margin on paths into the video inputs must cover 6.3 ps at SS, or the SoC must time those paths flat.
 
 Test
 ====

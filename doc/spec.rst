@@ -496,7 +496,10 @@ run 011 the register groups of ``clk_pix`` behind one gate or on one free leaf s
 and the register skew was 124 ps. The clock-tree stage therefore works in three steps after the build.
 
 1. Each clock gate takes the size, from ICGx1 to ICGx5, that gives its registers the earliest arrival. Synthesis maps
-   every gate to ICGx1, which drives a gated subtree of up to 16 buffers.
+   every gate to ICGx1, which drives a gated subtree of up to 16 buffers. Any tree buffer or gate whose loads then
+   see more than 65 ps in the placement estimate takes the next larger size, here and again once the SRAMs have
+   joined the tree. A gated tree's root BUFx12f with 16 BUFx12f loads had shown 75 ps in the estimate and 84 ps on the
+   routed layout of run 012.
 2. Each register group (the registers behind one gate, or on one free leaf net) that arrives early gets BUFx2 stages
    ahead of its gate or leaf buffer, up to the arrival of the 80th percentile of its clock's registers. Late groups
    are left as they are. Three rounds are run, each on fresh estimates.

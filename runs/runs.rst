@@ -20,6 +20,7 @@ Run   Commit    Stage         WNS       TNS        Hold      Overflow  DRC     A
 009   c5c2838   floorplan     n/a       n/a        n/a       n/a       n/a     n/a       n/a      007-010-first-full-passes.rst
 010   95fcef8   sign-off      +22.4     n/a        +3.5      0         0       8,250     57,186   007-010-first-full-passes.rst
 011   64d00e0   sign-off      +14.9     n/a        +7.4      0         0       8,233     56,873   011-first-pass.rst
+012   d8ea7b6   sign-off      +16.9     n/a        +7.6      0         0       8,158     55,970   012-one-commit.rst
 ===== ========= ============= ========= ========== ========= ========= ======= ========= ======== =========================
 
 Run 005 started from a placement of the working tree after commit 0207585, before the sequencer's underflow change,
@@ -35,6 +36,11 @@ worst hold or removal slack over both modes and all three corners, the DRC viola
 and placed cells (fill and taps included). Run 006's sign-off hold figure is the removal check of the reset
 synchronizers in the ``shift`` mode. Run 008's figures are those of its ECO stage before repair, on the kit's
 extraction. Runs 007 to 011 each started from an empty build folder with ``make signoff``; run 009 was stopped at
-the clock-tree stage and gave no figure. Run 010's sign-off failed ``equiv``, ``rtl`` and ``gatesim`` on one register
+the clock-tree stage and gave no figure. Run 011 mixes commits: its placement came from 0ed83d3 and its clock tree
+onward from 64d00e0. Run 010's sign-off failed ``equiv``, ``rtl`` and ``gatesim`` on one register
 that the scan order had disconnected from its logic (record 007-010). Run 011's sign-off, made from the main checkout
 at commit de54dd7 on that run's build, ended SIGNOFF PASS, and its figures are in runs/signoff.csv.
+
+Run 012 went from an empty build folder in a fresh clone through every stage, the whole sign-off run with
+``--record`` and the own checks and self-tests, all at commit d8ea7b6. Its sign-off ended SIGNOFF PASS, and two own
+checks failed (record 012). Its hold figure is the worst over both modes and all three corners, at FF.

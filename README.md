@@ -7,98 +7,108 @@ The block `spu` is implemented flat on ASAP7 with the metal stack cut at M7, in 
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the final database of run 011 (made by `scripts/layout_picture.py`): the SRAM columns in grey on
+The picture shows the final database of run 012 (made by `scripts/layout_picture.py`): the SRAM columns in grey on
 the left of the long arm, standard cells in blue by density, keep-outs hatched (the notch at the upper right, and the
 halos around the SRAMs), and signal pins in orange on the left and bottom edges.
 
-The whole sign-off run on run 011's final layout ended **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt,
-levels, faults and record not applicable), in the `func` and `shift` modes at SS, TT and FF. The RTL is frozen
-(specification, section RTL freeze), with the outline fixed at a 139.32 x 278.64 um die. What is still open is listed
-below; `signoff run --release` has not been run.
+Run 012 is one `make signoff` at commit d8ea7b6 in a fresh clone with an empty build folder: every stage from synthesis
+to the views, the whole sign-off run with `--record`, the project's own layout and view checks and each check's
+self-test. The sign-off ended **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and
+record not applicable), in the `func` and `shift` modes at SS, TT and FF, and every self-test failed on its bad input
+as it must. Two of the project's own checks failed on that layout (record 012): five clock-tree pins were over the
+80 ps clock-path slew limit at SS, and one timing-model figure was 0.3 ps outside its tolerance. Both were mended in
+commit 79c9119, whose own `make signoff` from an empty folder (run 013) has not yet landed. So the sign-off verdict
+stands for commit d8ea7b6, and the closure at one commit with every own check passing is still open. The design is
+not released: `signoff run --release` has not been run, and the hand-off views are not yet committed.
 
 ## Targets
 
-Every figure comes from run 011 (`make signoff` in a clean clone; layout from commit 64d00e0, sign-off run at commit
-de54dd7): the whole sign-off run on its final layout and the project's own checks, unless the row names another
-source.
+Every figure comes from run 012 at commit d8ea7b6: its whole sign-off run and the project's own checks, unless the row
+names another source.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup, `clk_pix` 1,075 MHz, `clk_axil` 537.5 MHz, `clk_fab` 800 MHz, SS with OCV | 930, 1,860, 1,250 ps, 3% setup uncertainty | +14.9 ps worst (func, SS); +199.8 TT, +294.6 FF | sign-off `slack` | met |
-| Hold, SS and FF | 8 ps uncertainty | +11.2 ps SS, +7.4 ps FF worst over both modes | sign-off `slack` | met |
-| Scan shift at 100 MHz | 10 ns | setup +695.4 ps, hold +11.2 ps (SS) | sign-off `slack` | met |
-| Port budgets | video 420/370 ps, stream 625, registers 930 | constrained as specified, met with the tree's mean arrival | sign-off `sdc`, `constrained`, `clocks` | met |
+| Setup, `clk_pix` 1,075 MHz, `clk_axil` 537.5 MHz, `clk_fab` 800 MHz, SS with OCV | 930, 1,860, 1,250 ps, 3% setup uncertainty | +16.9 ps worst (func, SS); +161.4 TT, +227.8 FF | sign-off `slack` | met |
+| Hold, SS, TT and FF | 8 ps uncertainty | +9.7 SS, +13.1 TT, +7.6 FF ps, the same in both modes | sign-off `slack` | met |
+| Scan shift at 100 MHz | 10 ns | setup +698.0 ps (SS), hold +7.6 ps (FF) | sign-off `slack` | met |
+| Port budgets | video 420/370 ps, stream 625, registers 930 | constrained as specified; port skew 21.5 ps | sign-off `sdc`, `constrained`, `clocks` | met |
+| Clock-path slew | 80 ps at SS (specification, Clock trees) | 83.7 ps at SS at five pins of one gated tree; 75.1 TT, 74.9 FF | `make check-clock-tree` | missed in run 012, mended in 79c9119 |
+| `clk_pix` register skew | well under 100 ps | 42.4 ps at SS (124.0 in run 011); sign-off clock skew 38.2 ps | `make check-clock-tree`, sign-off `clocks` | met |
+| Hold buffers | aim: half of run 011's 3,318 | 1,694 (3 on SRAM inputs, against 1,892) | `make report-hold-buffers` | met |
 | Video latency | at most 7 cycles | 6 | bench run workload | met |
 | Decode of a worst-case line | 1,920 of 3,920 cycles | 1,920 | bench run workload | met |
 | Parser code-boundary update | one cycle | one cycle by design (specification, section Units); the loop's paths meet the 930 ps setup above | sign-off `slack`, bench | met |
-| SLVT share | at most 28% | 2.62% of 56,871 cells | `make check-vt` | met |
+| SLVT share | at most 28% | 3.48% of 55,968 cells | `make check-vt` | met |
 | Full scan and clock gating | every flop | 8,253 flops in 16 chains, each shifted through; 186 clock gates | `make check-scan`, synthesis report | met |
-| Outline | L, 2:1 box, upper-right quarter notched | 139.32 x 278.64 um die, notch x 69.66 to 139.32, y 139.32 to 278.64 | floorplan, CI floorplan check | met, frozen |
-| Starting utilization | 53% | 52.8% over the 28,330 um2 L; 56.7% at the end | floorplan, `make check-utilization` | met |
-| Pins | video left, stream and registers bottom, none on the notch | as specified | CI floorplan check | met |
-| Layers | signals M2 to M7, nothing on M8, M9, V7, V8 | routed on M2 to M7; stack proof passes on the final database and GDS | `make check-stack-final` | met |
-| Static IR drop | at most 3% per rail | 2.19% (15.3 mV), VDD; 2.08% VSS | sign-off `ir` | met |
+| Outline | L, 2:1 box, upper-right quarter notched | 139.32 x 278.64 um die (38,820 um2, goal at most 38,821), notch x 69.66 to 139.32, y 139.32 to 278.64 | sign-off `goals`, CI floorplan check | met, frozen |
+| Starting utilization | 53% | 52.8% over the 28,330 um2 L at RTL freeze (run 011); 56.4% at the end | floorplan, `make check-utilization` | met |
+| Pins | video left, stream and registers bottom, none on the notch | as specified; the LEF abstract's pins checked on the left and bottom edges | CI floorplan check, `make check-abstract` | met |
+| Layers | signals M2 to M7, nothing on M8, M9, V7, V8 | stack proof passes on the final database and GDS | `make check-stack-final` | met |
+| Static IR drop | at most 3% per rail | 2.21% (15.5 mV) VDD, 2.10% (14.7 mV) VSS | sign-off `ir` | met |
 | Strap share of M6 and M7 | reported beside the IR | M6 23.0%, M7 23.7% of the core's tracks | `make check-grid` | reported |
 | DRC and LVS | clean | 0 violations judged; LVS traced to the cells' pins | sign-off `drc`, `lvs` | met |
-| Cells | about 50,000 | 51,032 after synthesis, H_TAPS = 3 | synthesis | met |
+| Cells | about 50,000 | 51,134 after synthesis, H_TAPS = 3; 55,970 placed | synthesis, sign-off `placement` | met |
+| Power | reported | 42.2 mW at TT on the bench workload, 32.8 mW of it in the SRAMs | sign-off `power` | estimate |
 
-The SRAMs have typical timing views only, so paths through them and their power are estimates. DRC ran on the 79 of
-392 windows that the sign-off draws.
+The SRAMs have typical timing views only, so paths through them and their power are estimates. The kit has one set of
+extraction rules, so the SPEF of every corner is one extraction; the slow and fast corners take their RC from it with
+the 5% net derates of the constraints.
 
 ## Verification
 
-The whole sign-off run of run 011 (`signoff run signoff/spu.toml --record`, from the main checkout at commit de54dd7
-on run 011's build) gave the results in the following table, among the 28 checks that passed.
+The whole sign-off run of run 012 gave the results in the following table, among the 28 checks that passed.
 
 | Check | Result |
 |---|---|
-| design, bench | PASS; 12 bench runs (17 items), 19 s of simulation |
-| coverage | PASS, 99.8% of lines and 98.3% of branches |
-| mutants | PASS, 96.7% caught overall and 90% in control logic; survivors 15, 91 and 111 |
+| lock | PASS, the locked limits with the die-area goal |
+| design, bench | PASS; 12 bench runs (17 items) |
+| coverage | PASS, 99.9% of lines and 98.5% of branches |
+| mutants | PASS, 96.7% caught overall and 90% in control logic |
 | gatesim | PASS, the bench on the synthesized and the final netlist from three random starts and from all ones |
-| equiv, rtl | PASS, final netlist against the synthesized one and against the RTL (6 of 25,734 points on 20,000 random cycles) |
+| equiv, rtl | PASS, final netlist against the synthesized one and against the RTL (8,278 of 8,284 registers proved, the rest on random cycles) |
 | crossings, structure | PASS |
 | slack, clocks, electrical | PASS in both modes at SS, TT and FF |
 | ir, grid, drc, lvs, routing | PASS |
 
-The project's own checks, run by `make signoff` on the final layout, all passed, and each failed on its bad input
-(record 011): stack proof, clock-tree report in each mode and corner, SLVT share, utilization over the L, scan shift
-through all 16 chains in Icarus, the four-state reset check, and the grid report. On the frozen RTL, bench run
-`palette` passed at seeds 1 to 160, `reset_min` at 1 to 40 but for seeds 3 and 18 (open items), and every other run at
-seeds 1 to 5. The test command `make ci` (`.ci/run`) passed on a fresh clone of commit 9cdae1a with an empty HOME
-in about 8 minutes.
+The project's own checks on the final layout of run 012 passed but for the two misses above: stack proof, SLVT share,
+utilization over the L, scan shift through all 16 chains in Icarus, the four-state reset check, the grid report, the
+hold-buffer and worst-path reports, the LEF abstract, and the timing models at TT and FF. The clock-tree report failed
+at SS and the timing-model check at SS (record 012). Every self-test failed on its bad input, as it must.
+
+The bench checks every ready and valid output from a reset's falling edge, with masters holding valid across it; the
+new check failed on the RTL before commit eb3968d. Its commit-point sweep of a fabric reset found a parser fault,
+mended in be56de4 (Semmering-SPU Testbench, section Faults found). Mutants 15, 91 and 111 survive; the testbench
+document argues for each why no port can tell it from the design. Bench run `reset_min` runs seeds 3 and 18 as
+reseeded trials, and all twelve runs pass. The test command `make ci` (`.ci/run`) passed on a fresh clone of commit
+3fc0f1d with an empty HOME, in about 9 minutes (from the log's start and end times).
 
 ## Open items
 
-- `signoff run --release` has not been run, and the design is not released. The figures stand for run 011's layout.
-- Three mutants survive (sign-off `mutants`, which passes its bars): 15, `u_fab_reset_pix.stage2` never reset; 91, the
-  skip state's line test stuck at 1; 111, the expander's line write on a word crossing stuck at 1. Each still needs a
-  test that tells it apart, or an argument that no port can.
-- Bench run `reset_min` stops at seeds 3 and 18 (of 1 to 60) on the bench's own check that an object is queued for
-  each frame that shows one: around a fabric reset the reference model drops an object that the block keeps. It is a
-  weakness of the model, not yet mended; the sign-off's seeds pass.
-- Run 011 took its placement from commit 0ed83d3 and its clock tree onward from 64d00e0, and its sign-off ran at
-  de54dd7 (record 011); no single clean `make signoff` has yet gone from the empty folder to the verdict at one commit.
-  Run 010 did go from the empty folder through the whole sign-off, the layout checks and the self-tests (at 95fcef8,
-  with be743b9's make rules from the sign-off on), failed equiv, rtl and gatesim on the scan-order fault that commit
-  64d00e0 mended, and was stopped in the clock-tree self-test, whose bad constraints had started a rebuild of the tree
-  (mended in de54dd7).
-- The ECO stage routes every signal net again for about 100 added cells (25 minutes).
-- 2,127 hold buffers (1,895 at the tree, 125 at global route, 107 in the ECO), most on SRAM inputs, whose hold time is
-  50 ps, and between gated and free branches.
-- The SRAM views are typical only, so paths and power through them are estimates.
+- Closure at one commit with every own check passing. Run 012 at d8ea7b6 ended SIGNOFF PASS but missed the clock-path
+  slew limit at five pins (83.7 ps against 80 ps, SS) and the timing-model tolerance at `vid_in_cb[5]` (6.3 ps against
+  6 ps, SS). Commit 79c9119 sizes up slow clock drivers and drives the model check as the models are written; its
+  clean run (run 013) has not landed.
+- Release 1.0: `signoff run --release` has not been run, and the views (LEF, Liberty per mode and corner, SDC) are not
+  committed, so `rebuilt` has nothing to judge. `make views-commit` and the `[[rebuilt]]` entries follow the clean run.
+- Mutants 15, 91 and 111 survive; the testbench document gives for each the argument that no port can tell it apart.
+- The largest remaining class of hold buffers is `clk_axil` launching into `clk_pix` (642 of 1,694).
+- A top-level timer reads the video inputs' hold requirement up to 6.3 ps optimistic at SS, from its lumped load on
+  the pin nets (integration notes, Hand-off views).
+- The SRAM views are typical only, so paths and power through them are estimates. The kit has one set of extraction
+  rules, so the three SPEF files are one extraction.
+- DRC ran on 79 of the die's 392 windows, those that the sign-off draws, not on the whole die.
 
 ## Layout of the repository
 
 | Path | Content |
 |---|---|
-| doc/ | Specification (with the RTL freeze and the outline), interface, integration notes, design review |
+| doc/ | Specification (with the RTL freeze and the outline), interface, testbench, integration notes with the pin list, design review |
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/, tb/ | Reference model and self-checking testbench |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | Yosys and OpenROAD scripts, one per stage, the flow settings and the backend make rules |
-| scripts/ | The project's own checks, their bad-input makers and report helpers |
-| signoff/ | Sign-off configuration, locked limits, open items (signoff/pending) |
+| scripts/ | The project's own checks and reports, their bad-input makers and report helpers |
+| signoff/ | Sign-off configuration and locked limits; the IR-bound configuration and its generated feed points |
 | runs/ | Run table, run records, layout picture, runs/signoff.csv |
 
 ## Building
@@ -109,9 +119,13 @@ sign-off: only its SIGNOFF PASS signs the design off.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: sign-off checks of lock, design, bench and mutants, the flow through global placement with the floorplan and constraint checks, and the early sign-off of that database (about 10 minutes) |
-| `make signoff` | Every stage from synthesis to the GDS and the hand-off views, the whole sign-off run (figures to runs/signoff.csv), the project's layout checks and each check's self-test on a bad input (about 2.5 hours on eight threads) |
-| `make views` | GDS, LEF abstract with the notch, Liberty per corner (one session each, no driving cell on the clock ports), final netlist, SPEF and SDC per mode, in build/backend/views |
+| `make ci` | The test command: sign-off checks of lock, design, bench and mutants, the flow through global placement with the floorplan and constraint checks, and the early sign-off of that database |
+| `make signoff` | Every stage from synthesis to the GDS and the hand-off views, the whole sign-off run (figures to runs/signoff.csv), the project's layout and view checks and each check's self-test on a bad input |
+| `make views` | GDS, LEF abstract with the notch, late and early Liberty per mode and corner (one session each, no driving-cell delay), final netlist, SPEF per corner and SDC per mode, in build/backend/views |
+| `make views-commit` | The view checks, then the LEF, Liberty and SDC copied into views/ |
+| `make pin-table LAYOUT_RUN=NNN` | The integration notes' pin list from the LEF |
+| `make ir-bounds` | The sign-off IR check with landing points 100 um apart and with an edge feed, beside the 50 um figure |
+| `make report-hold-buffers`, `make report-worst-paths` | Hold buffers by class and stage, worst setup and hold paths per clock and mode |
 | `make place` | The flow through detailed placement, with timing reports per mode |
 | `make tech` | The seven-metal technology derived from the kit into build/tech |
 
