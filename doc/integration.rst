@@ -40,9 +40,9 @@ Power
 
 The block has one supply, VDD, and one ground, VSS, at 0.7 V nominal. The SoC must land each rail on the block's M7
 straps at points 50 um apart in both directions, or closer, and nowhere in the notch. These points are the sources of
-the block's IR-drop analysis, which gives 15.3 mV on VDD and 14.6 mV on VSS on the final layout of run 011. A sparser
-feed does not keep the block within 3%. Points 100 um apart give up to 29.8 mV, and a feed at the bottom edge, the
-left edge and the top of the long arm alone gives up to 22.1 mV (Semmering-SPU Specification, section Power grid).
+the block's IR-drop analysis, which gives 15.5 mV on VDD and 14.7 mV on VSS on the final layout of run 012. A sparser
+feed does not keep the block within 3%. Points 100 um apart give up to 30.5 mV, and a feed at the bottom edge, the
+left edge and the top of the long arm alone gives up to 24.5 mV (Semmering-SPU Specification, section Power grid).
 
 The drops of the block and of the SoC's grid up to the landing points add, so the specification's limit of 3% per
 rail is shared between the two levels. The block's share, and what it leaves for the SoC's grid, are given in the
@@ -52,8 +52,8 @@ drop was analysed at the typical corner's power.
 ==== ========== ================ ============= ================= ==============
 Rail Block drop Of 3% at 0.7 V   Left at 0.7 V Of 3% at 0.63 V   Left at 0.63 V
 ==== ========== ================ ============= ================= ==============
-VDD  15.3 mV    73% of 21.0 mV   5.7 mV        81% of 18.9 mV    3.6 mV
-VSS  14.6 mV    69% of 21.0 mV   6.4 mV        77% of 18.9 mV    4.3 mV
+VDD  15.5 mV    74% of 21.0 mV   5.5 mV        82% of 18.9 mV    3.4 mV
+VSS  14.7 mV    70% of 21.0 mV   6.3 mV        78% of 18.9 mV    4.2 mV
 ==== ========== ================ ============= ================= ==============
 
 Outline and routing

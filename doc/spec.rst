@@ -466,19 +466,19 @@ The drop depends on how densely the SoC feeds the straps, so the sign-off's IR c
 feeds on the same layout and power (``make ir-bounds``). The 100 um lattice keeps every other point of the sign-off
 lattice in both directions. The edge feed lands each rail on the lower end of every M7 strap, on the upper end of
 every strap that reaches the top of the long arm, and every 5.4 um along the rail's leftmost strap, and leaves the
-right edge of the short arm and the notch edges unfed. The figures for the final layout of run 011 are given in the
+right edge of the short arm and the notch edges unfed. The figures for the final layout of run 012 are given in the
 following table. The check judges the drop against the typical corner's 0.7 V, at the workload's 40.9 mW. The share
 of 0.63 V divides the same drop by the slow corner's supply, and the slow corner itself was not analysed.
 
 ==================== ==== ====== ======= ======== ========= =========
 Feed                 Rail Points Drop    Of 0.7 V Of 0.63 V Within 3%
 ==================== ==== ====== ======= ======== ========= =========
-50 um lattice        VDD  12     15.3 mV 2.19%    2.43%     Yes
-50 um lattice        VSS  12     14.6 mV 2.08%    2.31%     Yes
-100 um lattice       VDD  5      29.6 mV 4.23%    4.70%     No
-100 um lattice       VSS  5      29.8 mV 4.25%    4.73%     No
-Edge                 VDD  87     22.1 mV 3.16%    3.51%     No
-Edge                 VSS  89     21.1 mV 3.02%    3.36%     No
+50 um lattice        VDD  12     15.5 mV 2.21%    2.45%     Yes
+50 um lattice        VSS  12     14.7 mV 2.10%    2.34%     Yes
+100 um lattice       VDD  5      30.3 mV 4.33%    4.81%     No
+100 um lattice       VSS  5      30.5 mV 4.35%    4.83%     No
+Edge                 VDD  87     24.5 mV 3.51%    3.90%     No
+Edge                 VSS  89     23.6 mV 3.37%    3.75%     No
 ==================== ==== ====== ======= ======== ========= =========
 
 The 50 um lattice is the sign-off feed. With either lattice the worst drop lies at the SRAMs, and with the edge feed

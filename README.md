@@ -120,7 +120,7 @@ sign-off: only its SIGNOFF PASS signs the design off.
 | Command | Result |
 |---|---|
 | `make ci` | The test command: sign-off checks of lock, design, bench and mutants, the flow through global placement with the floorplan and constraint checks, and the early sign-off of that database |
-| `make signoff` | Every stage from synthesis to the GDS and the hand-off views, the whole sign-off run (figures to runs/signoff.csv), the project's layout and view checks and each check's self-test on a bad input |
+| `make signoff` | Every stage from synthesis to the GDS and the hand-off views, the whole sign-off run (figures to runs/signoff.csv), the project's layout and view checks and each check's self-test on a bad input (103 minutes on eight threads in run 012) |
 | `make views` | GDS, LEF abstract with the notch, late and early Liberty per mode and corner (one session each, no driving-cell delay), final netlist, SPEF per corner and SDC per mode, in build/backend/views |
 | `make views-commit` | The view checks, then the LEF, Liberty and SDC copied into views/ |
 | `make pin-table LAYOUT_RUN=NNN` | The integration notes' pin list from the LEF |
