@@ -34,6 +34,7 @@ Resets
 
 The three resets are asynchronous, active low, and each must be held low for at least 3.72 ns with all clocks running.
 The block synchronizes each reset into every domain that uses it, so the SoC may assert and release them in any order.
+What each reset clears alone is given in the Semmering-SPU Interface, section Resets.
 
 Power
 =====
@@ -198,3 +199,25 @@ Test
 
 In the ``func`` mode ``test_mode`` and ``scan_en`` are held at 0. In the ``shift`` mode both are held at 1 and every
 clock runs at 100 MHz. Each scan chain lies within one clock domain, and the chain list is given with the netlist.
+
+The block has 16 chains between ``scan_in[N]`` and ``scan_out[N]``, given in the following table. The SDFH scan
+flip-flop has only an inverted output, so a chain inverts at every stage, and a pattern comes out inverted when the
+chain's length is odd. ``make check-scan`` shifts a pattern through every chain of the final netlist in Icarus, 1,160
+shift cycles in all on run 012.
+
+========== ========== ==================
+Chains     Clock      Flip-flops each
+========== ========== ==================
+0 to 9     clk_pix    571 or 572
+10 to 12   clk_axil   452 or 453
+13 to 15   clk_fab    393 or 394
+========== ========== ==================
+
+Estimates and open items
+========================
+
+The SRAM views are typical only, and the block's constraints derate them by 10% on each side, so every timing figure
+through an SRAM and the SRAMs' share of the power (32.8 of 42.2 mW in run 012) are estimates. The three SPEF files are
+one extraction. The block's own make signoff at one commit (run 012) ended SIGNOFF PASS with two own checks missed,
+the clock-path slew at SS and the model check at SS, which a later commit mends; the views have not yet been released
+from a run that passes all of them.
