@@ -80,7 +80,7 @@ new check failed on the RTL before commit eb3968d. Its commit-point sweep of a f
 mended in be56de4 (Semmering-SPU Testbench, section Faults found). Mutants 15, 91 and 111 survive; the testbench
 document argues for each why no port can tell it from the design. Bench run `reset_min` runs seeds 3 and 18 as
 reseeded trials, and all twelve runs pass. The test command `make ci` (`.ci/run`) passed on a fresh clone of commit
-3fc0f1d with an empty HOME, in about 9 minutes (from the log's start and end times).
+344704e with an empty HOME in 8 minutes 16 seconds.
 
 ## Open items
 
