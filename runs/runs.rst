@@ -21,6 +21,7 @@ Run   Commit    Stage         WNS       TNS        Hold      Overflow  DRC     A
 010   95fcef8   sign-off      +22.4     n/a        +3.5      0         0       8,250     57,186   007-010-first-full-passes.rst
 011   64d00e0   sign-off      +14.9     n/a        +7.4      0         0       8,233     56,873   011-first-pass.rst
 012   d8ea7b6   sign-off      +16.9     n/a        +7.6      0         0       8,158     55,970   012-one-commit.rst
+013   79c9119   ECO           -42.5     n/a        +10.0     0         0       n/a       n/a      013-eco-rounds.rst
 ===== ========= ============= ========= ========== ========= ========= ======= ========= ======== =========================
 
 Run 005 started from a placement of the working tree after commit 0207585, before the sequencer's underflow change,
@@ -44,3 +45,6 @@ at commit de54dd7 on that run's build, ended SIGNOFF PASS, and its figures are i
 Run 012 went from an empty build folder in a fresh clone through every stage, the whole sign-off run with
 ``--record`` and the own checks and self-tests, all at commit d8ea7b6. Its sign-off ended SIGNOFF PASS, and two own
 checks failed (record 012). Its hold figure is the worst over both modes and all three corners, at FF.
+
+Run 013 went from an empty build folder at commit 79c9119 and stopped in the ECO stage's third round (record 013).
+Its figures are those of the ECO after its second round, on the kit's extraction.

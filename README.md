@@ -17,7 +17,8 @@ self-test. The sign-off ended **SIGNOFF PASS** (28 checks passed; frozen, antenn
 record not applicable), in the `func` and `shift` modes at SS, TT and FF, and every self-test failed on its bad input
 as it must. Two of the project's own checks failed on that layout (record 012): five clock-tree pins were over the
 80 ps clock-path slew limit at SS, and one timing-model figure was 0.3 ps outside its tolerance. Both were mended in
-commit 79c9119, whose own `make signoff` from an empty folder (run 013) has not yet landed. So the sign-off verdict
+commit 79c9119, whose own `make signoff` from an empty folder (run 013) stopped in the ECO stage: its second and third
+repair rounds lost setup (-42.5 ps at SS) and the third ended on a resizer error (record 013). So the sign-off verdict
 stands for commit d8ea7b6, and the closure at one commit with every own check passing is still open. The design is
 not released: `signoff run --release` has not been run, and the hand-off views are not yet committed.
 
@@ -87,7 +88,9 @@ reseeded trials, and all twelve runs pass. The test command `make ci` (`.ci/run`
 - Closure at one commit with every own check passing. Run 012 at d8ea7b6 ended SIGNOFF PASS but missed the clock-path
   slew limit at five pins (83.7 ps against 80 ps, SS) and the timing-model tolerance at `vid_in_cb[5]` (6.3 ps against
   6 ps, SS). Commit 79c9119 sizes up slow clock drivers and drives the model check as the models are written; its
-  clean run (run 013) has not landed.
+  clean run (run 013) stopped in the ECO, whose rounds after the first lost setup and whose third round ended on
+  RSZ-0074. The ECO must roll back a round that leaves slack worse, and the 128-load net behind the line buffer's
+  read data needs a buffer tree at placement (record 013).
 - Release 1.0: `signoff run --release` has not been run, and the views (LEF, Liberty per mode and corner, SDC) are not
   committed, so `rebuilt` has nothing to judge. `make views-commit` and the `[[rebuilt]]` entries follow the clean run.
 - Mutants 15, 91 and 111 survive; the testbench document gives for each the argument that no port can tell it apart.
