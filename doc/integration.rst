@@ -219,5 +219,5 @@ Estimates and open items
 The SRAM views are typical only, and the block's constraints derate them by 10% on each side, so every timing figure
 through an SRAM and the SRAMs' share of the power (32.8 of 42.2 mW in run 012) are estimates. The three SPEF files are
 one extraction. The block's own make signoff at one commit (run 012) ended SIGNOFF PASS with two own checks missed,
-the clock-path slew at SS and the model check at SS, which a later commit mends; the views have not yet been released
+the clock-path slew at SS and the model check at SS, which a later commit addresses; the views have not yet been released
 from a run that passes all of them.

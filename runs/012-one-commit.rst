@@ -12,7 +12,7 @@ It differs from run 011 in the RTL (commits eb3968d and be56de4), the clock-tree
 80 ps in both modes, the incremental ECO, and the hold-buffer, worst-path and view reports.
 
 The sign-off run ended SIGNOFF PASS, and two of the project's own checks failed (section Own checks), so ``make
-signoff`` ended with an error. Both causes were mended in commit 79c9119, which run 013 builds.
+signoff`` ended with an error. Commit 79c9119 addresses both causes; run 013 built it and stopped in the ECO stage (record 013).
 
 Clock trees
 ===========

@@ -16,8 +16,8 @@ to the views, the whole sign-off run with `--record`, the project's own layout a
 self-test. The sign-off ended **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and
 record not applicable), in the `func` and `shift` modes at SS, TT and FF, and every self-test failed on its bad input
 as it must. Two of the project's own checks failed on that layout (record 012): five clock-tree pins were over the
-80 ps clock-path slew limit at SS, and one timing-model figure was 0.3 ps outside its tolerance. Both were mended in
-commit 79c9119, whose own `make signoff` from an empty folder (run 013) stopped in the ECO stage: its second and third
+80 ps clock-path slew limit at SS, and one timing-model figure was 0.3 ps outside its tolerance. Commit 79c9119 addresses
+both, and its own `make signoff` from an empty folder (run 013) stopped in the ECO stage: its second and third
 repair rounds lost setup (-42.5 ps at SS) and the third ended on a resizer error (record 013). So the sign-off verdict
 stands for commit d8ea7b6, and the closure at one commit with every own check passing is still open. The design is
 not released: `signoff run --release` has not been run, and the hand-off views are not yet committed.
@@ -33,7 +33,7 @@ names another source.
 | Hold, SS, TT and FF | 8 ps uncertainty | +9.7 SS, +13.1 TT, +7.6 FF ps, the same in both modes | sign-off `slack` | met |
 | Scan shift at 100 MHz | 10 ns | setup +698.0 ps (SS), hold +7.6 ps (FF) | sign-off `slack` | met |
 | Port budgets | video 420/370 ps, stream 625, registers 930 | constrained as specified; port skew 21.5 ps | sign-off `sdc`, `constrained`, `clocks` | met |
-| Clock-path slew | 80 ps at SS (specification, Clock trees) | 83.7 ps at SS at five pins of one gated tree; 75.1 TT, 74.9 FF | `make check-clock-tree` | missed in run 012, mended in 79c9119 |
+| Clock-path slew | 80 ps at SS (specification, Clock trees) | 83.7 ps at SS at five pins of one gated tree; 75.1 TT, 74.9 FF | `make check-clock-tree` | missed in run 012; 79c9119 sizes up slow drivers, not yet routed |
 | `clk_pix` register skew | well under 100 ps | 42.4 ps at SS (124.0 in run 011); sign-off clock skew 38.2 ps | `make check-clock-tree`, sign-off `clocks` | met |
 | Hold buffers | aim: half of run 011's 3,318 | 1,694 (3 on SRAM inputs, against 1,892) | `make report-hold-buffers` | met |
 | Video latency | at most 7 cycles | 6 | bench run workload | met |
