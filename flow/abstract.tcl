@@ -133,7 +133,7 @@ proc layer_obstruction {layer} {
 # ----------------------------------------------------------------------------
 
 set output [open $::env(STAGE_OUT) w]
-puts $output "# [file tail $::env(STAGE_OUT)]  written by flow/abstract.tcl from the final layout"
+puts $output "# [file tail $::env(STAGE_OUT)]  written by flow/abstract.tcl from the final layout of design commit $::env(DESIGN_COMMIT)"
 set in_obstruction 0
 set layers {}
 set pin_openings 0

@@ -36,6 +36,9 @@ RCX_RULES    := $(PLATFORM_DIR)/rcx_patterns.rules
 
 SETUP_MARGIN_PS ?= 10
 HOLD_MARGIN_PS  ?= 10
+# The last stage of each reset synchronizer, which the tree clocks ahead of
+# its loads
+RESET_LAST_STAGES ?= u_*reset*.stage2*
 
 # ----------------------------------------------------------------------------
 # Routing and fill
@@ -66,7 +69,8 @@ backend_env = THREADS=$(THREADS) FLOW_DIR=flow TECH_DIR=$(TECH_DIR) \
               LIBS_SLOW="$(LIBS_SLOW)" LIBS_FAST="$(LIBS_FAST)" DONT_USE="$(DONT_USE)" \
               CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) BACKEND_REPORTS=$(BACKEND_REPORTS) \
               SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
-              GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" FILL_CELLS="$(FILL_CELLS)"
+              GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" FILL_CELLS="$(FILL_CELLS)" \
+              RESET_LAST_STAGES="$(RESET_LAST_STAGES)"
 
 # $(call backend_stage,script,input,output,log,more environment)
 backend_stage = @echo "openroad $(1): $(2) -> $(3), log $(4)" && \
@@ -87,7 +91,7 @@ eco final: $(FINAL_ODB)
 # of its inputs or settings changes, not their dates: its stamp holds their
 # hashes and is rewritten only when they differ.
 TIMING_INPUTS    := flow/corners.tcl $(wildcard $(CONSTRAINTS_DIR)/*.sdc) flow/config.mk
-BACKEND_SETTINGS  = $(THREADS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(GRT_ADJUSTMENTS) $(FILL_CELLS) $(DONT_USE)
+BACKEND_SETTINGS  = $(THREADS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(GRT_ADJUSTMENTS) $(FILL_CELLS) $(DONT_USE) $(RESET_LAST_STAGES)
 $(BACKEND_STAMPS)/%.sha: private STAMP_SETTINGS = $(BACKEND_SETTINGS)
 
 $(CTS_ODB): $(BACKEND_STAMPS)/cts.sha
@@ -118,7 +122,7 @@ $(BACKEND_STAMPS)/routed.sha: private STAMP_INPUTS = $(ROUTE_ODB) flow/final.tcl
 $(FINAL_ODB): $(BACKEND_STAMPS)/eco.sha
 	$(call backend_stage,flow/eco.tcl,$(ROUTED_ODB),$@,$(BACKEND_LOGS)/eco.log,RCX_RULES=$(RCX_RULES) ECO_LOGS=$(BACKEND_LOGS))
 $(BACKEND_STAMPS)/eco.sha: $(ROUTED_ODB)
-$(BACKEND_STAMPS)/eco.sha: private STAMP_INPUTS = $(ROUTED_ODB) flow/eco.tcl flow/extract.tcl flow/mode_timing.tcl $(TIMING_INPUTS)
+$(BACKEND_STAMPS)/eco.sha: private STAMP_INPUTS = $(ROUTED_ODB) flow/eco.tcl flow/eco_outputs.tcl flow/extract.tcl flow/mode_timing.tcl $(TIMING_INPUTS)
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -140,12 +144,26 @@ $(BACKEND_STAMPS)/gds.sha: private STAMP_INPUTS = $(FINAL_STEM).def flow/gds.py 
 # Hand-off views
 # ----------------------------------------------------------------------------
 
+# Each view's header names the commit of the design sources that it was
+# built from: the last commit that changed the RTL, the constraints, the
+# flow, the scripts or the make files, marked where the checkout differs
+# from it. A later commit that changes only documents, records or the
+# committed views leaves it as it was, so the committed views stay equal to
+# the ones that a build at that later commit writes.
+DESIGN_SOURCES := rtl constraints flow scripts design.json Makefile
+DESIGN_COMMIT  := $(shell c=$$(git log -1 --format=%h -- $(DESIGN_SOURCES) 2>/dev/null); \
+                    if [ -z "$$c" ]; then echo unknown; \
+                    elif git diff --quiet HEAD -- $(DESIGN_SOURCES) 2>/dev/null; then echo $$c; \
+                    else echo "$$c with local changes"; fi)
+export DESIGN_COMMIT
+
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
 VIEW_MODELS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
                     $(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner)_early.lib))
 VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 VIEW_FILES   := $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v \
+                $(VIEWS_DIR)/$(DESIGN_TOP).v.gz \
                 $(VIEW_MODELS) $(VIEW_SDCS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
 
 views: $(VIEW_FILES)
@@ -157,7 +175,13 @@ $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_STEM).gds
 	mkdir -p $(VIEWS_DIR) && cp $< $@
 
 $(VIEWS_DIR)/$(DESIGN_TOP).v: $(FINAL_ODB)
-	mkdir -p $(VIEWS_DIR) && cp $(FINAL_STEM).v $@
+	mkdir -p $(VIEWS_DIR) && { echo "// $(DESIGN_TOP).v  written by flow/eco_outputs.tcl from the final layout of design commit $(DESIGN_COMMIT)"; \
+	    cat $(FINAL_STEM).v; } > $@
+
+# The final netlist as integration takes it, compressed without a time stamp
+# so that the same netlist gives the same file
+$(VIEWS_DIR)/$(DESIGN_TOP).v.gz: $(VIEWS_DIR)/$(DESIGN_TOP).v
+	gzip -n -9 -c $< > $@
 
 $(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FINAL_ODB) flow/abstract.tcl
 	$(call backend_stage,flow/abstract.tcl,$(FINAL_ODB),$@,$(BACKEND_LOGS)/views_lef.log)
@@ -250,7 +274,7 @@ check-timing-model: $(VIEW_MODELS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)
 
 # The views that integration reads, copied into the repository's views/
 # once they pass their checks
-COMMITTED_VIEWS := $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_MODELS) $(VIEW_SDCS)
+COMMITTED_VIEWS := $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v.gz $(VIEW_MODELS) $(VIEW_SDCS)
 
 views-commit: $(COMMITTED_VIEWS)
 	@$(MAKE) --no-print-directory view-checks
@@ -302,7 +326,8 @@ SRAM_MODELS   := $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/veril
 CHECKED_ODB       ?= $(FINAL_ODB)
 CHECKED_SPEF      ?= $(FINAL_STEM).spef
 CHECK_CONSTRAINTS ?= $(CONSTRAINTS_DIR)
-check_env = CHECK_ODB=$(CHECKED_ODB) CHECK_DIR=$(CHECKS_DIR) CONSTRAINTS_DIR=$(CHECK_CONSTRAINTS) PYTHON_EXE=$(PYTHON_EXE)
+check_env = CHECK_ODB=$(CHECKED_ODB) CHECK_DIR=$(CHECKS_DIR) CONSTRAINTS_DIR=$(CHECK_CONSTRAINTS) PYTHON_EXE=$(PYTHON_EXE) \
+            RESET_LAST_STAGES="$(RESET_LAST_STAGES)"
 check_openroad = taskset -c $(CPU_LIST) openroad -threads $(THREADS) -exit -no_init
 
 .PHONY: check-clock-tree check-vt check-utilization check-grid check-scan check-reset-x

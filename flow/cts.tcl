@@ -408,6 +408,47 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Reset synchronizers' last stages ahead of the balancing
+# ----------------------------------------------------------------------------
+
+# The last stage of each reset synchronizer drives the synchronous reset of
+# its whole domain, and its fan-out paths are the longest of clk_pix: in
+# run 012 every worst setup path started at u_pix_reset.stage2, launched
+# 58 to 61 ps after its capture registers, since its leaf had been padded
+# with the other early groups. That register is taken off its leaf and hung
+# on the net above the leaf buffer and its balancing stages, so that it
+# launches ahead of its loads. Its own paths are the only ones that move:
+# every path from it passes at least the reset gating and a buffer tree, and
+# its input comes from the synchronizer's first stage on the later leaf.
+proc early_register {iterm} {
+    set leaf [$iterm getNet]
+    set driver [driver_of $leaf]
+    if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} { return "" }
+    set net [input_net [$driver getInst]]
+    while {$net ne ""} {
+        set above [driver_of $net]
+        if {$above eq "" || ![string match clkbal_* [[$above getInst] getName]]} break
+        set net [input_net [$above getInst]]
+    }
+    if {$net eq "" || $net eq $leaf} { return "" }
+    $iterm disconnect
+    $iterm connect $net
+    return [$net getName]
+}
+
+estimate_parasitics -placement
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::env(RESET_LAST_STAGES) [$inst getName]] || ![is_register $inst]} continue
+    set clock_pin [$inst findITerm CLK]
+    set before [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    set net [early_register $clock_pin]
+    if {$net eq ""} continue
+    estimate_parasitics -placement
+    set after [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    puts [format "cts: %s hung on %s, clock arrival %.1f ps, was %.1f ps" [$inst getName] $net $after $before]
+}
+
+# ----------------------------------------------------------------------------
 # SRAMs onto the register tree
 # ----------------------------------------------------------------------------
 

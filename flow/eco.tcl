@@ -162,11 +162,34 @@ set rounds [list [list start - - - - - - - - $slacks]]
 
 # Each round repairs on the last extraction, legalizes only the new and
 # resized cells, routes again only the nets whose pins changed, and is
-# extracted and timed again. Rounds end when nothing misses, when the repair
-# changes no cell, or after the third.
+# extracted and timed again. The resizer judges its changes on its own
+# estimate of the new wires, and the router also moves wires that it was not
+# asked to move, so a round can leave the block worse than it found it (run
+# 013: setup from +9.3 to -22.7 ps, then -42.5 ps). Each round is therefore
+# judged on its extraction against the database that it started from, and is
+# kept only if it leaves fewer or as many slew and load misses and a worst
+# slack, over both corners and both checks, no lower than before or not
+# below zero. A round that fails this, or whose repair stops on an error,
+# is rolled back: the stage ends on the database that the round started
+# from. Rounds also end when nothing misses, when the repair changes no
+# cell, or after the third.
+proc worst_of {slacks} {
+    return [lindex [lsort -real $slacks] 0]
+}
+proc round_is_better {slacks violators kept_slacks kept_violators} {
+    if {$violators > $kept_violators} { return 0 }
+    set floor [expr {min(0.0, [worst_of $kept_slacks])}]
+    return [expr {[worst_of $slacks] >= $floor}]
+}
+
+set kept_odb       $::env(STAGE_IN)
+set kept_spef      $spef
+set kept_slacks    $slacks
+set kept_violators $violators
+set rolled_back    ""
 set max_rounds 3
 for {set round 1} {$round <= $max_rounds} {incr round} {
-    if {$violators == 0 && [lindex [lsort -real $slacks] 0] >= 0} break
+    if {$violators == 0 && [worst_of $slacks] >= 0} break
     set round_start [clock seconds]
 
     # Records before the repair
@@ -179,9 +202,16 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
     # Repair
     global_route -start_incremental
-    repair_design -verbose
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+    if {[catch {
+        repair_design -verbose
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+    } repair_error]} {
+        puts "eco: round $round: the repair stopped ($repair_error), the round is rolled back"
+        set rolled_back "round $round, repair stopped: [string range [lindex [split $repair_error \n] 0] 0 120]"
+        lappend rounds [list $round - - - - - - - - $kept_slacks]
+        break
+    }
 
     # Added, resized and removed cells
     set added   0
@@ -267,9 +297,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
     # Timing on the new wires
     global_connect
-    write_db $::env(STAGE_OUT)
-    set spef ${stem}_after.spef
-    extract_apart $::env(STAGE_OUT) $spef round$round
+    set round_odb ${stem}_round$round.odb
+    write_db $round_odb
+    set spef ${stem}_round$round.spef
+    extract_apart $round_odb $spef round$round
     report_corner_slack [stage_report eco_timing_round$round.rpt]
 
     set slacks    [corner_slacks]
@@ -280,31 +311,38 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         $round $rerouted [llength $stuck] $drc [slack_line $slacks] $violators $minutes]
     lappend rounds [list $round $added $resized $removed $rerouted [llength $edge_nets] [llength $stuck] $drc \
         [format %.1f $minutes] $slacks]
+
+    # Judgement of the round
+    if {![round_is_better $slacks $violators $kept_slacks $kept_violators]} {
+        puts "eco: round $round: [slack_line $slacks] and $violators slew or load violators against\
+            [slack_line $kept_slacks] and $kept_violators before; the round is rolled back"
+        set rolled_back "round $round, worse than its start"
+        break
+    }
+    set kept_odb       $round_odb
+    set kept_spef      $spef
+    set kept_slacks    $slacks
+    set kept_violators $violators
 }
 
-if {$violators > 0 || [lindex [lsort -real $slacks] 0] < 0} {
-    puts "eco: misses remain after the last round, [slack_line $slacks], $violators slew or load violators"
+if {$kept_violators > 0 || [worst_of $kept_slacks] < 0} {
+    puts "eco: misses remain on the kept database, [slack_line $kept_slacks], $kept_violators slew or load violators"
 }
 
 # ----------------------------------------------------------------------------
 # Checkpoint, DEF and netlist
 # ----------------------------------------------------------------------------
 
-global_connect
-write_db $::env(STAGE_OUT)
-write_def $stem.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical $stem.v
-
-# Slack on the last extraction
-report_corner_slack [stage_report eco_timing_after.rpt]
+# The kept database becomes the stage's output. Its DEF and netlist are
+# written in a session of their own, since a rolled-back round leaves this
+# session on the database that it rejected.
+file copy -force $kept_odb $::env(STAGE_OUT)
+# A copy keeps its source's date, and make judges the stage by the output's.
+file mtime $::env(STAGE_OUT) [clock seconds]
+set spef $kept_spef
+exec env STAGE_IN=$::env(STAGE_OUT) STAGE_OUT=$stem \
+    openroad -no_init -exit -threads $::env(THREADS) $::env(FLOW_DIR)/eco_outputs.tcl \
+    >& [file join $::env(ECO_LOGS) eco_outputs.log]
 
 # ----------------------------------------------------------------------------
 # Slack of each mode
@@ -334,6 +372,11 @@ foreach row $rounds {
     set slack_columns [lmap slack $slacks {format %.1f $slack}]
     puts $summary [format $columns $round $added $resized $removed $rerouted $edge $stuck $drc $minutes \
         {*}$slack_columns]
+}
+if {$rolled_back ne ""} {
+    puts $summary "\nRolled back: $rolled_back. The stage's output is [file tail $kept_odb]."
+} else {
+    puts $summary "\nThe stage's output is [file tail $kept_odb]."
 }
 puts $summary "\nEach mode on the final parasitics, [file tail $spef]\n"
 foreach mode {func shift} {

@@ -24,7 +24,15 @@ foreach name {test_mode scan_en} {
 # Slew, capacitance and fanout
 # ----------------------------------------------------------------------------
 
-repair_design
+# Placement estimates the wires short of their routes. In run 013 a net that
+# this repair had left with 128 loads on one BUFx24 (the line buffer's
+# held-word reset gating) passed here and reached 336 ps of slew once
+# routed, over the 320 ps limit at SS, and the ECO's buffer on it cost the
+# reset paths 33 ps of setup. Repairing to 20% inside the slew and
+# capacitance limits here splits such nets before they are routed; on run
+# 013's placement no data net kept more than 64 loads, and the setup repair
+# that follows swapped 427 cells to SLVT instead of 1,200.
+repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

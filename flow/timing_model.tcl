@@ -151,7 +151,7 @@ set early_file [file rootname $::env(STAGE_OUT)]_early.lib
 foreach {file body role} [list $early_file $early "earliest clock-to-output, for hold" \
                               $::env(STAGE_OUT) $late "latest clock-to-output, for setup"] {
     set output [open $file w]
-    puts $output "/* [file tail $file]  written by flow/timing_model.tcl from the final layout: mode $mode, corner $corner, $role */"
+    puts $output "/* [file tail $file]  written by flow/timing_model.tcl from the final layout of design commit $::env(DESIGN_COMMIT): mode $mode, corner $corner, $role */"
     puts -nonewline $output $body
     close $output
 }

@@ -25,6 +25,6 @@ close $source
 file delete $written
 set output [open $::env(STAGE_OUT) w]
 puts $output "# spu_${mode}.sdc  written by flow/write_constraints.tcl from constraints/spu_${mode}.sdc"
-puts $output "# and constraints/spu.sdc on the final layout; times in ps, loads in fF"
+puts $output "# and constraints/spu.sdc on the final layout of design commit $::env(DESIGN_COMMIT); times in ps, loads in fF"
 puts -nonewline $output $body
 close $output

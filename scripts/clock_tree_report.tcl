@@ -107,6 +107,7 @@ proc tree_pins {port} {
 
 set over {}
 set lines {}
+set early_lines {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set port [get_full_name [lindex [get_property $clock sources] 0]]
@@ -119,13 +120,27 @@ foreach clock [all_clocks] {
         if {![string is double -strict $value] || abs($value) > 1e6} { fail "$name has no arrival at $sink" }
         lappend latencies $value
     }
+    # The reset synchronizers' last stages are clocked ahead of their loads
+    # on purpose (the tree stage hangs them above their leaves), so they are
+    # listed on their own lines and left out of the register skew.
     set register_latencies {}
+    set early {}
     foreach sink $sinks value $latencies {
         set sink_inst [[ord::get_db_block] findInst [file dirname $sink]]
-        if {![[$sink_inst getMaster] isBlock]} { lappend register_latencies $value }
+        if {[[$sink_inst getMaster] isBlock]} continue
+        if {[string match $::env(RESET_LAST_STAGES) [$sink_inst getName]]} {
+            lappend early [list $sink $value]
+        } else {
+            lappend register_latencies $value
+        }
     }
     set register_latencies [lsort -real $register_latencies]
     set register_skew [expr {[lindex $register_latencies end] - [lindex $register_latencies 0]}]
+    foreach item $early {
+        lassign $item sink value
+        lappend early_lines [format "%-8s %-6s %-3s reset synchronizer last stage, out of the register skew: %s at %.1f ps, %.1f ps ahead of the earliest other register" \
+            $name $mode $corner $sink $value [expr {[lindex $register_latencies 0] - $value}]]
+    }
     set latencies [lsort -real $latencies]
     set earliest [lindex $latencies 0]
     set latest   [lindex $latencies end]
@@ -150,6 +165,7 @@ foreach clock [all_clocks] {
 
 puts "clock  mode   corner  (insertion: earliest, mean, latest late arrival of the rising edge)"
 foreach line $lines { puts $line }
+foreach line $early_lines { puts $line }
 if {![dict size $limits]} {
     puts "note: the $mode constraints set no clock-path transition limit, so slews are reported only"
 }
