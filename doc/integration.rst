@@ -102,9 +102,11 @@ Hand-off views
 
 The block is delivered as the views given in the following table. ``make views`` builds all of them into
 ``build/backend/views`` from the final layout. ``make views-commit`` runs the views' checks and copies the text views
-that integration reads into ``views/`` of the repository. Each committed view starts with a comment that names the
-script that wrote it, and holds no date or commit, so that sign-off can compare the committed views with those just
-built.
+that integration reads into ``views/`` of the repository. Each view starts with a comment that names the script
+that wrote it and the design commit: the last commit that changed the RTL, the constraints, the flow, the scripts or
+the make files. A later commit that changes only documents, records or the committed views leaves that name as it
+was, so sign-off can compare the committed views with those that a build at any such commit writes (``rebuilt``).
+The views hold no date.
 
 ========================= =================================== ===================== =====================
 View                      File                                Corner and mode       Committed
@@ -114,7 +116,7 @@ Timing model, late        ``spu_MODE_CORNER.lib``             Each of the six   
 Timing model, early       ``spu_MODE_CORNER_early.lib``       Each of the six       Yes
 Constraints               ``spu_func.sdc``, ``spu_shift.sdc`` Each mode             Yes
 GDS                       ``spu.gds``                         All                   No
-Netlist                   ``spu.v``                           All                   No
+Netlist                   ``spu.v``, compressed ``spu.v.gz``  All                   ``spu.v.gz``
 Parasitics                ``spu_SS.spef``, ``spu_TT.spef``,   Each corner           No
                           ``spu_FF.spef``
 ========================= =================================== ===================== =====================
@@ -122,7 +124,8 @@ Parasitics                ``spu_SS.spef``, ``spu_TT.spef``,   Each corner       
 MODE is ``func`` or ``shift`` and CORNER is ``SS``, ``TT`` or ``FF``, the kit's corners as its Liberty gives them (SS
 at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C). The constraints of each mode hold the port budgets
 resolved to delays against a register of the built clock tree, so they stand without the project's procedures. The
-GDS, the netlist and the parasitics are built from the repository but not committed.
+final netlist is committed compressed (``gzip -n``, 0.8 MB); the GDS and the parasitics are built from the repository
+but not committed, and the release record gives their sizes and checksums.
 
 Parasitics
 ==========

@@ -505,6 +505,14 @@ and the register skew was 124 ps. The clock-tree stage therefore works in three 
    are left as they are. Three rounds are run, each on fresh estimates.
 3. Because paths between ``clk_pix`` and ``clk_axil`` are synchronous, the earlier of the two trees gets BUFx12f
    stages at its root until their registers meet on average.
+4. The last stage of each reset synchronizer drives the synchronous reset of its whole domain through the reset
+   gating and a buffer tree, and these are the longest paths of ``clk_pix``: on the layout of run 012 every worst
+   setup path started at ``u_pix_reset.stage2``, launched 58 to 61 ps after its capture registers because its leaf
+   had been padded in step 2. Each of the seven last stages is taken off its leaf and hung on the tree net above the
+   leaf buffer and its balancing stages, so that it launches ahead of its loads (``u_pix_reset.stage2`` 112 ps
+   earlier in the placement estimate of run 013's placement). Only its own paths move: every path from it passes the
+   reset gating and a buffer tree, and its input comes from the synchronizer's first stage on the later leaf. The
+   project's clock-tree report lists these stages on lines of their own and leaves them out of the register skew.
 
 The SRAM clock pins are disconnected before the build and hung on the register tree afterwards. Each SRAM gets a copy
 of the leaf buffer nearest its clock pin, placed at the pin, and a head buffer beside the tree buffer that feeds it,
@@ -518,6 +526,25 @@ typical-corner bar of 60 ps at the clock pins, scaled by the slow-to-typical del
 1.32 to 1.33 for the insertion delay of all three trees on the layout of run 011. The limit holds at every pin of
 every tree at the slow corner, and the project's clock-tree report reads the slew at each of those pins in every mode
 and corner on the final layout and fails where one is over.
+
+Repair and ECO
+==============
+
+After global placement, the slew, capacitance and wire-length repair works to 20% inside the limits, since placement
+estimates wires short of their routes: on run 013 a data net that the repair had left with 128 loads on one BUFx24
+passed at placement and reached 336 ps of slew once routed, over the 320 ps limit at SS. With the margin, no data
+net on run 013's placement kept more than 64 loads. The setup repair that follows works with ideal clocks, the tree
+stage repairs setup and hold at both corners with the built trees, and global routing repairs once more on its
+estimates.
+
+The ECO stage times the routed and filled block on the kit's extraction, each corner reading the same SPEF, and
+repairs slew, load, setup and hold where they miss. Only the nets whose pins a repair adds, resizes or moves are
+routed again, with the nets whose wires end on a routing-cell edge, and the round is extracted and timed again in
+the stage. A round is kept only if it leaves no more slew and load misses and a worst slack over both corners and
+both checks that is no lower than before or not below zero; otherwise, or if the repair stops on an error, the
+stage ends on the database that the round started from, and its summary says so. Run 013's rounds had left the
+block worse than they found it (setup +9.3 ps before the ECO, -22.7 ps after round 1 and -42.5 ps after round 2),
+since the resizer judges its changes on its own estimate of the new wires. At most three rounds run.
 
 Scan and test
 =============
