@@ -114,3 +114,28 @@ reason = "writes are answered OKAY or SLVERR and reads always OKAY, so these res
 [power]
 sources.VDD = [["M7", 26.730, 25.000], ["M7", 75.330, 25.000], ["M7", 123.930, 25.000], ["M7", 26.730, 75.000], ["M7", 75.330, 75.000], ["M7", 123.930, 75.000], ["M7", 26.730, 125.000], ["M7", 75.330, 125.000], ["M7", 123.930, 125.000], ["M7", 26.730, 175.000], ["M7", 26.730, 225.000], ["M7", 26.730, 275.000]]
 sources.VSS = [["M7", 24.030, 25.000], ["M7", 72.630, 25.000], ["M7", 126.630, 25.000], ["M7", 24.030, 75.000], ["M7", 72.630, 75.000], ["M7", 126.630, 75.000], ["M7", 24.030, 125.000], ["M7", 72.630, 125.000], ["M7", 126.630, 125.000], ["M7", 24.030, 175.000], ["M7", 24.030, 225.000], ["M7", 24.030, 275.000]]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# make views-commit copies the views that integration reads into views/.
+[[rebuilt]]
+committed = "views/spu.lef"
+built     = "$backend/views/spu.lef"
+
+[[rebuilt]]
+committed = "views/spu_func_*.lib"
+built     = "$backend/views/spu_func_*.lib"
+
+[[rebuilt]]
+committed = "views/spu_shift_*.lib"
+built     = "$backend/views/spu_shift_*.lib"
+
+[[rebuilt]]
+committed = "views/spu_*.sdc"
+built     = "$backend/views/spu_*.sdc"
+
+[[rebuilt]]
+committed = "views/spu.v.gz"
+built     = "$backend/views/spu.v.gz"
