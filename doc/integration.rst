@@ -41,7 +41,7 @@ Power
 
 The block has one supply, VDD, and one ground, VSS, at 0.7 V nominal. The SoC must land each rail on the block's M7
 straps at points 50 um apart in both directions, or closer, and nowhere in the notch. These points are the sources of
-the block's IR-drop analysis, which gives 15.5 mV on VDD and 14.7 mV on VSS on the final layout of run 012. A sparser
+the block's IR-drop analysis, which gives 15.5 mV on VDD and 14.8 mV on VSS on the final layout of run 014. A sparser
 feed does not keep the block within 3%. Points 100 um apart give up to 30.5 mV, and a feed at the bottom edge, the
 left edge and the top of the long arm alone gives up to 24.5 mV (Semmering-SPU Specification, section Power grid).
 
@@ -185,7 +185,7 @@ Scan                ``scan_in[0]``, ``scan_in[15]``, ``scan_out[0]``, ``scan_out
 
 Setup and hold must agree with flat timing within 6 ps, and clock-to-output within 2 ps. A model written from the
 layout at the pins' own slews and loads reproduces flat timing up to the interpolation of its tables, which gave at
-most 0.001 ps on run 012's views. The tolerances are far above that and far below the errors that the check must
+most 0.001 ps on the views of runs 012 and 014 (the committed views are run 014's). The tolerances are far above that and far below the errors that the check must
 catch: a model with one setup arc scaled by 1.1 misses by 18 ps, which ``make view-selftests`` shows, and one written
 with the driving cell's delay inside its arcs missed by 27 ps at SS in run 011. The check does not tell the two modes
 apart, since their arcs at these ports are equal.
@@ -206,7 +206,7 @@ clock runs at 100 MHz. Each scan chain lies within one clock domain, and the cha
 The block has 16 chains between ``scan_in[N]`` and ``scan_out[N]``, given in the following table. The SDFH scan
 flip-flop has only an inverted output, so a chain inverts at every stage, and a pattern comes out inverted when the
 chain's length is odd. ``make check-scan`` shifts a pattern through every chain of the final netlist in Icarus, 1,160
-shift cycles in all on run 012.
+shift cycles in all on run 014.
 
 ========== ========== ==================
 Chains     Clock      Flip-flops each
@@ -220,7 +220,8 @@ Estimates and open items
 ========================
 
 The SRAM views are typical only, and the block's constraints derate them by 10% on each side, so every timing figure
-through an SRAM and the SRAMs' share of the power (32.8 of 42.2 mW in run 012) are estimates. The three SPEF files are
-one extraction. The block's own make signoff at one commit (run 012) ended SIGNOFF PASS with two own checks missed,
-the clock-path slew at SS and the model check at SS, which a later commit addresses; the views have not yet been released
-from a run that passes all of them.
+through an SRAM and the SRAMs' share of the power (32.8 of 42.4 mW in run 014) are estimates. The three SPEF files are
+one extraction. The block's own make signoff at one commit (run 014, commit f7165b4) ended SIGNOFF PASS with every own
+check passing, and the committed views are that run's. The block's limiting setup paths are the pixel reset's fan-out
+into the line buffer (+8.6 ps at SS), and its closest clock-path slew is 78.1 ps against the 80 ps limit, on the gated
+tree ``u_position.active_clk``.

@@ -22,6 +22,7 @@ Run   Commit    Stage         WNS       TNS        Hold      Overflow  DRC     A
 011   64d00e0   sign-off      +14.9     n/a        +7.4      0         0       8,233     56,873   011-first-pass.rst
 012   d8ea7b6   sign-off      +16.9     n/a        +7.6      0         0       8,158     55,970   012-one-commit.rst
 013   79c9119   ECO           -42.5     n/a        +10.0     0         0       n/a       n/a      013-eco-rounds.rst
+014   f7165b4   sign-off      +8.6      n/a        +7.4      0         0       8,222     56,853   014-one-commit.rst
 ===== ========= ============= ========= ========== ========= ========= ======= ========= ======== =========================
 
 Run 005 started from a placement of the working tree after commit 0207585, before the sequencer's underflow change,
@@ -48,3 +49,7 @@ checks failed (record 012). Its hold figure is the worst over both modes and all
 
 Run 013 went from an empty build folder at commit 79c9119 and stopped in the ECO stage's third round (record 013).
 Its figures are those of the ECO after its second round, on the kit's extraction.
+
+Run 014 went from an empty build folder in a fresh clone through every stage, the whole sign-off run with
+``--record`` and the own checks and self-tests, all at commit f7165b4. Its sign-off ended SIGNOFF PASS and every own
+check passed (record 014). Its views are the ones committed in views/.
