@@ -42,8 +42,9 @@ Power
 The block has one supply, VDD, and one ground, VSS, at 0.7 V nominal. The SoC must land each rail on the block's M7
 straps at points 50 um apart in both directions, or closer, and nowhere in the notch. These points are the sources of
 the block's IR-drop analysis, which gives 15.5 mV on VDD and 14.8 mV on VSS on the final layout of run 014. A sparser
-feed does not keep the block within 3%. Points 100 um apart give up to 30.5 mV, and a feed at the bottom edge, the
-left edge and the top of the long arm alone gives up to 24.5 mV (Semmering-SPU Specification, section Power grid).
+feed does not keep the block within 3%. On the same layout, points 100 um apart give up to 30.6 mV, and a feed at the
+bottom edge, the left edge and the top of the long arm alone gives up to 24.7 mV (Semmering-SPU Specification, section
+Power grid).
 
 The drops of the block and of the SoC's grid up to the landing points add, so the specification's limit of 3% per
 rail is shared between the two levels. The block's share, and what it leaves for the SoC's grid, are given in the
@@ -54,7 +55,7 @@ drop was analysed at the typical corner's power.
 Rail Block drop Of 3% at 0.7 V   Left at 0.7 V Of 3% at 0.63 V   Left at 0.63 V
 ==== ========== ================ ============= ================= ==============
 VDD  15.5 mV    74% of 21.0 mV   5.5 mV        82% of 18.9 mV    3.4 mV
-VSS  14.7 mV    70% of 21.0 mV   6.3 mV        78% of 18.9 mV    4.2 mV
+VSS  14.8 mV    70% of 21.0 mV   6.2 mV        78% of 18.9 mV    4.1 mV
 ==== ========== ================ ============= ================= ==============
 
 Outline and routing

@@ -449,8 +449,8 @@ M6        0.544 um  5.4 um      Horizontal, 23.0% of the core's tracks
 M7        0.544 um  5.4 um      Vertical, carries the SoC's feed, 23.7% of the core's tracks
 ========= ========= =========== ======================================================
 
-The track shares are those that the grid report (``make check-grid``) gave on the final layout of run 012, over the
-L-shaped core.
+The track shares are those that the grid report (``make check-grid``) gave on the final layouts of runs 012 and 014,
+over the L-shaped core.
 
 The first grid had M6 straps of 0.288 um and M7 straps of 0.544 um every 10.8 um. On the routed layout of run 006 the
 sign-off's static analysis at the landing points gave 4.16% of drop on VDD and 4.51% on VSS, against the limit of 3%,
@@ -466,19 +466,20 @@ The drop depends on how densely the SoC feeds the straps, so the sign-off's IR c
 feeds on the same layout and power (``make ir-bounds``). The 100 um lattice keeps every other point of the sign-off
 lattice in both directions. The edge feed lands each rail on the lower end of every M7 strap, on the upper end of
 every strap that reaches the top of the long arm, and every 5.4 um along the rail's leftmost strap, and leaves the
-right edge of the short arm and the notch edges unfed. The figures for the final layout of run 012 are given in the
-following table. The check judges the drop against the typical corner's 0.7 V, at the workload's 40.9 mW. The share
+right edge of the short arm and the notch edges unfed. The figures for the final layout of run 014 are given in the
+following table. The check judges the drop against the typical corner's 0.7 V, at the workload's power (42.4 mW in the
+sign-off of run 014). The share
 of 0.63 V divides the same drop by the slow corner's supply, and the slow corner itself was not analysed.
 
 ==================== ==== ====== ======= ======== ========= =========
 Feed                 Rail Points Drop    Of 0.7 V Of 0.63 V Within 3%
 ==================== ==== ====== ======= ======== ========= =========
-50 um lattice        VDD  12     15.5 mV 2.21%    2.45%     Yes
-50 um lattice        VSS  12     14.7 mV 2.10%    2.34%     Yes
-100 um lattice       VDD  5      30.3 mV 4.33%    4.81%     No
-100 um lattice       VSS  5      30.5 mV 4.35%    4.83%     No
-Edge                 VDD  87     24.5 mV 3.51%    3.90%     No
-Edge                 VSS  89     23.6 mV 3.37%    3.75%     No
+50 um lattice        VDD  12     15.5 mV 2.21%    2.46%     Yes
+50 um lattice        VSS  12     14.8 mV 2.11%    2.34%     Yes
+100 um lattice       VDD  5      30.4 mV 4.34%    4.82%     No
+100 um lattice       VSS  5      30.6 mV 4.37%    4.85%     No
+Edge                 VDD  87     24.7 mV 3.53%    3.92%     No
+Edge                 VSS  89     23.9 mV 3.42%    3.80%     No
 ==================== ==== ====== ======= ======== ========= =========
 
 The 50 um lattice is the sign-off feed. With either lattice the worst drop lies at the SRAMs, and with the edge feed
