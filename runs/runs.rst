@@ -23,6 +23,7 @@ Run   Commit    Stage         WNS       TNS        Hold      Overflow  DRC     A
 012   d8ea7b6   sign-off      +16.9     n/a        +7.6      0         0       8,158     55,970   012-one-commit.rst
 013   79c9119   ECO           -42.5     n/a        +10.0     0         0       n/a       n/a      013-eco-rounds.rst
 014   f7165b4   sign-off      +8.6      n/a        +7.4      0         0       8,222     56,853   014-one-commit.rst
+015   9576c2c   release       +8.6      n/a        +7.4      0         0       8,222     56,853   015-release.rst
 ===== ========= ============= ========= ========== ========= ========= ======= ========= ======== =========================
 
 Run 005 started from a placement of the working tree after commit 0207585, before the sequencer's underflow change,
@@ -53,3 +54,6 @@ Its figures are those of the ECO after its second round, on the kit's extraction
 Run 014 went from an empty build folder in a fresh clone through every stage, the whole sign-off run with
 ``--record`` and the own checks and self-tests, all at commit f7165b4. Its sign-off ended SIGNOFF PASS and every own
 check passed (record 014). Its views are the ones committed in views/.
+
+Run 015 is release 1.0: ``make signoff`` and then ``signoff run --release``, both SIGNOFF PASS, in a fresh clone of
+commit 9576c2c with an empty build folder (record 015). Its build wrote the committed views byte for byte.

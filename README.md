@@ -7,22 +7,26 @@ The block `spu` is implemented flat on ASAP7 with the metal stack cut at M7, in 
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the final database of run 014 (made by `scripts/layout_picture.py`): the SRAM columns in grey on
-the left of the long arm, standard cells in blue by density, keep-outs hatched (the notch at the upper right, and the
-halos around the SRAMs), and signal pins in orange on the left and bottom edges.
+The picture shows the final database of run 014 (made by `scripts/layout_picture.py`), whose netlist and views release
+1.0's build wrote again: the SRAM columns in grey on the left of the long arm, standard cells in blue by density,
+keep-outs hatched (the notch at the upper right, and the halos around the SRAMs), and signal pins in orange on the
+left and bottom edges.
 
-Run 014 is one `make signoff` at commit f7165b4 in a fresh clone with an empty build folder: every stage from
-synthesis to the views, the whole sign-off run with `--record`, the project's own layout and view checks and each
-check's self-test, in 115 minutes. The sign-off ended **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt,
-levels, faults and record not applicable), in the `func` and `shift` modes at SS, TT and FF; every own check passed
-and every self-test failed on its bad input, as it must (record 014). The block is therefore closed at one commit.
-Its views are committed in views/ with `[[rebuilt]]` entries (commit 9576c2c). Release 1.0 is not made yet:
-`signoff run --release` has not been run on a build of the commit that holds the views.
+**Release 1.0 is commit 9576c2c.** In a fresh clone of that commit with an empty build folder (run 015), `make
+signoff` built every stage from synthesis to the GDS and the hand-off views, ran the whole sign-off, the project's own
+layout and view checks and each check's self-test, and ended SIGNOFF PASS (29 checks passed) with every own check
+passing; `signoff run signoff/spu.toml --release` on that build then ended **SIGNOFF PASS** (30 checks passed;
+frozen, antenna, levels and faults not applicable), in the `func` and `shift` modes at SS, TT and FF (record 015). The
+views that this build wrote equal the committed ones in views/ byte for byte (`rebuilt`).
+
+The design sources of the release are those of commit f7165b4, at which run 014, one `make signoff` from an empty
+build folder, first closed the block with every own check passing (record 014); commit 9576c2c adds only its views
+and their `[[rebuilt]]` entries. Run 015 gave every figure of run 014 again.
 
 ## Targets
 
-Every figure comes from run 014 at commit f7165b4: its whole sign-off run and the project's own checks, unless the row
-names another source.
+Every figure comes from run 015, the release run at commit 9576c2c, and equals run 014's at f7165b4: its whole
+sign-off run and the project's own checks, unless the row names another source.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -54,7 +58,8 @@ the 5% net derates of the constraints.
 
 ## Verification
 
-The whole sign-off run of run 014 gave the results in the following table, among the 28 checks that passed.
+The sign-off runs of release 1.0 (run 015) gave the results in the following table, among the 30 checks that passed,
+`rebuilt` and `record` included.
 
 | Check | Result |
 |---|---|
@@ -68,10 +73,11 @@ The whole sign-off run of run 014 gave the results in the following table, among
 | slack, clocks, electrical | PASS in both modes at SS, TT and FF |
 | ir, grid, drc, lvs, routing | PASS |
 
-The project's own checks on the final layout of run 014 all passed: stack proof, clock-tree slew in every mode and
-corner, SLVT share, utilization over the L, scan shift through all 16 chains in Icarus, the four-state reset check,
-the grid report, the hold-buffer and worst-path reports, the LEF abstract, and the timing models in both modes at SS,
-TT and FF (within 0.001 ps of flat timing). Every self-test failed on its bad input, as it must.
+The project's own checks on the final layout of run 015 all passed, as they had on run 014: stack proof, clock-tree
+slew in every mode and corner, SLVT share, utilization over the L, scan shift through all 16 chains in Icarus, the
+four-state reset check, the grid report, the hold-buffer and worst-path reports, the LEF abstract, and the timing
+models in both modes at SS, TT and FF (within 0.001 ps of flat timing). Every self-test failed on its bad input, as it
+must.
 
 The bench checks every ready and valid output from a reset's falling edge, with masters holding valid across it; the
 check failed on the RTL before commit eb3968d. Its commit-point sweep of a fabric reset found a parser fault, mended
@@ -82,17 +88,20 @@ with an empty HOME in 8 minutes 15 seconds.
 
 ## Open items
 
-- Release 1.0: the views of run 014 are committed with `[[rebuilt]]` entries (9576c2c), and `make signoff` followed by
-  `signoff run --release` on a fresh build of that commit is not yet on record.
+Nothing in the sign-off is open: release 1.0 passed every check with `--release`. What the release leaves open, or
+rests on estimates:
+
 - The limiting setup paths are the pixel reset's fan-out from `u_pix_reset.stage2` to the line buffer's held words,
   19 cells with a third of the delay in wires (+8.6 ps at SS). A buffer tree for high-fanout nets was tried and not
   adopted (record 014).
 - The clock-path slew of the gated tree `u_position.active_clk` is 78.1 ps at SS, 1.9 ps inside the 80 ps limit.
 - Hold buffers: 1,766, against the aim of half of run 011's 3,318 (1,659); the largest classes are scan links (589)
   and `clk_axil` into `clk_pix` (587).
+- The global-route stage's timing repair gave databases that differ in bytes between runs 014 and 015, with equal
+  instances, parasitics, figures and views; the cause was not traced.
 - Mutants 15, 91 and 111 survive; the testbench document gives for each the argument that no port can tell it apart.
 - A top-level timer reads the video inputs' hold requirement up to 6.3 ps optimistic at SS, from its lumped load on
-  the pin nets (integration notes, Hand-off views).
+  the pin nets (integration notes, Hand-off views; measured on run 012's layout).
 - The SRAM views are typical only, so paths and power through them are estimates. The kit has one set of extraction
   rules, so the three SPEF files are one extraction.
 - DRC ran on 79 of the die's 392 windows, those that the sign-off draws, not on the whole die.
@@ -108,7 +117,7 @@ with an empty HOME in 8 minutes 15 seconds.
 | flow/ | Yosys and OpenROAD scripts, one per stage, the flow settings and the backend make rules |
 | scripts/ | The project's own checks and reports, their bad-input makers and report helpers |
 | signoff/ | Sign-off configuration and locked limits; the IR-bound configuration and its generated feed points |
-| views/ | The hand-off views of run 014 that integration reads: LEF, Liberty per mode and corner, SDC per mode, netlist |
+| views/ | The hand-off views of release 1.0 that integration reads: LEF, Liberty per mode and corner, SDC per mode, compressed netlist |
 | runs/ | Run table, run records, layout picture, runs/signoff.csv |
 
 ## Building
@@ -121,6 +130,7 @@ sign-off: only its SIGNOFF PASS signs the design off.
 |---|---|
 | `make ci` | The test command: sign-off checks of lock, design, bench and mutants, the flow through global placement with the floorplan and constraint checks, and the early sign-off of that database |
 | `make signoff` | Every stage from synthesis to the GDS and the hand-off views, the whole sign-off run (figures to runs/signoff.csv), the project's layout and view checks and each check's self-test on a bad input (115 minutes on eight threads in run 014) |
+| `signoff run signoff/spu.toml --release` | After `make signoff`, the release run: every check with nothing open, the committed views against the ones just built, the figures against runs/signoff.csv |
 | `make views` | GDS, LEF abstract with the notch, late and early Liberty per mode and corner (one session each, no driving-cell delay), final netlist, SPEF per corner and SDC per mode, in build/backend/views |
 | `make views-commit` | The view checks, then the LEF, Liberty, SDC and compressed netlist copied into views/ |
 | `make pin-table LAYOUT_RUN=NNN` | The integration notes' pin list from the LEF |
