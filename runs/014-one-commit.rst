@@ -159,7 +159,8 @@ A trial that was not adopted
 ============================
 
 The reset's fan-out is the limiting path. A buffer tree by bisection for every data net over 200 loads (at most 16
-loads a buffer) was tried on run 014's global placement in a separate build, from placement to global route. It
-took the reset paths off the worst list, but global route ended at +5.4 ps setup (``u_gfx_fifo.read_pointer`` into
-``u_scale_ctrl.line_number``, a select net that the tree deepened) and +1.7 ps hold at FF, against +8.5 and +9.6 ps
+loads a buffer, script 014-fanout-tree-trial.tcl) was tried in a separate build at the sources of f7165b4 with that
+script added ahead of the placement repair, in which every stage from synthesis to global route ran; its global
+placement equalled run 014's. It took the reset paths off the worst list, but global route ended at +5.4 ps setup
+(``u_gfx_fifo.read_pointer[1]`` into ``u_scale_ctrl.line_number[6]``) and +1.7 ps hold at FF, against +8.5 and +9.6 ps
 here, and the tree and global-route stages added 1,674 hold buffers against 664. It is not in the flow.

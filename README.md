@@ -83,8 +83,8 @@ The bench checks every ready and valid output from a reset's falling edge, with 
 check failed on the RTL before commit eb3968d. Its commit-point sweep of a fabric reset found a parser fault, mended
 in be56de4 (Semmering-SPU Testbench, section Faults found). Mutants 15, 91 and 111 survive; the testbench document
 argues for each why no port can tell it from the design. Bench run `reset_min` runs seeds 3 and 18 as reseeded
-trials, and all twelve runs pass. The test command `make ci` (`.ci/run`) passed on a fresh clone of commit 82739f6
-with an empty HOME in 8 minutes 15 seconds.
+trials, and all twelve runs pass. The test command `make ci` (`.ci/run`) passed on a fresh clone of commit 575ba1e
+with an empty HOME in 8 minutes 14 seconds.
 
 ## Open items
 
