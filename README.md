@@ -36,7 +36,7 @@ sign-off run and the project's own checks, unless the row names another source.
 | Port budgets | video 420/370 ps, stream 625, registers 930 | constrained as specified; port skew at most 45.0 ps in `func` (93 allowed for `clk_axil`) | sign-off `sdc`, `constrained`, `clocks` | met |
 | Clock-path slew | 80 ps at SS (specification, Clock trees) | 78.1 ps at SS, 72.9 TT, 74.5 FF | `make check-clock-tree` | met |
 | `clk_pix` register skew | well under 100 ps | 48.9 ps at SS, the reset synchronizers' last stages aside (clocked 99 ps early on purpose); sign-off clock skew with them 136.6 ps | `make check-clock-tree`, sign-off `clocks` | met |
-| Hold buffers | aim: half of run 011's 3,318 | 1,766 (26 on SRAM inputs, against 1,892 in run 011) | `make report-hold-buffers` | 53% of run 011's; run 012 had 1,694 |
+| Hold buffers | aim: half of run 011's 3,318 | 1,766 (26 on SRAM inputs, against 1,892 in run 011) | `make report-hold-buffers` | aim not reached: 53% of run 011's count (run 012 had 1,694) |
 | Video latency | at most 7 cycles | 6 | bench run workload | met |
 | Decode of a worst-case line | 1,920 of 3,920 cycles | 1,920 | bench run workload | met |
 | Parser code-boundary update | one cycle | one cycle by design (specification, section Units); the loop's paths meet the 930 ps setup above | sign-off `slack`, bench | met |
