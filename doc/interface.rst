@@ -152,7 +152,7 @@ point (section 5.3).
 ======== ============= ====== =========== ================================================================
 Offset   Name          Access Reset       Description
 ======== ============= ====== =========== ================================================================
-0x000    ID            RO     0x5350_5501 Block identifier
+0x000    ID            RO     see below   Block identifier and revision
 0x004    CTRL          RW     0x0000_0000 Graphics enable (staged) and commit request
 0x008    STATUS        RO     see below   Domain and commit state
 0x00C    IRQ_STATUS    W1C    0x0000_0000 Interrupt events
@@ -166,6 +166,7 @@ Offset   Name          Access Reset       Description
 0x02C    PHASE         RW     0x0000_0000 Initial horizontal and vertical phase (staged)
 0x030    CONFIG        RO     H_TAPS      Number of horizontal filter taps
 0x034    DECODE_MAX    RW     0x0000_0000 Longest line decode time
+0x038    UNDERFLOW_POS RO     0x0000_0000 First underflowed line and underflow count (release 1.1)
 0x200    COEF          RW     see below   Horizontal filter coefficients, 32 phases of 8 slots
 0x800    PALETTE       WO     none        Colour palette, 256 entries
 ======== ============= ====== =========== ================================================================
@@ -178,6 +179,8 @@ The fields are given in the following table. Bits not listed read as zero and ig
 ============= ======= ============= ==========================================================================
 Register      Bits    Field         Description
 ============= ======= ============= ==========================================================================
+ID            7:0     REVISION      0x01 in release 1.0, 0x02 in release 1.1
+ID            31:8    BLOCK         0x53_5055
 CTRL          0       ENABLE        Show the object (staged). 0 shows video alone and consumes no object.
 CTRL          1       COMMIT        Write 1 to request a commit. Reads 1 until the commit point takes the
                                     staged fields, then 0. Writing 0 has no effect.
@@ -207,10 +210,22 @@ PHASE         31:16   VPHASE        Source line of output line 0, fraction only
 CONFIG        3:0     H_TAPS        Horizontal taps of this build (2 to 6)
 DECODE_MAX    15:0    CYCLES        Longest line decode time since the last write, in clk_pix cycles
                                     (section 4.4). Any write clears it. Saturates at 0xFFFF.
+UNDERFLOW_POS 11:0    LINE          Output line (section 5.1) of the first window line that underflowed since
+                                    IRQ_STATUS.UNDERFLOW was last cleared. Release 1.1 only.
+UNDERFLOW_POS 27:16   COUNT         Window lines that underflowed since then. Saturates at 4095. Release 1.1
+                                    only.
+UNDERFLOW_POS 31      VALID         Set with the first such line. Release 1.1 only.
 ============= ======= ============= ==========================================================================
 
 IRQ_STATUS bits are set by their events and cleared by writing 1. An event in the same cycle as the clearing write sets
 the bit again. ``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set, and is driven from a register.
+
+UNDERFLOW_POS follows the UNDERFLOW event of IRQ_STATUS. It changes in the same ``clk_axil`` cycle as IRQ_STATUS.UNDERFLOW
+is set by an event, so a read that returns UNDERFLOW set finds VALID set and COUNT at least 1. Each event adds 1 to
+COUNT, and the first after a clear also loads LINE and sets VALID. Writing 1 to IRQ_STATUS bit 2 clears the whole
+register. An underflow whose event arrives in the cycle of that write is kept, as for IRQ_STATUS, so the register then
+holds that line with COUNT 1 and VALID set. Underflows of lines that start less than two ``clk_pix`` cycles apart can
+merge into one event, which never happens with a window at least two pixels wide. In release 1.0 the offset reads zero.
 
 The steps are clamped to the supported range of ratios when they are taken at a commit point. A value below 0x0_8000
 (0.5) is taken as 0x0_8000, and a value above 0x1_0000 (1.0) as 0x1_0000.
@@ -270,6 +285,7 @@ Stream beat and a ping-pong swap                No interaction; a beat is writte
                                                 and never lost, and a swap costs the parser no cycle
 vid_in_sof or vid_in_eol and a commit point     Section 5.3
 Clearing write and an event on IRQ_STATUS       The event wins; the bit stays set
+Clearing write and an underflow event           UNDERFLOW_POS holds that line, with COUNT 1 and VALID 1
 CTRL.COMMIT write and a commit point            CTRL.COMMIT stays set and is taken at the next commit point
 Write to DECODE_MAX and a read of it            Reads in the two cycles after the write return zero
 =============================================== =====================================================================
@@ -469,13 +485,13 @@ rst_pix_n        The video path, the object buffers, the parser, the line buffer
                  middle of an object when the reset began, the beats after the reset are accepted and discarded up to
                  and including the next beat with ``s_axis_tlast``. If it was between objects, the next beat starts a
                  new object. A waiting palette write stays waiting. The register domain keeps its contents and its
-                 active transfers.
-rst_axil_n       The registers, the coefficients and the interrupt return to their reset values, and a waiting palette
-                 write is cancelled. The AXI4-Lite slave holds every ready and valid low during the reset. The active
+                 active transfers, UNDERFLOW_POS included, and counts no underflow during the reset.
+rst_axil_n       The registers, the coefficients and the interrupt return to their reset values, UNDERFLOW_POS to zero,
+                 and a waiting palette write is cancelled. The AXI4-Lite slave holds every ready and valid low during the reset. The active
                  settings in the pixel domain are kept. The new coefficients take effect at once.
 rst_fab_n        The stream slave and the stream FIFO are reset and ``s_axis_tready`` is low. The object in progress
                  ends as if its last beat had arrived, so its missing lines are transparent. The object buffers are
-                 emptied, and the first beat after the reset starts a new object.
+                 emptied, and the first beat after the reset starts a new object. UNDERFLOW_POS keeps its value.
 ================ ====================================================================================================
 
 ``s_axis_tready`` is high only while both the fabric and the pixel domain are out of reset.

@@ -539,11 +539,15 @@ stage repairs setup and hold at both corners with the built trees, and global ro
 estimates.
 
 The ECO stage times the routed and filled block on the kit's extraction, each corner reading the same SPEF, and
-repairs slew, load, setup and hold where they miss. Only the nets whose pins a repair adds, resizes or moves are
-routed again, with the nets whose wires end on a routing-cell edge, and the round is extracted and timed again in
-the stage. A round is kept only if it leaves no more slew and load misses and a worst slack over both corners and
-both checks that is no lower than before or not below zero; otherwise, or if the repair stops on an error, the
-stage ends on the database that the round started from, and its summary says so. Run 013's rounds had left the
+repairs slew, load, setup and hold where they miss. The nets whose pins a repair adds, resizes or moves are routed
+again. So is every net of the block whose wires end on a routing-cell edge, touched by the repair or not, because the
+router stops on such a net's pins (DRT-1231). The round is then extracted and timed again in the stage. A round is
+kept if it leaves no more slew and load misses and a worst slack, over both corners and both checks, that is either
+no lower than before or not below zero. The rule therefore keeps a round that takes the worst slack from +9.3 ps to
++0.2 ps with the same misses, which leaves the block worse without a miss. A round that fails the rule, or whose
+repair stops on an error, is rolled back, and the stage ends on the database that the round started from. Release
+1.0 was built with this rule, and its stage stays as it is. The functional ECO of release 1.1 judges its rounds by a
+stricter rule (section Functional ECO 1). Run 013's rounds had left the
 block worse than they found it (setup +9.3 ps before the ECO, -22.7 ps after round 1 and -42.5 ps after round 2),
 since the resizer judges its changes on its own estimate of the new wires. At most three rounds run.
 

@@ -13,8 +13,10 @@ Against run 013 (record 013), commit f7165b4 carries three changes:
   balancing stages (specification, Clock trees, step 4);
 - the electrical repair after global placement works to 20% inside the slew and load limits (specification,
   Repair and ECO);
-- the ECO stage judges each round on its extraction and rolls back a round that leaves the block worse, or whose
-  repair stops on an error.
+- the ECO stage judges each round on its extraction and rolls back a round that leaves more slew and load misses or
+  a worst slack both lower than before and below zero, or whose repair stops on an error. (Corrected text: this
+  record first said that a round which leaves the block worse is rolled back. The rule keeps a round that lowers a
+  positive worst slack with the same misses, as the specification, section Repair and ECO, now says.)
 
 It also adds the compressed final netlist to the views and names the design commit in each view's header.
 
