@@ -551,6 +551,37 @@ stricter rule (section Functional ECO 1). Run 013's rounds had left the
 block worse than they found it (setup +9.3 ps before the ECO, -22.7 ps after round 1 and -42.5 ps after round 2),
 since the resizer judges its changes on its own estimate of the new wires. At most three rounds run.
 
+Functional ECO 1
+================
+
+Release 1.1 adds the UNDERFLOW_POS register and ID revision 0x02 (Semmering-SPU Interface, Register map) as a
+functional ECO on release 1.0's routed database, which ``make`` rebuilds unchanged. The patched RTL is synthesized by
+release 1.0's script and settings, and the stage takes from that netlist the fan-in cones of the changed registers:
+the 37 new registers (``u_blend.underflow_line``, ``u_regs.underflow_valid``, ``u_regs.underflow_first`` and
+``u_regs.underflow_count``) and the read path, all 32 bits of ``u_regs.rdata_q``. Each cone runs back to register
+outputs, SRAM outputs, ports and ties, and is joined to the database's nets of those registers, whose names match
+across the netlists. Internal gate and net names do not match, so no gate of release 1.0 is reused. The read
+multiplexer includes the coefficient read port, which makes the read path the larger part of the change.
+
+The size of the change was estimated from the patched netlist before the first ECO run, as given in the following
+table. Sign-off bounds each figure by twice its estimate.
+
+==================== ======== ================================================================================
+Figure               Estimate Derivation
+==================== ======== ================================================================================
+Cells added          3,260    2,865 logic cells of the cones (558 for the new registers, 2,338 for the read path,
+                              31 shared), 37 scan flip-flops, 190 hold buffers (120 on the read path, where
+                              release 1.0 needed 119, one on each new register's data path, 33 on the new scan
+                              links), and 170 slew, load and wire buffers on the read path (release 1.0: 167)
+Cells resized        150      drivers of the 1,476 source nets that gain cone loads, and neighbours of the new
+                              logic
+Nets rerouted        5,550    2,902 new nets, 1,480 source nets with new loads, 150 clock-leaf, scan-enable and
+                              scan-link nets, 200 nets that only lose loads to the sweep, 100 nets ending on a
+                              routing-cell edge, and 720 nets of repair buffers and resized cells
+==================== ======== ================================================================================
+
+About 2,400 cells of release 1.0's read-path logic lose every load and are swept.
+
 Scan and test
 =============
 
