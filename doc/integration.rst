@@ -128,6 +128,44 @@ resolved to delays against a register of the built clock tree, so they stand wit
 final netlist is committed compressed (``gzip -n``, 0.8 MB); the GDS and the parasitics are built from the repository
 but not committed, and the release record gives their sizes and checksums.
 
+Shift constraints of release 1.1
+--------------------------------
+
+Release 1.0's ``spu_shift.sdc`` holds ``scan_en`` at 1 at its port by case analysis. The constant reaches the SE pin of
+each of the 186 clock gates, and OpenSTA then disables the gate's unconditional CLK to GCLK arc, which is the only arc of
+the ASAP7 ICG cell that passes a rising edge. Timed flat with that file, every register behind a clock gate is left
+without its clock, and no check ends or starts at it. The 1,032 word registers of the stream FIFO are among them, and
+their scan links hold the worst shift hold path, which was therefore never reported.
+
+Release 1.1's ``spu_shift.sdc`` holds ``scan_en`` at 1 on the SE pins of the 8,253 scan flip-flops instead, and leaves
+it free at the port and at the clock gates, as the shift timing models are written. Each gate is open in shift all the
+same, and the paths from ``scan_en`` into the gates' SE pins stay timed. ``test_mode`` is held at 1 at its port as
+before. The clocks, port budgets and crossing exceptions are those of release 1.0's file, and each exception carries
+its reason in a comment above it. ``eco/write_constraints_shift.tcl`` writes the file and refuses to write one in which
+an exception has no reason or the case analysis holds any pin other than these. An SoC-level shift constraint that
+holds the scan enable by case analysis at the SoC's own pin stops the block's clock gates in OpenSTA in the same way,
+so it must hold the scan enable on the scan flip-flops' SE pins as the block's file does.
+
+``make check-shift-view`` times the delivered netlist flat in OpenSTA with the parasitics and a shift constraints file,
+at SS and at FF in a session each. It counts the registers at whose clock pin the clock edge of their timing checks
+does not arrive, and the scan inputs that have no setup or no hold check, and it fails unless both counts are zero.
+The results of both files on the final layout of run 015, which is release 1.0's layout, are given in the following
+table, out of 8,274 registers (scan flip-flops, reset synchronizer stages and SRAMs) and 8,253 scan inputs. The counts
+are the same at SS and FF.
+
+=================== =================== ===================== ================= =================
+Constraints         Unclocked registers Untimed scan inputs   Worst setup, SS   Worst hold, FF
+=================== =================== ===================== ================= =================
+Release 1.0         7,134               7,196                 Not meaningful    Not meaningful
+Release 1.1         0                   0                     +698.54 ps        +7.43 ps
+=================== =================== ===================== ================= =================
+
+With release 1.1's file, the worst shift setup slack is on the bound of one pixel period from a stream FIFO word into
+``u_stream_fifo.fifo_read_data[29]``, and the worst shift hold slack is at the scan input of
+``u_stream_fifo.g_entry[5].entry_word[15]``, a link of a ``clk_fab`` chain. At SS the worst hold slack is +9.01 ps, at
+a scan input in the coefficient table (``u_coef``), and at FF the worst setup slack is +813.41 ps. Release 1.0's figures leave out
+every register behind a clock gate, so they are not given.
+
 Parasitics
 ==========
 

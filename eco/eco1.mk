@@ -46,3 +46,84 @@ $(ECO1_STAMPS)/src.sha: private STAMP_INPUTS = $(ECO1_PATCH) eco/copy_design.py 
 # The same synthesis script and settings as release 1.0, on the patched copy
 eco1-synth: eco1-src
 	@$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO1_FLOW) RTL_FILES="$(ECO1_RTL)"
+
+# ----------------------------------------------------------------------------
+# ECO stage on release 1.0's final database
+# ----------------------------------------------------------------------------
+
+ECO1_STAGE_INPUTS = $(FINAL_ODB) $(FLOW_BUILD)/synth.v $(ECO1_FLOW)/synth.v $(sort $(wildcard eco/*.tcl eco/*.py)) \
+                    flow/corners.tcl flow/extract.tcl flow/eco_outputs.tcl $(TIMING_INPUTS)
+
+eco1-final: eco1-synth
+	@$(MAKE) --no-print-directory $(ECO1_FINAL)
+
+$(ECO1_FINAL): $(ECO1_STAMPS)/eco.sha
+	@mkdir -p $(ECO1_LOGS) $(ECO1_REPORTS)
+	$(ECO1_STAGE)
+$(ECO1_STAMPS)/eco.sha: $(FINAL_ODB)
+$(ECO1_STAMPS)/eco.sha: private STAMP_INPUTS = $(ECO1_STAGE_INPUTS)
+$(ECO1_STAMPS)/eco.sha: private STAMP_SETTINGS = $(BACKEND_SETTINGS)
+
+# ----------------------------------------------------------------------------
+# GDS, views and checks of the ECO's layout
+# ----------------------------------------------------------------------------
+
+# The ECO's views name the last commit that changed release 1.0's design
+# sources or the ECO's own.
+ECO1_SOURCES := $(DESIGN_SOURCES) eco/eco1.patch eco/eco1.mk eco/copy_design.py eco/eco1_*.tcl eco/write_constraints_shift.tcl
+ECO1_COMMIT  := $(shell c=$$(git log -1 --format=%h -- $(ECO1_SOURCES) 2>/dev/null); \
+                  if [ -z "$$c" ]; then echo unknown; \
+                  elif git diff --quiet HEAD -- $(ECO1_SOURCES) 2>/dev/null; then echo "$$c, ECO 1"; \
+                  else echo "$$c with local changes, ECO 1"; fi)
+
+# Release 1.0's rules, pointed at the ECO's folder. The ECO's database is
+# made above, so the inner make takes it as it is.
+ECO1_MAKE = $(MAKE) --no-print-directory -o $(ECO1_FINAL) BACKEND_BUILD=$(ECO1_BACKEND) FLOW_BUILD=$(ECO1_FLOW) \
+            SIGNOFF_REPORT=$(ECO1_OUT)/report.json DESIGN_COMMIT="$(ECO1_COMMIT)"
+
+eco1-gds: eco1-final
+	@$(ECO1_MAKE) gds
+
+eco1-views: eco1-gds
+	@$(ECO1_MAKE) views
+
+# The shift view of release 1.1, in which every register is clocked
+$(ECO1_BACKEND)/views/$(DESIGN_TOP)_shift.sdc: $(ECO1_FINAL) $(ECO1_BACKEND)/views/$(DESIGN_TOP)_SS.spef \
+        eco/write_constraints_shift.tcl flow/shift_mode.tcl $(VIEW_CONSTRAINTS)
+	$(call backend_stage,eco/write_constraints_shift.tcl,$(ECO1_FINAL),$@,$(ECO1_LOGS)/views_sdc_shift.log,\
+	    VIEW_MODE=shift VIEW_LIBS="$(LIBS_SLOW)" VIEW_SPEF=$(ECO1_BACKEND)/views/$(DESIGN_TOP)_SS.spef)
+
+eco1-views-commit: eco1-views
+	@$(ECO1_MAKE) view-checks
+	mkdir -p views/eco1 && cp $(subst $(VIEWS_DIR),$(ECO1_BACKEND)/views,$(COMMITTED_VIEWS)) views/eco1/
+
+# The own checks that the work statement names for the ECO's layout, with
+# the hold-buffer and worst-path reports of its record. Hold buffers are
+# told apart by the stages of release 1.0 that they come from.
+ECO1_CHECKS = check-clock-tree check-vt check-utilization check-scan check-reset-x check-shift-view \
+              check-shift-view-selftest report-hold-buffers report-worst-paths view-checks
+
+eco1-layout-checks: eco1-views
+	@status=0; \
+	$(ECO1_MAKE) check-stack STACK_ODB=$(ECO1_FINAL) STACK_GDS=$(ECO1_STEM).gds || status=1; \
+	$(ECO1_MAKE) -k $(ECO1_CHECKS) CHECKED_TREE_ODB=$(CTS_ODB) CHECKED_GROUTE_ODB=$(GRT_ODB) \
+	    CHECKED_ROUTED_ODB=$(ROUTED_ODB) || status=1; \
+	exit $$status
+
+include eco/shift_view.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off of ECO 1
+# ----------------------------------------------------------------------------
+
+eco1-signoff-run: eco1-views
+	@mkdir -p $(dir $(ECO1_OUT))
+	taskset -c $(CPU_LIST) signoff run signoff/spu_eco1.toml -j $(THREADS) -D flow=$(ECO1_FLOW) -D backend=$(ECO1_BACKEND) \
+	    -D release=$(BACKEND_BUILD) --out $(ECO1_OUT) $(if $(filter 1,$(RECORD)),--record) 2>&1 | tee $(ECO1_LOG)
+
+eco1-signoff: eco1-views
+	@status=0; \
+	$(MAKE) --no-print-directory eco1-signoff-run || status=1; \
+	$(MAKE) --no-print-directory eco1-layout-checks || status=1; \
+	tail -n 1 $(ECO1_LOG); \
+	if [ $$status -ne 0 ]; then echo "make eco1-signoff: a check above failed"; fi; exit $$status
