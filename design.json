@@ -74,16 +74,15 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed",
-      "+test=malformed",
-      "+test=realign",
+      "+test=malformed,realign,registers",
       "+test=pingpong",
       "+test=palette",
-      "+test=phase",
+      "+test=reset_axil,phase",
       "+test=reset_fab",
       "+test=reset_pix",
-      "+test=reset_axil",
       "+test=reset_min +trial_seeds=3,18",
-      "+test=registers"
+      "+test=reset_min +seed=3",
+      "+test=reset_min +seed=18"
     ],
     "timescale": "1ns/1ps"
   },

@@ -17,30 +17,70 @@ register, the queue of objects that the stream has to deliver, and the frames th
 pixel is compared with the model's blend of its input pixel 6 ``clk_pix`` cycles earlier. The register port is checked
 against the transfer rules, and the interrupt and the STATUS fields against the events that the model expects.
 
-Each run names its scenario with ``+test=NAME``. ``+seed=N`` (1 if not given) seeds the random generator and sets the
-phase of ``clk_fab`` against ``clk_pix``. The runs that sign-off executes are listed in ``design.json`` and given in the
-following table.
+The scenarios are tests, each named by ``+test=NAME`` and given in the following table. ``+seed=N`` (1 if not given)
+seeds the random generator and sets the phase of ``clk_fab`` against ``clk_pix``.
+
+============== ==================================================================
+Test           Scenario
+============== ==================================================================
+``workload``   Full-width frames, worst-case line decode time, video latency
+``mixed``      Mixed codes, scaling from 1x to 2x, edge clamping, window changes
+``malformed``  Each malformed object of the interface specification
+``realign``    Early markers, clipped windows, a starved stream, late lines
+``pingpong``   Ping-pong refills of the object buffers from a slow stream
+``palette``    Palette and coefficient writes during video
+``phase``      Video and pixel resets on each phase of ``clk_axil``
+``reset_fab``  Fabric resets in mid-object and around commit points
+``reset_pix``  Pixel resets in mid-object, between objects, during palette writes
+``reset_axil`` Register resets with transfers outstanding and in handshake
+``reset_min``  Minimum-length resets, alone and together, from random states
+``registers``  Register access rules, byte strobes and events
+============== ==================================================================
+
+One run can hold several tests, named in order and separated by commas (``+test=reset_axil,phase``). The runs that
+sign-off executes are listed in ``design.json`` and given in the following table. The shortest tests share a run, so
+that the bench stays within the sign-off limit of twelve runs with room for one more.
 
 =========================================== ==================================================================
-Plusargs                                    Scenario
+Plusargs                                    Tests
 =========================================== ==================================================================
-``+test=workload``                          Full-width frames, worst-case line decode time, video latency
-``+test=mixed``                             Mixed codes, scaling from 1x to 2x, edge clamping, window changes
-``+test=malformed``                         Each malformed object of the interface specification
-``+test=realign``                           Early markers, clipped windows, a starved stream, late lines
-``+test=pingpong``                          Ping-pong refills of the object buffers from a slow stream
-``+test=palette``                           Palette and coefficient writes during video
-``+test=phase``                             Video and pixel resets on each phase of ``clk_axil``
-``+test=reset_fab``                         Fabric resets in mid-object and around commit points
-``+test=reset_pix``                         Pixel resets in mid-object, between objects, during palette writes
-``+test=reset_axil``                        Register resets with transfers outstanding and in handshake
-``+test=reset_min +trial_seeds=3,18``       Minimum-length resets, alone and together, from random states
-``+test=registers``                         Register access rules, byte strobes and events
+``+test=workload``                          ``workload``
+``+test=mixed``                             ``mixed``
+``+test=malformed,realign,registers``       ``malformed``, then ``realign``, then ``registers``
+``+test=pingpong``                          ``pingpong``
+``+test=palette``                           ``palette``
+``+test=reset_axil,phase``                  ``reset_axil``, then ``phase``
+``+test=reset_fab``                         ``reset_fab``
+``+test=reset_pix``                         ``reset_pix``
+``+test=reset_min +trial_seeds=3,18``       ``reset_min`` at seed 1, with its trials repeated at seeds 3 and 18
+``+test=reset_min +seed=3``                 ``reset_min`` at seed 3
+``+test=reset_min +seed=18``                ``reset_min`` at seed 18
 =========================================== ==================================================================
 
-The run ``reset_min`` draws eight random trials, each a reset of one domain or of all three at the minimum length
+The test ``reset_min`` draws eight random trials, each a reset of one domain or of all three at the minimum length
 after one or two random frames. It then repeats the eight trials with the generator reseeded to each seed of
-``+trial_seeds``. The clock phase stays that of ``+seed``.
+``+trial_seeds``, with the clock phase and the start state of ``+seed``. Trials at seeds 3 and 18 once failed (see
+section Resets), so those seeds also run as ``+seed`` of their own, which gives them their own clock phase and a start
+from time zero as well.
+
+Test sequence
+=============
+
+Every test in a run starts as it would in a run of its own. Before each test after the first, the bench drops the
+queued register transfers and stream objects, stops the video source and the object feeder, and asserts all three
+resets, which abort the transfers in flight. After 16 ``clk_pix`` cycles the clocks stop low and start again with the
+phases and cycle counts that they have at time zero. The generator is seeded from ``+seed`` again, the models and
+checks return to their start values, and the test begins with the same reset of all three domains as at time zero.
+The block's registers without reset and its SRAMs keep what the previous test left, as they would after any reset.
+
+Each test prints its own ``SUMMARY`` line, and a test with errors adds ``BENCH FAIL`` with its name. The next test
+still runs, and the run ends with ``BENCH PASS`` only if every test passed. A test's scenario must return with none of
+its own processes still running, because the next test would otherwise inherit them.
+
+In the runs of the table above, every test gives the same ``SUMMARY`` counts as in a run of its own. With
+``+trace_writes``, the register writes of ``realign``, ``registers`` and ``phase`` fall in the same ``clk_pix`` cycles
+after the tests before them as in runs of their own, and so do those of ``phase`` in ``+test=reset_axil,phase
++seed=3``.
 
 Resets
 ======
@@ -66,32 +106,55 @@ Video      ``vid_out_valid``                        The first rising edge of ``c
 ========== ======================================== ======================================= ===============================
 
 The video output has no ready, so the pixel on it when ``rst_pix_n`` falls must still be delivered, and the bench
-checks it like any other. The run ``reset_axil`` moves the reset edge in ten steps of one ``clk_pix`` period across a
+checks it like any other. The test ``reset_axil`` moves the reset edge in ten steps of one ``clk_pix`` period across a
 write and a read that are offered together, from before the readies rise to the responses.
 
-After each reset the run ``reset_min`` at once supplies an object to the next commit point if the settings that it
+After each reset the test ``reset_min`` at once supplies an object to the next commit point if the settings that it
 takes show one, and writes the new settings only after that commit point. A commit point that fell among those writes
 used to take their object under the old settings, and the next frame then found none queued (trials at seeds 3 and
-18). Four fabric resets placed 20 to 95 ``clk_pix`` cycles before a commit point keep that case in the run.
+18). Four fabric resets placed 20 to 95 ``clk_pix`` cycles before a commit point keep that case in the test.
 
-The run ``reset_fab`` moves a fabric reset in single ``clk_pix`` steps from 3 cycles before to 3 cycles after a commit
+The test ``reset_fab`` moves a fabric reset in single ``clk_pix`` steps from 3 cycles before to 3 cycles after a commit
 point. The parser is in mid-line and the object's last beat is held back, so either the reset or the commit point ends
 the object early, and OBJ_ERROR must be raised in every step.
 
 Mutants without a port test
 ===========================
 
-Three mutants of the sign-off run are told apart from the design at no port, for the reasons given below.
+Three mutants of the sign-off run are told apart from the design at no port, for the reasons given below. Each is also
+checked for a hazard that a simulation without delays can't show: a register that samples an asynchronous edge, a
+partial reset, a write to a memory that is being read, or a glitch on a clock or a reset.
 
-Mutant 15 removes the reset of ``u_fab_reset_pix.stage2``. The first stage still clears at once, so the pixel-domain
-view of a fabric reset starts at the first ``clk_pix`` edge after ``rst_fab_n`` falls instead of at the fall, and its
-release is unchanged. That delays by one cycle the flush of the object buffers, the reset of the stream FIFO's read
-side and the parser's abort. Everything in ``clk_fab`` is unchanged, ``s_axis_tready`` and STATUS.FAB_RESET included.
-The parser may then take up to two more codes of the object that the reset cuts, and a commit point that meets the
-reset sees it one cycle later. The interface specification fixes neither the cycle in which a code is taken nor the
-order of a fabric reset and a commit point within the block's own latency, so both outcomes are correct. The sweep of
-``reset_fab`` separated them only while the parser lost the abort's error in the cycle of a commit point: the mutant
-then failed one step earlier than the design. With that fault mended (below), both raise OBJ_ERROR in every step.
+Mutant 15 removes the asynchronous clear of ``u_fab_reset_pix.stage2``, and no port test shows the hazard that this
+creates. The first stage still clears when ``rst_fab_n`` falls, but the second stage then takes that 0 at the next
+``clk_pix`` edge, so it samples an asynchronous edge and can go metastable. Its output is the pixel side's view of the
+fabric reset (``fab_rst_pix_n``), which drives the object buffers' flush, their abort detector (``fab_reset_seen`` and
+``object_abort``) and the reset of the stream FIFO's read side, with no further stage. A late-resolving second stage
+can reach only part of these loads at that edge. For example, ``fab_reset_seen`` can take the reset while
+``object_abort`` does not, and the parser's abort is then lost.
+
+Release 1.0 keeps mutant 15 as a survivor, with this hazard stated. Release 1.1 adds the assertion ``reset_asserts``
+to ``spu_reset_sync``, which requires the output to be low at every clock edge at which the reset input is low, so
+that the pixel side's view of a fabric reset asserts with ``rst_fab_n``, before the next ``clk_pix`` edge. In a copy
+of the RTL with that assertion, the eleven runs pass on the design. On the mutant the assertion fails in each of the
+six runs that apply a fabric reset, counting the reset between two tests. The mutant check simulates the RTL without
+its assertions, so mutant 15 still survives there.
+
+In a simulation without delays the mutant only makes the pixel side's view of a fabric reset start at the first
+``clk_pix`` edge after ``rst_fab_n`` falls instead of at the fall, and its release is unchanged. That delays by one
+cycle the flush of the object buffers, the reset of the stream FIFO's read side and the parser's abort. Everything in
+``clk_fab`` is unchanged, ``s_axis_tready`` and STATUS.FAB_RESET included. The parser may then take up to two more
+codes of the object that the reset cuts, and a commit point that meets the reset sees it one cycle later. The
+interface specification fixes neither the cycle in which a code is taken nor the order of a fabric reset and a commit
+point within the block's own latency, so both outcomes are correct at the ports. The sweep of ``reset_fab`` separated
+them only while the parser lost the abort's error in the cycle of a commit point, where the mutant failed one step
+earlier than the design. With that fault mended (see section Faults found), both raise OBJ_ERROR in every step.
+
+Note that in the design, too, the loads of ``fab_rst_pix_n`` take its asynchronous fall at their next ``clk_pix``
+edge. The synchronous resets among them settle by the second edge, since every reset lasts at least four ``clk_pix``
+cycles. The abort detector, however, forms its one-cycle pulse from two flip-flops that sample the same fall, so the
+abort can be lost in the design as well if the two resolve apart. The assertion of release 1.1 does not cover that
+case.
 
 Mutant 91 holds the condition ``line_number == skip_line`` of the sequencer's SKIP state at 1. A skip starts only at
 an abandon, and its target is at most one line past the current line, because every ``vid_in_eol`` inside a frame and
@@ -99,8 +162,16 @@ every underflow realigns the sequencer. With one line to go, the design steps th
 leaves in the second, while the mutant steps and leaves in the first, with the same line number, position and source
 lines. Only the setup of the next line starts one cycle earlier. The specification gives no latency for a
 realignment, only that the following lines are shown once their source lines are decoded, so that cycle can't be
-demanded of either. A probe of the sequencer in all twelve runs at seeds 1 and 2, outside the bench, saw 193 abandons
+demanded of either. A probe of the sequencer in all twelve tests at seeds 1 and 2, outside the bench, saw 193 abandons
 and no skip longer than one line.
+
+Mutant 91 has no hazard of the kinds above. It acts in ``clk_pix`` alone and reaches no reset. Through the skip,
+``read_line0``, ``read_line1`` and ``keep_from`` take the same values in the same cycles as in the design, so the line
+buffers keep and free the same slots, and from then on the sequence runs one cycle ahead. The first read of the next
+line still waits for CHECK, and ``lines_ready``, registered one cycle after ``read_line0`` and ``read_line1`` take
+that line, already shows it in the mutant's first CHECK cycle, so no slot is read while it fills. The tokens, and with
+them the enables of the scaler's clock gates, start one cycle earlier, which is an ordinary synchronous change of an
+enable.
 
 Mutant 111 holds ``crossing || spill`` at 1, so the expander also writes a line buffer word when a line ends on a
 16-pixel boundary with no pixel in that cycle (an end-of-line code, or a run of length 0, right after a full word).
@@ -109,10 +180,29 @@ same. Every pixel of that word is at or after the line's last decoded pixel, whi
 the specification requires. Each slot is its own SRAM and a slot is never read while it fills, so no other line is
 touched and no output can change.
 
+Mutant 111 has no hazard of the kinds above either. The extra write goes to the SRAM of the slot being filled, in the
+cycle of ``line_done``, as does the design's own second write for a line that ends just past a word boundary. That
+slot is not yet full in that cycle, and the scaler reads only full slots, which ``lines_ready`` shows one cycle after
+they become full, so the write never meets a read of the same SRAM. The word lies past the line's last word, so no
+written pixel is overwritten, and only the pins of that SRAM change. No register, reset or clock gate outside the
+SRAM sees the change.
+
+A probe of the line buffers, outside the bench, counted the SRAM reads of a slot that was not full and the cycles in
+which one SRAM was both written and read. Both counts were zero in the eleven runs of the table, on the design and on
+each of mutants 91 and 111, as the following table shows.
+
+========== ========== =========== ======================== =====================
+RTL        SRAM reads SRAM writes Reads of a slot not full Reads meeting a write
+========== ========== =========== ======================== =====================
+Design     48,250     23,874      0                        0
+Mutant 91  47,921     23,738      0                        0
+Mutant 111 48,250     24,159      0                        0
+========== ========== =========== ======================== =====================
+
 Faults found
 ============
 
 The commit-point sweep of ``reset_fab`` failed on the frozen RTL in one step, with the fabric reset 0.2 ns after the
 ``clk_pix`` edge that samples the commit pixel. The parser's abort then fell in the cycle of ``frame_start``, whose
 term masked the abort's error, so OBJ_ERROR was not raised. The parser now raises the error on every abort while an
-object is parsed, and all twelve runs pass.
+object is parsed, and every run passes.

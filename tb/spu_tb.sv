@@ -153,7 +153,10 @@ module spu_tb;
     // Run control and reporting
     // ========================================================================
 
+    string  test_list;
+    string  tests[$];
     string  test_name;
+    int     failed_tests;
     int     seed;
     real    period_ns;
     real    fab_offset_ns;
@@ -285,20 +288,63 @@ module spu_tb;
         feeder_offset         = 0;
     endfunction
 
+    // A test's scenario ends with finish_run. The test sequence then prints
+    // its summary and starts the next test.
+    event test_finished;
+
     task automatic finish_run();
+        -> test_finished;
+    endtask
+
+    task automatic test_summary();
         finished = 1;
         $display("SUMMARY %s: %0d pixels checked, %0d inside windows, %0d errors", test_name,
                  checked_pixels, window_pixels, errors);
-        if (errors == 0)
-            $display("BENCH PASS");
-        else
+        if (errors != 0) begin
+            failed_tests++;
             $display("BENCH FAIL %s: %0d errors", test_name, errors);
+        end
+    endtask
+
+    task automatic bench_verdict();
+        if (failed_tests == 0)
+            $display("BENCH PASS");
+        else if (tests.size() > 1)
+            $display("BENCH FAIL %s: %0d of %0d tests failed", test_list, failed_tests, tests.size());
         $finish;
     endtask
 
+    function automatic void split_list(input string text, ref string items[$]);
+        int start;
+        start = 0;
+        for (int i = 0; i <= text.len(); i++)
+            if (i == text.len() || text[i] == ",") begin
+                items.push_back(text.substr(start, i - 1));
+                start = i + 1;
+            end
+    endfunction
+
+    // Bench state at the start of every test
+    function automatic void test_state_to_zero();
+        random_seed(seed);
+        state_to_zero();
+        write_issued    = 0;
+        write_completed = 0;
+        read_issued     = 0;
+        read_completed  = 0;
+        errors          = 0;
+        notes           = 0;
+        checked_pixels  = 0;
+        window_pixels   = 0;
+        finished        = 0;
+        checks_armed    = 0;
+    endfunction
+
     initial begin
-        if (!$value$plusargs("test=%s", test_name))
-            test_name = "workload";
+        if (!$value$plusargs("test=%s", test_list))
+            test_list = "workload";
+        split_list(test_list, tests);
+        test_name = tests[0];
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         trace_writes = $test$plusargs("trace_writes");
@@ -309,18 +355,8 @@ module spu_tb;
         if (period_ns < 0.2 || period_ns > 100.0)
             period_ns = 0.930;
         fab_offset_ns = 1.0 + 0.010 * ((seed * 37) % 124) + 0.001 * (3 + (seed % 5));
-        random_seed(seed);
-        state_to_zero();
-        write_issued    = 0;
-        write_completed = 0;
-        read_issued     = 0;
-        read_completed  = 0;
-        errors         = 0;
-        notes          = 0;
-        checked_pixels = 0;
-        window_pixels  = 0;
-        finished       = 0;
-        checks_armed   = 0;
+        failed_tests = 0;
+        test_state_to_zero();
     end
 
     // ========================================================================
@@ -333,35 +369,51 @@ module spu_tb;
     longint axil_cycle;
     longint fab_cycle;
 
+    // Between the tests of a run the clocks stop low and start again with
+    // the phases and cycle counts that they have at time zero.
+    bit     clocks_stop;
+    int     clocks_parked;
+    event   clocks_start;
+
     initial begin
-        clk_pix    = 0;
-        clk_axil   = 0;
-        pix_cycle  = 0;
-        axil_cycle = 0;
-        #(1.0);
+        clocks_stop   = 0;
+        clocks_parked = 0;
         forever begin
-            pix_cycle = pix_cycle + 1;
-            if (!clk_axil)
-                axil_cycle = axil_cycle + 1;
-            clk_pix  = 1;
-            clk_axil = !clk_axil;
-            #(period_ns / 2.0);
-            clk_pix = 0;
-            #(period_ns - period_ns / 2.0);
+            clk_pix    = 0;
+            clk_axil   = 0;
+            pix_cycle  = 0;
+            axil_cycle = 0;
+            #(1.0);
+            while (!clocks_stop || clk_axil) begin
+                pix_cycle = pix_cycle + 1;
+                if (!clk_axil)
+                    axil_cycle = axil_cycle + 1;
+                clk_pix  = 1;
+                clk_axil = !clk_axil;
+                #(period_ns / 2.0);
+                clk_pix = 0;
+                #(period_ns - period_ns / 2.0);
+            end
+            clocks_parked++;
+            @(clocks_start);
         end
     end
 
     initial begin
-        clk_fab   = 0;
-        fab_cycle = 0;
-        #(0.001);
-        #(fab_offset_ns);
         forever begin
-            fab_cycle = fab_cycle + 1;
-            clk_fab   = 1;
-            #(0.625);
-            clk_fab = 0;
-            #(0.625);
+            clk_fab   = 0;
+            fab_cycle = 0;
+            #(0.001);
+            #(fab_offset_ns);
+            while (!clocks_stop) begin
+                fab_cycle = fab_cycle + 1;
+                clk_fab   = 1;
+                #(0.625);
+                clk_fab = 0;
+                #(0.625);
+            end
+            clocks_parked++;
+            @(clocks_start);
         end
     end
 
@@ -1370,6 +1422,7 @@ module spu_tb;
     int            short_line[int];
     int            short_frame_lines;
     bit            video_in_frame;
+    bit            video_abort;
     int            video_line;
 
     function automatic video_format_t make_format(int width, int height, int hblank, int vblank_lines);
@@ -1399,12 +1452,12 @@ module spu_tb;
         int lines;
         video_in_frame = 1;
         lines = (short_frame_lines > 0) ? short_frame_lines : format.height;
-        for (int line = 0; line < lines; line++) begin
+        for (int line = 0; line < lines && !video_abort; line++) begin
             video_line = line;
-            repeat (format.hblank)
+            for (int col = 0; col < format.hblank && !video_abort; col++)
                 video_drive(0, 0, 0);
             length = short_line.exists(line) ? short_line[line] : format.width;
-            for (int col = 0; col < length; col++) begin
+            for (int col = 0; col < length && !video_abort; col++) begin
                 while (video_gap_percent > 0 && random_chance(video_gap_percent))
                     video_drive(0, 0, 0);
                 video_drive(1, line == 0 && col == 0, col == length - 1);
@@ -1413,7 +1466,7 @@ module spu_tb;
         short_line.delete();
         short_frame_lines = 0;
         video_in_frame    = 0;
-        repeat (format.vblank)
+        for (int cycle = 0; cycle < format.vblank && !video_abort; cycle++)
             video_drive(0, 0, 0);
         if (video_stop_request) begin
             video_running      = 0;
@@ -1434,6 +1487,7 @@ module spu_tb;
         video_marker_noise = 0;
         short_frame_lines  = 0;
         video_in_frame     = 0;
+        video_abort        = 0;
         forever begin
             if (!video_running) begin
                 video_drive(0, 0, 0);
@@ -2185,32 +2239,103 @@ module spu_tb;
 
     `include "spu_tb_runs.svh"
 
-    // One process for each run keeps the generated code in pieces of a size
-    // that compiles quickly.
+    // ========================================================================
+    // Test sequence
+    // ========================================================================
+
+    // Ends what a test left running and takes the bench back to its state at
+    // time zero. The queued requests and objects are dropped before the
+    // resets, which abort the transfers in flight, so that no master starts
+    // a new one.
+    task automatic restart_bench();
+        finished     = 1;
+        checks_armed = 0;
+        feeder_on    = 0;
+        write_requests.delete();
+        read_requests.delete();
+        stream_queue.delete();
+        block_objects.delete();
+        video_abort   = 1;
+        video_running = 0;
+        @(posedge clk_pix);
+        #(0.2);
+        assert_resets(1, 1, 1);
+        repeat (16)
+            @(posedge clk_pix);
+
+        // Clocks stopped
+        clocks_stop = 1;
+        wait (clocks_parked == 2);
+        #(1.0);
+
+        // Bench state as at time zero
+        test_state_to_zero();
+        read_value.delete();
+        short_line.delete();
+        video_abort              = 0;
+        video_gap_percent        = 0;
+        video_marker_noise       = 0;
+        short_frame_lines        = 0;
+        vid_in_valid             = 0;
+        vid_in_sof               = 0;
+        vid_in_eol               = 0;
+        vid_in_y                 = 0;
+        vid_in_cb                = 0;
+        vid_in_cr                = 0;
+        s_axis_tdata             = 0;
+        s_axis_tlast             = 0;
+        traffic_on               = 0;
+        irq_watch                = 0;
+        spu_images::colour_limit = 255;
+        set_watchdog(1.0e6);
+
+        // Clocks started
+        clocks_parked = 0;
+        clocks_stop   = 0;
+        -> clocks_start;
+        #(0.01);
+    endtask
+
+    // One process for each test keeps the generated code in pieces of a
+    // size that compiles quickly. Each process waits for its test again,
+    // since one run can hold several tests.
     event started;
 
     initial begin
         #(0.01);
-        bench_start();
-        -> started;
-        if (!(test_name inside {"workload", "mixed", "malformed", "realign", "pingpong", "palette", "phase",
-                                "reset_fab", "reset_pix", "reset_axil", "reset_min", "registers"})) begin
-            fail($sformatf("unknown test %s", test_name));
-            finish_run();
+        foreach (tests[i]) begin
+            test_name = tests[i];
+            if (!(test_name inside {"workload", "mixed", "malformed", "realign", "pingpong", "palette", "phase",
+                                    "reset_fab", "reset_pix", "reset_axil", "reset_min", "registers"}))
+                fail($sformatf("unknown test %s", test_name));
+            if (errors != 0) begin
+                test_summary();
+                bench_verdict();
+            end
         end
+        foreach (tests[i]) begin
+            if (i > 0)
+                restart_bench();
+            test_name = tests[i];
+            bench_start();
+            -> started;
+            @(test_finished);
+            test_summary();
+        end
+        bench_verdict();
     end
 
-    initial begin @(started); if (test_name == "workload")   begin run_workload();   finish_run(); end end
-    initial begin @(started); if (test_name == "mixed")      begin run_mixed();      finish_run(); end end
-    initial begin @(started); if (test_name == "malformed")  begin run_malformed();  finish_run(); end end
-    initial begin @(started); if (test_name == "realign")    begin run_realign();    finish_run(); end end
-    initial begin @(started); if (test_name == "pingpong")   begin run_pingpong();   finish_run(); end end
-    initial begin @(started); if (test_name == "palette")    begin run_palette();    finish_run(); end end
-    initial begin @(started); if (test_name == "phase")      begin run_phase();      finish_run(); end end
-    initial begin @(started); if (test_name == "reset_fab")  begin run_reset_fab();  finish_run(); end end
-    initial begin @(started); if (test_name == "reset_pix")  begin run_reset_pix();  finish_run(); end end
-    initial begin @(started); if (test_name == "reset_axil") begin run_reset_axil(); finish_run(); end end
-    initial begin @(started); if (test_name == "reset_min")  begin run_reset_min();  finish_run(); end end
-    initial begin @(started); if (test_name == "registers")  begin run_registers();  finish_run(); end end
+    initial forever begin @(started); if (test_name == "workload")   begin run_workload();   finish_run(); end end
+    initial forever begin @(started); if (test_name == "mixed")      begin run_mixed();      finish_run(); end end
+    initial forever begin @(started); if (test_name == "malformed")  begin run_malformed();  finish_run(); end end
+    initial forever begin @(started); if (test_name == "realign")    begin run_realign();    finish_run(); end end
+    initial forever begin @(started); if (test_name == "pingpong")   begin run_pingpong();   finish_run(); end end
+    initial forever begin @(started); if (test_name == "palette")    begin run_palette();    finish_run(); end end
+    initial forever begin @(started); if (test_name == "phase")      begin run_phase();      finish_run(); end end
+    initial forever begin @(started); if (test_name == "reset_fab")  begin run_reset_fab();  finish_run(); end end
+    initial forever begin @(started); if (test_name == "reset_pix")  begin run_reset_pix();  finish_run(); end end
+    initial forever begin @(started); if (test_name == "reset_axil") begin run_reset_axil(); finish_run(); end end
+    initial forever begin @(started); if (test_name == "reset_min")  begin run_reset_min();  finish_run(); end end
+    initial forever begin @(started); if (test_name == "registers")  begin run_registers();  finish_run(); end end
 
 endmodule
