@@ -199,6 +199,76 @@ Mutant 91  47,921     23,738      0                        0
 Mutant 111 48,250     24,159      0                        0
 ========== ========== =========== ======================== =====================
 
+Underflow position (release 1.1)
+================================
+
+Release 1.1's patch (``eco/eco1.patch``) adds the run ``+test=underflow_pos`` as the twelfth run. It checks UNDERFLOW_POS and ID through the register port alone. Its scenario is written in
+``tb/spu_tb_underflow.svh``. Every frame of the run holds back the last beat of its object until the window has
+passed, so every window line of the frame underflows. The objects use palette entries 1 to 4, which are opaque, so
+each window line that shows video alone is seen at the video output as well, and the bench counts those lines
+against COUNT.
+
+The run uses the two video formats given in the following table.
+
+============ ========= ===== ======== =========== ====================== ==========================================
+Format       Active    Lines Blanking Window      Window lines           Used for
+============ ========= ===== ======== =========== ====================== ==========================================
+Small        16 pixels 4     112      8 x 2       1 and 2                Event timing, clears and resets
+Tall         8 pixels  4,095 8        4 x 1,361   2,730 (0xAAA) to 4,090 LINE high bits
+                                      4 x 2,726   1,365 (0x555) to 4,090 LINE, after a clear
+                                      4 x 4,091   0 to 4,090             COUNT saturation, without a clear
+============ ========= ===== ======== =========== ====================== ==========================================
+
+The register slave accepts a request a fixed number of ``clk_axil`` edges after the bench queues it on an idle
+port, and the run measures that number first (3 for reads and for writes). A request that must be accepted on a
+chosen edge is queued that many edges earlier, and the edge on which it was accepted is checked.
+
+Event timing
+------------
+
+A calibration frame polls IRQ_STATUS to find the edge on which each window line's event arrives, to within four
+edges, and clears UNDERFLOW between the two lines. Two sweeps of ten frames each follow, in single ``clk_axil``
+steps and with UNDERFLOW cleared in the blanking before each frame.
+
+* The first sweep reads IRQ_STATUS across the first line's event.
+* The second sweep reads UNDERFLOW_POS across the first line's event. The first step that finds VALID set must be
+  the first step that found UNDERFLOW set in the first sweep, and the register must then hold that line with
+  COUNT 1.
+* In the same frames, a clearing write (1 to IRQ_STATUS bit 2) is accepted on each edge across the second line's
+  event, with a read of UNDERFLOW_POS accepted on the next edge. After the frame, UNDERFLOW_POS and IRQ_STATUS are
+  read.
+
+A write after the event must leave zero with UNDERFLOW clear. A write in the cycle of the event or before it must
+leave the second line with COUNT 1, VALID set and UNDERFLOW set. The outcomes must change once over the sweep, and
+both must occur. The last step that keeps the line is the one whose write met the event, and only in that step
+does the read on the next edge already find the line. In every other step that read returns zero, which also shows
+that the write clears LINE and COUNT. At seed 1 a read finds each line's event from the fourth edge after the
+line's first window pixel, and the clearing write on the third edge met the event.
+
+Resets
+------
+
+Each domain is reset twice at the minimum length. A read of UNDERFLOW_POS follows the first reset and a read of ID
+the second, both offered in the first ``clk_axil`` cycle after the reset ends. Each must be accepted as many edges
+after it is offered as on an idle port. ID must read 0x5350_5502.
+
+* The first pixel reset falls between the two window lines, after the first line's event has arrived. The register
+  must keep that line with COUNT 1 after the reset and one frame later, so the second line and the reset are not
+  counted.
+* The first fabric reset falls while an object is in progress.
+* The register resets clear UNDERFLOW_POS and UNDERFLOW.
+
+Count
+-----
+
+In the tall format the first frame gives LINE 0xAAA and COUNT 1,361. After a clear, the second frame gives LINE
+0x555 and COUNT 2,726. The third frame adds 4,091 events without a clear, so COUNT must read 4,095 with LINE still
+0x555. A frame of one line comes before the tall frames, so the first tall frame's commit point falls on
+``vid_in_sof``. Such a frame is lenient for its first four lines only, and the run extends its lenient period to
+the whole frame.
+
+The run simulates 202 us, in 3.4 s when run alone.
+
 Faults found
 ============
 
@@ -206,3 +276,9 @@ The commit-point sweep of ``reset_fab`` failed on the frozen RTL in one step, wi
 ``clk_pix`` edge that samples the commit pixel. The parser's abort then fell in the cycle of ``frame_start``, whose
 term masked the abort's error, so OBJ_ERROR was not raised. The parser now raises the error on every abort while an
 object is parsed, and every run passes.
+
+The run ``underflow_pos`` failed its LINE checks on the first release 1.1 RTL and passed the others. LINE read the
+line within the window (0 for the first window line, whatever Y0 was), where the interface specification gives the
+output line of section Position (Y0 for the first window line). The position unit now passes the output line of each
+pixel to the blender beside its window line, and the run passes. On release 1.0's RTL the run fails from its first
+read (ID reads 0x5350_5501), and every UNDERFLOW_POS read returns zero.
