@@ -108,3 +108,35 @@ the first ``clk_axil`` edge after             ``s_axil_bvalid``, ``s_axil_arread
 could complete in the rest of that cycle and  domain's reset synchronizer, which clears at
 be lost by the slave.                         once, as ``s_axis_tready`` already is
 ============================================= ============================================= ==============================
+
+Findings of the review of release 1.0
+=====================================
+
+The release 1.0 review's findings, carried into release 1.1, are given in the following table.
+
+===== ============================================= ============================================= ==============================
+No.   Finding                                       Change                                        Covered by
+===== ============================================= ============================================= ==============================
+B1    The shift view holds ``scan_en`` at its port, The release 1.1 view holds ``scan_en`` on the ``make check-shift-view``: on
+      so OpenSTA passes no clock through the clock  scan flip-flops' SE pins and leaves the       run 015's layout, 7,134
+      gates, and integration's flat shift timing    gates free (integration notes, Shift          unclocked registers with
+      leaves every register behind a gate           constraints of release 1.1)                   release 1.0's view and none
+      unclocked.                                                                                  with release 1.1's; its
+                                                                                                  self-test on the old form
+B2    The specification and records said that the   The specification (Repair and ECO) and record The specification's text, read
+      release ECO stage keeps a round only if the   014 now give the rule as the stage applies    against ``flow/eco.tcl``;
+      block is no worse, and left out that it       it; ECO 1's stage keeps a round only if the   ECO 1's stage log (record 016)
+      reroutes every net ending on a routing-cell   misses fall, or stay equal with no worst
+      edge.                                         slack lower
+B3    The README's shift setup figure is the stream The README gives the worst shift path, the    README, release 1.0's targets
+      FIFO's crossing bound, shift hold at TT is    bound's reason, 13.7 ps, the drop against     table (run 015's sign-off
+      13.7 ps, the IR figure lacks 0.63 V, and the  0.63 V, and what the DRC and LVS checks       report)
+      DRC and LVS rows overstate what was judged.   judged and left out
+B4    ``reset_min`` at seeds 3 and 18 ran only as   Both run as runs of their own beside the      Bench runs ``+test=reset_min
+      reseeded trials, which cannot replay the      reseeded trials                               +seed=3`` and ``+seed=18``
+      failures.
+B5    The argument for mutant 15 leaves out that    The testbench document states the hazard;     Assertion ``reset_asserts``
+      ``u_fab_reset_pix.stage2`` would take its     release 1.1 asserts that each reset           (release 1.1 bench runs);
+      reset from a possibly metastable first stage. synchronizer's output falls with its input,   mutants 91 and 111 read for
+                                                    before the next clock edge                    the same kind of hazard
+===== ============================================= ============================================= ==============================
