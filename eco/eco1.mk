@@ -54,12 +54,33 @@ eco1-synth: eco1-src
 ECO1_STAGE_INPUTS = $(FINAL_ODB) $(FLOW_BUILD)/synth.v $(ECO1_FLOW)/synth.v $(sort $(wildcard eco/*.tcl eco/*.py)) \
                     flow/corners.tcl flow/extract.tcl flow/eco_outputs.tcl $(TIMING_INPUTS)
 
+# The changed registers: the new ones and the read data register
+ECO1_REGISTERS := u_blend.underflow_line* u_position.window_output_line* u_regs.underflow_valid* \
+                  u_regs.underflow_first* u_regs.underflow_count* u_regs.rdata_q*
+ECO1_MATCH     := $(ECO1_BACKEND)/matches.tsv
+
+eco1_env = $(backend_env) RCX_RULES=$(RCX_RULES) SCAN_SYNC_PATTERN="$(SCAN_SYNC_PATTERN)" \
+           ECO_START_ODB=$(FINAL_ODB) ECO_START_CHAINS=$(SCAN_ORDER_FILE) ECO_OLD_NETLIST=$(FLOW_BUILD)/synth.v \
+           ECO_NEW_NETLIST=$(ECO1_FLOW)/synth.v ECO_REGISTERS="$(ECO1_REGISTERS)" ECO_MATCH_FILE=$(ECO1_MATCH) \
+           ECO_OUT_DIR=$(ECO1_BACKEND) BACKEND_REPORTS=$(ECO1_REPORTS) ECO_LOGS=$(ECO1_LOGS)
+
+# $(call eco1_step,script,log)
+eco1_step = echo "openroad $(1), log $(2)" && $(eco1_env) taskset -c $(CPU_LIST) openroad -threads $(THREADS) \
+            -exit -no_init $(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed: $(1), log $(2)"; exit 1; }
+
 eco1-final: eco1-synth
 	@$(MAKE) --no-print-directory $(ECO1_FINAL)
 
+# Nets of the patched netlist that release 1.0's gates already compute, the
+# patch of the netlist with its scan stitching, its placement and routing,
+# and the repair rounds on extracted parasitics
 $(ECO1_FINAL): $(ECO1_STAMPS)/eco.sha
 	@mkdir -p $(ECO1_LOGS) $(ECO1_REPORTS)
-	$(ECO1_STAGE)
+	$(PYTHON_EXE) eco/eco1_match.py $(FLOW_BUILD)/synth.v $(ECO1_FLOW)/synth.v $(ECO1_MATCH) \
+	    $(call cell_libs,L,TT) > $(ECO1_LOGS)/match.log 2>&1 || { cat $(ECO1_LOGS)/match.log; exit 1; }
+	@$(call eco1_step,eco/eco1_netlist.tcl,$(ECO1_LOGS)/netlist.log)
+	@$(call eco1_step,eco/eco1_place_route.tcl,$(ECO1_LOGS)/place_route.log)
+	@$(call eco1_step,eco/eco1_repair.tcl,$(ECO1_LOGS)/repair.log)
 $(ECO1_STAMPS)/eco.sha: $(FINAL_ODB)
 $(ECO1_STAMPS)/eco.sha: private STAMP_INPUTS = $(ECO1_STAGE_INPUTS)
 $(ECO1_STAMPS)/eco.sha: private STAMP_SETTINGS = $(BACKEND_SETTINGS)
