@@ -556,15 +556,39 @@ Functional ECO 1
 
 Release 1.1 adds the UNDERFLOW_POS register and ID revision 0x02 (Semmering-SPU Interface, Register map) as a
 functional ECO on release 1.0's routed database, which ``make`` rebuilds unchanged. The patched RTL is synthesized by
-release 1.0's script and settings, and the stage takes from that netlist the fan-in cones of the changed registers:
-the 37 new registers (``u_blend.underflow_line``, ``u_regs.underflow_valid``, ``u_regs.underflow_first`` and
-``u_regs.underflow_count``) and the read path, all 32 bits of ``u_regs.rdata_q``. Each cone runs back to register
-outputs, SRAM outputs, ports and ties, and is joined to the database's nets of those registers, whose names match
-across the netlists. Internal gate and net names do not match, so no gate of release 1.0 is reused. The read
-multiplexer includes the coefficient read port, which makes the read path the larger part of the change.
+release 1.0's script and settings. The changed registers are the 49 new ones (``u_position.window_output_line``,
+``u_blend.underflow_line``, ``u_regs.underflow_valid``, ``u_regs.underflow_first`` and ``u_regs.underflow_count``)
+and the read path, all 32 bits of ``u_regs.rdata_q``. The stage takes each one's fan-in cone from the patched netlist,
+back to register outputs, SRAM outputs, ports and ties, and joins it to the database's nets of those registers, whose
+names match across the netlists. Internal gate and net names do not match, so a cone gate is copied only where the
+database has no gate of the same function:
 
-The size of the change was estimated from the patched netlist before the first ECO run, as given in the following
-table. Sign-off bounds each figure by twice its estimate.
+* a cone gate of the same kind on the same database nets as a release gate takes that gate's output, and a buffer
+  counts as the net that it buffers;
+* a cone net whose values equal those of a release gate's output, when both synthesized netlists are simulated on the
+  same 65,536 random values of their registers, SRAM outputs and ports, takes that gate's output. Nets that are 1 or 0
+  in fewer than 256 of the values are not matched. The simulation is no proof, and the sign-off equivalence check of
+  the final netlist against the patched netlist decides;
+* a release net that feeds two or more copied gates drives them through one new buffer, so that a release gate takes
+  one new load. Without it, gates on release setup paths took up to eight new loads each (slow setup -89.7 ps at
+  the routed patch).
+
+The release's D logic of ``rdata_q`` is then swept where nothing reads it. Most of it stays, because the coefficient
+write merge reads the coefficient read port too. New flip-flops are SDFH scan flip-flops like the rest. Each is clocked
+from the nearest leaf of its own clock's built tree that already drives ungated registers, and is stitched into the
+nearest chain of its clock, with no chain ending on a synchronizer's first stage. The new cells are placed with every
+release cell locked, only the nets whose pins changed are routed again, and the block is extracted and timed.
+
+Repair rounds then run on the extraction, each legalizing only its new and resized cells and routing only the nets
+whose pins changed. A round is kept only if it reduces the number of misses (setup and hold endpoints below zero
+plus slew and load violators over both corners), or, with equal misses, lowers neither the worst setup slack nor the
+worst hold slack at either corner. Otherwise it is rolled back and the rounds end. This is stricter than release 1.0's
+ECO stage (section Repair and ECO). At most three rounds run.
+
+The size of the change was estimated from the first patched netlist before the first ECO run, with whole cones copied
+and 37 new registers, as given in the following table. Sign-off bounds each figure by twice that estimate. The stage
+that was run copies far fewer gates, since it reuses release logic, and the twelve registers of
+``u_position.window_output_line`` were added after the testbench found LINE counted within the window.
 
 ==================== ======== ================================================================================
 Figure               Estimate Derivation
@@ -580,7 +604,8 @@ Nets rerouted        5,550    2,902 new nets, 1,480 source nets with new loads, 
                               routing-cell edge, and 720 nets of repair buffers and resized cells
 ==================== ======== ================================================================================
 
-About 2,400 cells of release 1.0's read-path logic lose every load and are swept.
+With reuse, the patch of the netlist adds 475 cells (49 flip-flops, 393 copied gates, copies of buffers and 27
+isolating buffers) and removes 190, before repair.
 
 Scan and test
 =============
