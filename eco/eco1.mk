@@ -91,7 +91,8 @@ $(ECO1_STAMPS)/eco.sha: private STAMP_SETTINGS = $(BACKEND_SETTINGS)
 
 # The ECO's views name the last commit that changed release 1.0's design
 # sources or the ECO's own.
-ECO1_SOURCES := $(DESIGN_SOURCES) eco/eco1.patch eco/eco1.mk eco/copy_design.py eco/eco1_*.tcl eco/write_constraints_shift.tcl
+ECO1_SOURCES := $(DESIGN_SOURCES) eco/eco1.patch eco/eco1.mk eco/copy_design.py eco/eco1_*.tcl eco/eco1_match.py \
+                eco/write_constraints_shift.tcl eco/sort_derates.py
 ECO1_COMMIT  := $(shell c=$$(git log -1 --format=%h -- $(ECO1_SOURCES) 2>/dev/null); \
                   if [ -z "$$c" ]; then echo unknown; \
                   elif git diff --quiet HEAD -- $(ECO1_SOURCES) 2>/dev/null; then echo "$$c, ECO 1"; \
@@ -108,11 +109,34 @@ eco1-gds: eco1-final
 eco1-views: eco1-gds
 	@$(ECO1_MAKE) views
 
-# The shift view of release 1.1, in which every register is clocked
-$(ECO1_BACKEND)/views/$(DESIGN_TOP)_shift.sdc: $(ECO1_FINAL) $(ECO1_BACKEND)/views/$(DESIGN_TOP)_SS.spef \
-        eco/write_constraints_shift.tcl flow/shift_mode.tcl $(VIEW_CONSTRAINTS)
-	$(call backend_stage,eco/write_constraints_shift.tcl,$(ECO1_FINAL),$@,$(ECO1_LOGS)/views_sdc_shift.log,\
-	    VIEW_MODE=shift VIEW_LIBS="$(LIBS_SLOW)" VIEW_SPEF=$(ECO1_BACKEND)/views/$(DESIGN_TOP)_SS.spef)
+# ----------------------------------------------------------------------------
+# SDC views
+# ----------------------------------------------------------------------------
+
+# write_sdc gives the derates on the SRAMs' library cells in an order that
+# changes from run to run (at one thread as at eight), and the views are
+# compared byte for byte, so every SDC view is written through
+# eco/sort_derates.py, which puts those lines in name order. These rules
+# take the place of flow/backend.mk's for release 1.0's views and, in the
+# inner make of ECO 1, for the ECO's. Release 1.1's shift view clocks every
+# register behind a clock gate.
+$(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef flow/write_constraints.tcl \
+        eco/sort_derates.py $(VIEW_CONSTRAINTS)
+	$(call backend_stage,flow/write_constraints.tcl,$(FINAL_ODB),$@.unsorted,$(BACKEND_LOGS)/views_sdc_func.log,\
+	    VIEW_MODE=func VIEW_LIBS="$(LIBS_SLOW)" VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef)
+	$(PYTHON_EXE) eco/sort_derates.py $@.unsorted $@ && rm $@.unsorted
+
+ifeq ($(BACKEND_BUILD),$(ECO1_BACKEND))
+SHIFT_VIEW_WRITER := eco/write_constraints_shift.tcl
+else
+SHIFT_VIEW_WRITER := flow/write_constraints.tcl
+endif
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef $(SHIFT_VIEW_WRITER) \
+        eco/sort_derates.py flow/shift_mode.tcl $(VIEW_CONSTRAINTS)
+	$(call backend_stage,$(SHIFT_VIEW_WRITER),$(FINAL_ODB),$@.unsorted,$(BACKEND_LOGS)/views_sdc_shift.log,\
+	    VIEW_MODE=shift VIEW_LIBS="$(LIBS_SLOW)" VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef)
+	$(PYTHON_EXE) eco/sort_derates.py $@.unsorted $@ && rm $@.unsorted
 
 eco1-views-commit: eco1-views
 	@$(ECO1_MAKE) view-checks
