@@ -51,8 +51,8 @@ eco1-synth: eco1-src
 # ECO stage on release 1.0's final database
 # ----------------------------------------------------------------------------
 
-ECO1_STAGE_INPUTS = $(FINAL_ODB) $(FLOW_BUILD)/synth.v $(ECO1_FLOW)/synth.v $(sort $(wildcard eco/*.tcl eco/*.py)) \
-                    flow/corners.tcl flow/extract.tcl flow/eco_outputs.tcl $(TIMING_INPUTS)
+ECO1_STAGE_INPUTS = $(FINAL_ODB) $(FLOW_BUILD)/synth.v $(ECO1_FLOW)/synth.v $(sort $(wildcard eco/eco1_*.tcl)) \
+                    eco/eco1_match.py flow/corners.tcl flow/extract.tcl flow/eco_outputs.tcl $(TIMING_INPUTS)
 
 # The changed registers: the new ones and the read data register
 ECO1_REGISTERS := u_blend.underflow_line* u_position.window_output_line* u_regs.underflow_valid* \
@@ -68,6 +68,8 @@ eco1_env = $(backend_env) RCX_RULES=$(RCX_RULES) SCAN_SYNC_PATTERN="$(SCAN_SYNC_
 eco1_step = echo "openroad $(1), log $(2)" && $(eco1_env) taskset -c $(CPU_LIST) openroad -threads $(THREADS) \
             -exit -no_init $(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed: $(1), log $(2)"; exit 1; }
 
+# The inner make of the views and checks takes the ECO's database as it is.
+ifneq ($(BACKEND_BUILD),$(ECO1_BACKEND))
 eco1-final: eco1-synth
 	@$(MAKE) --no-print-directory $(ECO1_FINAL)
 
@@ -84,6 +86,7 @@ $(ECO1_FINAL): $(ECO1_STAMPS)/eco.sha
 $(ECO1_STAMPS)/eco.sha: $(FINAL_ODB)
 $(ECO1_STAMPS)/eco.sha: private STAMP_INPUTS = $(ECO1_STAGE_INPUTS)
 $(ECO1_STAMPS)/eco.sha: private STAMP_SETTINGS = $(BACKEND_SETTINGS)
+endif
 
 # ----------------------------------------------------------------------------
 # GDS, views and checks of the ECO's layout
@@ -100,7 +103,8 @@ ECO1_COMMIT  := $(shell c=$$(git log -1 --format=%h -- $(ECO1_SOURCES) 2>/dev/nu
 
 # Release 1.0's rules, pointed at the ECO's folder. The ECO's database is
 # made above, so the inner make takes it as it is.
-ECO1_MAKE = $(MAKE) --no-print-directory -o $(ECO1_FINAL) BACKEND_BUILD=$(ECO1_BACKEND) FLOW_BUILD=$(ECO1_FLOW) \
+ECO1_MAKE = $(MAKE) --no-print-directory -o $(ECO1_FINAL) -o $(ECO1_FLOW)/synth.v BACKEND_BUILD=$(ECO1_BACKEND) \
+            FLOW_BUILD=$(ECO1_FLOW) RTL_FILES="$(ECO1_RTL)" \
             SIGNOFF_REPORT=$(ECO1_OUT)/report.json DESIGN_COMMIT="$(ECO1_COMMIT)"
 
 eco1-gds: eco1-final

@@ -1,5 +1,6 @@
 # spu_shift.sdc  written by flow/write_constraints.tcl from constraints/spu_shift.sdc
-# and constraints/spu.sdc on the final layout of design commit f7165b4; times in ps, loads in fF
+# and constraints/spu.sdc on the final layout of design commit 7916e60; times in ps, loads in fF
+# derates on library cells in name order, by eco/sort_derates.py
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
