@@ -128,6 +128,27 @@ resolved to delays against a register of the built clock tree, so they stand wit
 final netlist is committed compressed (``gzip -n``, 0.8 MB); the GDS and the parasitics are built from the repository
 but not committed, and the release record gives their sizes and checksums.
 
+Changes of release 1.1
+----------------------
+
+Release 1.1 is functional ECO 1 on release 1.0's layout (Specification, Functional ECO 1). What it changes for
+integration, from the views of run 016, is given in the following table. Run 016's ECO is not signed off, so these
+are the expected kinds of change, and the figures will be given again from the run that signs release 1.1 off. Its
+views go to views/eco1/ beside release 1.0's.
+
+=============== ==================================================================================================
+View            Release 1.1 against release 1.0
+=============== ==================================================================================================
+LEF             Unchanged apart from its header: same outline, pins, layers and obstructions
+Netlist         Changed: 475 cells added (49 scan flip-flops, stitched into 13 of the 16 chains) and 190
+                removed, in the register block, the blender and the position unit
+Liberty         Changed: the cell area (15,788 to 15,825 um2) and arc values, by up to 14.4 ps at SS in ``func``
+                and 38.1 ps in ``shift``; same pins, arcs and limits
+SDC, ``func``   Unchanged apart from its header
+SDC, ``shift``  Changed: ``scan_en`` is held on the scan flip-flops' SE pins (below)
+Ports, clocks   Unchanged
+=============== ==================================================================================================
+
 Shift constraints of release 1.1
 --------------------------------
 

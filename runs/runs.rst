@@ -24,6 +24,7 @@ Run   Commit    Stage         WNS       TNS        Hold      Overflow  DRC     A
 013   79c9119   ECO           -42.5     n/a        +10.0     0         0       n/a       n/a      013-eco-rounds.rst
 014   f7165b4   sign-off      +8.6      n/a        +7.4      0         0       8,222     56,853   014-one-commit.rst
 015   9576c2c   release       +8.6      n/a        +7.4      0         0       8,222     56,853   015-release.rst
+016   8accf33   ECO 1         -7.6      n/a        -17.2     0         0       n/a       57,136   016-eco1.rst
 ===== ========= ============= ========= ========== ========= ========= ======= ========= ======== =========================
 
 Run 005 started from a placement of the working tree after commit 0207585, before the sequencer's underflow change,
@@ -57,3 +58,8 @@ check passed (record 014). Its views are the ones committed in views/.
 
 Run 015 is release 1.0: ``make signoff`` and then ``signoff run --release``, both SIGNOFF PASS, in a fresh clone of
 commit 9576c2c with an empty build folder (record 015). Its build wrote the committed views byte for byte.
+
+Run 016 is ECO 1 on release 1.0's final database, made at commit 8accf33 in the main checkout on a copy of run 015's
+build folder, with its sign-off run and own checks (record 016). Its sign-off ended SIGNOFF FAIL on setup, hold and
+slew, and its equivalence and gate-level checks read release 1.0's netlist by a fault of the make rules. Its hold
+figure is the worst at FF, and its cell count is the VT check's.

@@ -5,34 +5,71 @@ object per frame from a 128-bit AXI4-Stream, scales it by 1x to 2x with a 3-tap 
 polyphase filter, and blends it into 10-bit YCbCr 4:4:4 video at 3840x2160 and 120 Hz, one pixel per 1,075 MHz clock.
 The block `spu` is implemented flat on ASAP7 with the metal stack cut at M7, in an L-shaped outline with seven SRAMs.
 
-![Routed layout](runs/layout.png)
+![Routed layout of ECO 1](runs/eco1-layout.png)
 
-The picture shows the final database of run 014 (made by `scripts/layout_picture.py`), whose netlist and views release
-1.0's build wrote again: the SRAM columns in grey on the left of the long arm, standard cells in blue by density,
-keep-outs hatched (the notch at the upper right, and the halos around the SRAMs), and signal pins in orange on the
-left and bottom edges.
+The picture shows ECO 1's final database from run 016 (made by `eco/eco_picture.py`): release 1.0's layout with the
+SRAM columns in grey on the left of the long arm, standard cells in blue by density, keep-outs hatched, signal pins in
+orange, and the 475 cells that ECO 1 added in red, beside the register block. Release 1.0's own picture, from run
+014, is runs/layout.png.
 
-**Release 1.0 is commit 9576c2c.** In a fresh clone of that commit with an empty build folder (run 015), `make
-signoff` built every stage from synthesis to the GDS and the hand-off views, ran the whole sign-off, the project's own
-layout and view checks and each check's self-test, and ended SIGNOFF PASS (29 checks passed) with every own check
-passing; `signoff run signoff/spu.toml --release` on that build then ended **SIGNOFF PASS** (30 checks passed;
-frozen, antenna, levels and faults not applicable), in the `func` and `shift` modes at SS, TT and FF (record 015). The
-views that this build wrote equal the committed ones in views/ byte for byte (`rebuilt`).
+## Releases
 
-The design sources of the release are those of commit f7165b4, at which run 014, one `make signoff` from an empty
-build folder, first closed the block with every own check passing (record 014); commit 9576c2c adds only its views
-and their `[[rebuilt]]` entries. Run 015 gave every figure of run 014 again.
+**Release 1.1 is not signed off.** It is functional ECO 1 on release 1.0: the UNDERFLOW_POS register at 0x038 and ID
+revision 0x02 (Semmering-SPU Interface, Register map), built as a patch of the RTL, model and testbench
+(`eco/eco1.patch`) and a scripted ECO stage on release 1.0's final database (Specification, Functional ECO 1), with the
+findings of release 1.0's review (Semmering-SPU Design Review, section Findings of the review of release 1.0). Run 016
+built ECO 1 at commit 8accf33 on a copy of run 015's build folder and ran its sign-off (record 016). The sign-off ended
+SIGNOFF FAIL: setup -7.6 ps at SS on release 1.0's limiting reset fan-out, hold -17.2 ps at FF on the new registers'
+paths, and five slew misses, none of them repaired, since the one repair round left more setup misses and was rolled
+back. Its equivalence and gate-level checks read release 1.0's netlist in place of the patched one, a fault of the make
+rules mended since. No run of `make signoff` from an empty folder has built both releases at one commit yet, and no
+`--release` run of either configuration has been made at the head of main.
 
-## Targets
+**Release 1.0 is commit 9576c2c** (tag release-1.0). In a fresh clone of that commit with an empty build folder (run
+015), `make signoff` ended SIGNOFF PASS (29 checks passed) with every own check passing, and `signoff run
+signoff/spu.toml --release` on that build ended **SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and faults
+not applicable), in the `func` and `shift` modes at SS, TT and FF (record 015). Its RTL is now locked, and its RTL,
+flow scripts and constraints are unchanged at the head of main, so `make` rebuilds its database. The views in views/
+were written again from run 015's layout at design commit 7916e60; they differ from the tagged ones only in the
+commit that their headers name and, in the SDC, in a header line that says the derates on the SRAM cells are given in
+name order (`rebuilt` 16 of 16 against that build). write_sdc gives those lines in an order that changes from run to
+run, so every SDC view now passes through `eco/sort_derates.py`.
+
+The design sources of release 1.0 are those of commit f7165b4, at which run 014 first closed the block (record 014);
+commit 9576c2c adds only its views and their `[[rebuilt]]` entries.
+
+## Release 1.1 (ECO 1)
+
+The figures of ECO 1 come from run 016 at commit 8accf33 (record 016), beside release 1.0's from run 015.
+
+| Target | Specification | Release 1.0 (run 015) | ECO 1 (run 016) | State of ECO 1 |
+|---|---|---|---|---|
+| Setup, SS, `func` | 0 or more | +8.6 ps | -7.6 ps, 5 endpoints, the pixel reset's fan-out | missed |
+| Hold, FF, `func` | 0 or more | +7.4 ps | -17.2 ps, 10 endpoints, `u_blend.underflow_line` into `u_regs.underflow_first` | missed |
+| Hold, FF and TT, `shift` | 0 or more | +7.4 ps | -8.7 ps FF, -2.5 ps TT, new scan links | missed |
+| Slew | 320 ps at SS | met | 5 pins over, worst 413 ps | missed |
+| Cells added, resized, nets rerouted | at most 6,520, 300 and 11,100 (twice the estimate) | n/a | 475, 0, 809 | within |
+| Frozen ports, pins, outline, placement, clock tree | unchanged but the listed cells | n/a | sign-off `frozen` PASS, 190 swept gates and 49 new flip-flops listed | met |
+| Clock-path slew | 80 ps at SS | 78.1 ps | 78.8 ps | met |
+| IR, DRC, LVS, routing, grid | as release 1.0 | PASS | PASS | met |
+| Bench, coverage, mutants of the patched bench | as release 1.0 | PASS | bench 17 of 17 (12 runs), coverage PASS; mutants 96.7% and 90% (separate run of the patched copy) | met |
+| Equivalence, RTL, gate simulation | PASS | PASS | not run on the patched netlist (see above) | open |
+| Scan, reset, SLVT, utilization, stack | own checks | PASS | SCAN PASS (8,302 flip-flops), XCHECK, VT 2.92%, UTIL 56.74%, STACK PASS | met |
+| Shift view clocks every register | every register clocked | 7,134 of 8,274 unclocked (release 1.0's view) | 0 of 8,323 | met |
+
+## Release 1.0
+
+### Targets
 
 Every figure comes from run 015, the release run at commit 9576c2c, and equals run 014's at f7165b4: its whole
-sign-off run and the project's own checks, unless the row names another source.
+sign-off run and the project's own checks, unless the row names another source. The shift-mode path and the drop
+against 0.63 V are read from run 015's sign-off reports.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Setup, `clk_pix` 1,075 MHz, `clk_axil` 537.5 MHz, `clk_fab` 800 MHz, SS with OCV | 930, 1,860, 1,250 ps, 3% setup uncertainty | +8.6 ps worst (func, SS); +147.3 TT, +205.7 FF | sign-off `slack` | met |
-| Hold, SS, TT and FF | 8 ps uncertainty | +11.1 SS, +13.7 TT, +7.4 FF ps (`shift` TT +13.5) | sign-off `slack` | met |
-| Scan shift at 100 MHz | 10 ns | setup +698.5 ps (SS), hold +7.4 ps (FF) | sign-off `slack` | met |
+| Hold, SS, TT and FF | 8 ps uncertainty | +11.1 SS, +13.7 TT, +7.4 FF ps, the same in `shift` (removal +13.5 ps at TT in `shift`) | sign-off `slack` | met |
+| Scan shift at 100 MHz | 10 ns | worst shift path `rst_pix_n` to `s_axis_tready`, +2,783 ps at SS (3 ns port budgets); scan-link hold +7.4 ps (FF). The setup item's +698.5 ps is the stream FIFO's word crossing, held to the 930 ps bound in both modes | sign-off `slack` (setup report of the `shift` mode) | met |
 | Port budgets | video 420/370 ps, stream 625, registers 930 | constrained as specified; port skew at most 45.0 ps in `func` (93 allowed for `clk_axil`) | sign-off `sdc`, `constrained`, `clocks` | met |
 | Clock-path slew | 80 ps at SS (specification, Clock trees) | 78.1 ps at SS, 72.9 TT, 74.5 FF | `make check-clock-tree` | met |
 | `clk_pix` register skew | well under 100 ps | 48.9 ps at SS, the reset synchronizers' last stages aside (clocked 99 ps early on purpose); sign-off clock skew with them 136.6 ps | `make check-clock-tree`, sign-off `clocks` | met |
@@ -46,9 +83,9 @@ sign-off run and the project's own checks, unless the row names another source.
 | Starting utilization | 53% | 52.8% over the 28,330 um2 L at RTL freeze (run 011); 56.6% at the end | floorplan, `make check-utilization` | met |
 | Pins | video left, stream and registers bottom, none on the notch | as specified; the LEF abstract's pins checked on the left and bottom edges | CI floorplan check, `make check-abstract` | met |
 | Layers | signals M2 to M7, nothing on M8, M9, V7, V8 | stack proof passes on the final database and GDS | `make check-stack-final` | met |
-| Static IR drop | at most 3% per rail | 2.21% (15.5 mV) VDD, 2.11% (14.8 mV) VSS | sign-off `ir` | met |
+| Static IR drop | at most 3% per rail | 2.21% (15.5 mV) VDD, 2.11% (14.8 mV) VSS of 0.7 V; 2.46% and 2.35% of the slow corner's 0.63 V | sign-off `ir` | met |
 | Strap share of M6 and M7 | reported beside the IR | M6 23.03%, M7 23.71% of the core's tracks | `make check-grid` | reported |
-| DRC and LVS | clean | 0 violations judged; LVS traced to the cells' pins | sign-off `drc`, `lvs` | met |
+| DRC and LVS | clean | DRC: 0 violations in the 258 rules judged, on 79 of the die's 392 windows; 85,000 markers in 15 rules that stock blocks break too were not judged. LVS: the GDS's metal and vias traced to the cells' pins, 0 opens and 0 shorts; no device was extracted (the kit has no LVS deck) | sign-off `drc`, `lvs` | met as judged |
 | Cells | about 50,000 | 51,134 after synthesis, H_TAPS = 3; 56,853 placed | synthesis, sign-off `placement` | met |
 | Power | reported | 42.4 mW at TT on the bench workload, 32.8 mW of it in the SRAMs | sign-off `power` | estimate |
 
@@ -56,7 +93,7 @@ The SRAMs have typical timing views only, so paths through them and their power 
 extraction rules, so the SPEF of every corner is one extraction; the slow and fast corners take their RC from it with
 the 5% net derates of the constraints.
 
-## Verification
+### Verification
 
 The sign-off runs of release 1.0 (run 015) gave the results in the following table, among the 30 checks that passed,
 `rebuilt` and `record` included.
@@ -64,7 +101,7 @@ The sign-off runs of release 1.0 (run 015) gave the results in the following tab
 | Check | Result |
 |---|---|
 | lock | PASS, the locked limits with the die-area goal |
-| design, bench | PASS; 12 bench runs (17 items) |
+| design, bench | PASS; 12 bench runs (17 items) at release 1.0; the bench now holds the same tests in 11 runs, with `reset_min` at seeds 3 and 18 as runs of their own |
 | coverage | PASS, 99.9% of lines and 98.5% of branches |
 | mutants | PASS, 96.7% caught overall and 90% in control logic |
 | gatesim | PASS, the bench on the synthesized and the final netlist from three random starts and from all ones |
@@ -82,14 +119,33 @@ must.
 The bench checks every ready and valid output from a reset's falling edge, with masters holding valid across it; the
 check failed on the RTL before commit eb3968d. Its commit-point sweep of a fabric reset found a parser fault, mended
 in be56de4 (Semmering-SPU Testbench, section Faults found). Mutants 15, 91 and 111 survive; the testbench document
-argues for each why no port can tell it from the design. Bench run `reset_min` runs seeds 3 and 18 as reseeded
-trials, and all twelve runs pass. The test command `make ci` (`.ci/run`) passed on a fresh clone of commit 575ba1e
+gives for each what no port can tell apart, and for mutant 15 the hazard of a second synchronizer stage that takes
+its reset from a possibly metastable first stage. Release 1.0's sign-off ran twelve runs. Since then one run can hold
+several tests, and the eleven runs of the base bench (16 items, `reset_min` at seeds 3 and 18 in runs of their own)
+pass bench, coverage (99.9%, 98.5%) and mutants (96.7%, 90%), and gate-level simulation on release 1.0's netlists
+(22 of 22 items, 25 minutes, on run 015's build). The test command `make ci` (`.ci/run`) passed on a fresh clone of commit 575ba1e
 with an empty HOME in 8 minutes 14 seconds.
 
 ## Open items
 
-Nothing in the sign-off is open: release 1.0 passed every check with `--release`. What the release leaves open, or
-rests on estimates:
+ECO 1 and release 1.1:
+
+- ECO 1 misses setup (-7.6 ps at SS), hold (-17.2 ps at FF, -8.7 ps in `shift`) and slew (5 pins) after its routed
+  patch. The patch put one new load far down the pixel reset's release fan-out (`_59392_`, +11 fF, +8.8 ps), and the
+  repair round that cleared hold and slew left 22 setup misses on the same fan-out and was rolled back (record 016).
+- Release 1.1's equivalence, RTL and gate-level checks have not run on the patched netlist; run 016 read release 1.0's
+  netlist there.
+- No `make signoff` from an empty folder at one commit has given both verdicts, and no `--release` run was made.
+- ECO 1's views are not committed; views/eco1 is still to come from the run that signs it off.
+- The review found that `fab_reset_seen` and `object_abort` in the object buffers both sample the asynchronous fall of
+  the pixel side's fabric reset, so they can resolve apart and lose the parser's abort (Semmering-SPU Testbench,
+  section Mutants without a port test). The RTL of both releases has it; no release changes it yet.
+- Mutant 15 still survives in release 1.1: the mutant check simulates the RTL without its assertions, so the new
+  assertion `reset_asserts` does not catch it there, though it fails on the mutant in each bench run with a fabric
+  reset.
+
+Release 1.0, as it stands:
+
 
 - The limiting setup paths are the pixel reset's fan-out from `u_pix_reset.stage2` to the line buffer's held words,
   19 cells with a third of the delay in wires (+8.6 ps at SS). A buffer tree for high-fanout nets was tried and not
@@ -99,12 +155,13 @@ rests on estimates:
   and `clk_axil` into `clk_pix` (587).
 - The global-route stage's timing repair gave databases that differ in bytes between runs 014 and 015, with equal
   instances, parasitics, figures and views; the cause was not traced.
-- Mutants 15, 91 and 111 survive; the testbench document gives for each the argument that no port can tell it apart.
+- Mutants 15, 91 and 111 survive; the testbench document gives what no port can tell apart, and the hazard of mutant 15.
 - A top-level timer reads the video inputs' hold requirement up to 6.3 ps optimistic at SS, from its lumped load on
   the pin nets (integration notes, Hand-off views; measured on run 012's layout).
 - The SRAM views are typical only, so paths and power through them are estimates. The kit has one set of extraction
   rules, so the three SPEF files are one extraction.
-- DRC ran on 79 of the die's 392 windows, those that the sign-off draws, not on the whole die.
+- DRC ran on 79 of the die's 392 windows, those that the sign-off draws, not on the whole die, and 85,000 markers in
+  15 rules that stock blocks break too were not judged. LVS traced metal to the cells' pins and extracted no device.
 
 ## Layout of the repository
 
@@ -114,9 +171,10 @@ rests on estimates:
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/, tb/ | Reference model and self-checking testbench |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | Yosys and OpenROAD scripts, one per stage, the flow settings and the backend make rules |
+| flow/ | Yosys and OpenROAD scripts, one per stage, the flow settings and the backend make rules (release 1.0's, unchanged) |
+| eco/ | ECO 1: the patch of RTL, model and testbench, the ECO stage's scripts, its make rules, the shift-view writer and check, the SDC derate sorter, and record helpers |
 | scripts/ | The project's own checks and reports, their bad-input makers and report helpers |
-| signoff/ | Sign-off configuration and locked limits; the IR-bound configuration and its generated feed points |
+| signoff/ | Sign-off configurations of release 1.0 (spu.toml) and ECO 1 (spu_eco1.toml), the locked limits; the IR-bound configuration and its generated feed points |
 | views/ | The hand-off views of release 1.0 that integration reads: LEF, Liberty per mode and corner, SDC per mode, compressed netlist |
 | runs/ | Run table, run records, layout picture, runs/signoff.csv |
 
@@ -128,8 +186,10 @@ sign-off: only its SIGNOFF PASS signs the design off.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: sign-off checks of lock, design, bench and mutants, the flow through global placement with the floorplan and constraint checks, and the early sign-off of that database |
-| `make signoff` | Every stage from synthesis to the GDS and the hand-off views, the whole sign-off run (figures to runs/signoff.csv), the project's layout and view checks and each check's self-test on a bad input (115 minutes on eight threads in run 014) |
+| `make ci` | The test command: sign-off checks of lock, design, bench and mutants, ECO 1's design and bench checks on the patched copy, the flow through global placement with the floorplan and constraint checks, and the early sign-off of that database |
+| `make signoff` | Release 1.0: every stage from synthesis to the GDS and the hand-off views, the whole sign-off run (figures to runs/signoff.csv), the project's layout and view checks and each check's self-test on a bad input (115 minutes on eight threads in run 014); then ECO 1 as `make eco1-signoff` does |
+| `make eco1-signoff` | ECO 1 on release 1.0's final database: the patched copy and its synthesis, the ECO stage, GDS and views under build/eco1, the sign-off run of signoff/spu_eco1.toml and the own checks of the ECO's layout |
+| `make eco1-src`, `make eco1-synth`, `make eco1-final` | The patched copy of the sources, its synthesis, the ECO stage |
 | `signoff run signoff/spu.toml --release` | After `make signoff`, the release run: every check with nothing open, the committed views against the ones just built, the figures against runs/signoff.csv |
 | `make views` | GDS, LEF abstract with the notch, late and early Liberty per mode and corner (one session each, no driving-cell delay), final netlist, SPEF per corner and SDC per mode, in build/backend/views |
 | `make views-commit` | The view checks, then the LEF, Liberty, SDC and compressed netlist copied into views/ |
