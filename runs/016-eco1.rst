@@ -8,9 +8,14 @@ checks of the ECO's layout, in the repository's main checkout. The build folder 
 ``make final gds`` at that commit found every stage of release 1.0 up to date, so the ECO started from release 1.0's
 final database as ``make`` rebuilds it. It is not a run from an empty folder.
 
-ECO 1 is not closed. The sign-off ended SIGNOFF FAIL: setup misses 7.6 ps at SS, hold misses 17.2 ps at FF, five
-pins exceed the 320 ps slew limit at SS, and the equivalence and gate-level checks read a wrong synthesized netlist
-(see Faults of the run). Frozen, DRC, LVS, IR, routing, clocks, bench and coverage passed.
+ECO 1 is not closed. The sign-off ended SIGNOFF FAIL (25 passed; failed gatesim, equiv, slack, electrical, rebuilt):
+setup misses 7.6 ps at SS, hold misses 17.2 ps at FF, five pins exceed the 320 ps slew limit at SS, no ECO views are
+committed yet, and the equivalence and gate-level checks read a wrong synthesized netlist (see Faults of the run).
+Run again on the patched netlist, ``equiv`` passed (6 of 6 items) and ``gatesim`` passed (24 of 24 items), so the patch, the reused release logic and the
+sweep implement the patched RTL; ``rtl`` had passed in the run itself (final netlist against the patched RTL). Frozen,
+goals (cells added 475, resized 0 and nets rerouted 1,735 by sign-off's count, against the stage's 809, each within
+twice its estimate), DRC, LVS, IR, routing, clocks,
+bench, coverage and mutants passed.
 
 Stage
 =====
@@ -56,8 +61,9 @@ The hold misses at FF are the new registers' own paths: ``u_blend.underflow_line
 Sign-off
 ========
 
-The verdict lines of the sign-off run (``build/signoff/spu_eco1.log``) are kept in runs/016-eco1-excerpt.txt. The
-run's figures were written to runs/signoff.csv under ``spu_eco1``.
+The verdict lines of the sign-off run (``build/signoff/spu_eco1.log``) and of the checks run again are kept in
+runs/016-eco1-excerpt.txt. The run wrote its figures to runs/signoff.csv under ``spu_eco1``. They were not committed,
+since the ECO is not signed off.
 
 Faults of the run
 =================
@@ -72,7 +78,7 @@ Two faults of ``eco/eco1.mk`` showed in this run, and both are mended after comm
   and treats the synthesized netlist as made.
 * GNU make passes no ``-o`` to a recursive make, so the self-test of ``make check-shift-view`` started to rebuild the
   whole flow in the ECO's folder, and it was stopped. Its SELFTEST PASS line in that log comes from the stopped make
-  and is not a result. The self-test now passes ``-o`` itself.
+  and is not a result. The self-test now passes ``-o`` itself, and run so it failed on its bad input, as it must.
 
 Own checks
 ==========
@@ -90,7 +96,8 @@ Utilization                     UTIL PASS, 56.74% over the L
 Scan shift                      SCAN PASS, 16 chains, 8,302 flip-flops, 1,164 shift cycles
 Four-state reset                XCHECK PASS
 Shift view (release 1.1's SDC)  SHIFT VIEW PASS at SS and FF, 8,323 registers, every one clocked
-Shift view self-test            not a result (see above)
+Shift view self-test            SELFTEST PASS when run again with the mended rule (7,134 of 8,323 registers
+                                unclocked with release 1.0's form of the view)
 Hold buffers                    HOLD PASS, 1,766, each in one class (none added by ECO 1)
 =============================== ===============================================================================
 
@@ -98,8 +105,9 @@ Before and after
 ================
 
 The figures against release 1.0 (run 015) are in runs/016-eco1-figures.txt, written by ``eco/compare_figures.py``
-from both sign-off reports and both hold-buffer reports. Where the ECO's report had not been written when this
-record was committed, that file is missing and the comparison is open.
+from both sign-off reports and both hold-buffer reports. In short, 285 more placed cells (475 added, 190 removed) and
+36.7 um2 more cell area, setup at SS from +8.6 to -7.6 ps, hold at FF from +7.4 to -17.2 ps, and clock skew, latency,
+IR drop (2.21%), power (42.49 mW) and hold buffers (1,766) as in release 1.0.
 
 What is open
 ============
@@ -107,5 +115,5 @@ What is open
 * Setup at SS (-7.6 ps), hold at FF (-17.2 ps) and five slew misses at SS, so ECO 1 is not signed off. The next
   attempt connects each new load on a release net to the nearest driver of the same function with slack to spare,
   including the database's buffers, and repairs hold without degrading setup on the reset fan-out.
-* ``equiv``, ``rtl`` and ``gatesim`` of ECO 1 have not run on the patched netlist.
+* ``equiv`` and ``gatesim`` passed on the patched netlist only when run again after the run, with ``--only``.
 * The run was made in the main checkout on a copied build folder, not from an empty one.

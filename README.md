@@ -22,7 +22,7 @@ built ECO 1 at commit 8accf33 on a copy of run 015's build folder and ran its si
 SIGNOFF FAIL: setup -7.6 ps at SS on release 1.0's limiting reset fan-out, hold -17.2 ps at FF on the new registers'
 paths, and five slew misses, none of them repaired, since the one repair round left more setup misses and was rolled
 back. Its equivalence and gate-level checks read release 1.0's netlist in place of the patched one, a fault of the make
-rules mended since. No run of `make signoff` from an empty folder has built both releases at one commit yet, and no
+rules mended since; run again on the patched netlist, `equiv` and `gatesim` passed, and `rtl` had passed in the run. No run of `make signoff` from an empty folder has built both releases at one commit yet, and no
 `--release` run of either configuration has been made at the head of main.
 
 **Release 1.0 is commit 9576c2c** (tag release-1.0). In a fresh clone of that commit with an empty build folder (run
@@ -48,12 +48,12 @@ The figures of ECO 1 come from run 016 at commit 8accf33 (record 016), beside re
 | Hold, FF, `func` | 0 or more | +7.4 ps | -17.2 ps, 10 endpoints, `u_blend.underflow_line` into `u_regs.underflow_first` | missed |
 | Hold, FF and TT, `shift` | 0 or more | +7.4 ps | -8.7 ps FF, -2.5 ps TT, new scan links | missed |
 | Slew | 320 ps at SS | met | 5 pins over, worst 413 ps | missed |
-| Cells added, resized, nets rerouted | at most 6,520, 300 and 11,100 (twice the estimate) | n/a | 475, 0, 809 | within |
+| Cells added, resized, nets rerouted | at most 6,520, 300 and 11,100 (twice the estimate) | n/a | 475, 0, 1,735 (sign-off's counts; the stage routed 809 nets again, and the router moved the wires of others) | within |
 | Frozen ports, pins, outline, placement, clock tree | unchanged but the listed cells | n/a | sign-off `frozen` PASS, 190 swept gates and 49 new flip-flops listed | met |
 | Clock-path slew | 80 ps at SS | 78.1 ps | 78.8 ps | met |
 | IR, DRC, LVS, routing, grid | as release 1.0 | PASS | PASS | met |
-| Bench, coverage, mutants of the patched bench | as release 1.0 | PASS | bench 17 of 17 (12 runs), coverage PASS; mutants 96.7% and 90% (separate run of the patched copy) | met |
-| Equivalence, RTL, gate simulation | PASS | PASS | not run on the patched netlist (see above) | open |
+| Bench, coverage, mutants of the patched bench | as release 1.0 | PASS | bench 17 of 17 (12 runs), coverage 99.9% and 98.6%, mutants 96.7% and 90% (survivors 15, 91, 111) | met |
+| Equivalence, RTL, gate simulation | PASS | PASS | `equiv` and `gatesim` PASS on the patched netlist (run again, 6 of 6 and 24 of 24 items), `rtl` PASS | met when run again |
 | Scan, reset, SLVT, utilization, stack | own checks | PASS | SCAN PASS (8,302 flip-flops), XCHECK, VT 2.92%, UTIL 56.74%, STACK PASS | met |
 | Shift view clocks every register | every register clocked | 7,134 of 8,274 unclocked (release 1.0's view) | 0 of 8,323 | met |
 
@@ -133,8 +133,8 @@ ECO 1 and release 1.1:
 - ECO 1 misses setup (-7.6 ps at SS), hold (-17.2 ps at FF, -8.7 ps in `shift`) and slew (5 pins) after its routed
   patch. The patch put one new load far down the pixel reset's release fan-out (`_59392_`, +11 fF, +8.8 ps), and the
   repair round that cleared hold and slew left 22 setup misses on the same fan-out and was rolled back (record 016).
-- Release 1.1's equivalence, RTL and gate-level checks have not run on the patched netlist; run 016 read release 1.0's
-  netlist there.
+- Run 016's own sign-off read release 1.0's netlist for `equiv` and `gatesim`; both passed only when run again on
+  the patched netlist, outside that run.
 - No `make signoff` from an empty folder at one commit has given both verdicts, and no `--release` run was made.
 - ECO 1's views are not committed; views/eco1 is still to come from the run that signs it off.
 - The review found that `fab_reset_seen` and `object_abort` in the object buffers both sample the asynchronous fall of
