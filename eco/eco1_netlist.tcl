@@ -325,53 +325,32 @@ proc connection_net {net} {
         eco_add_cell $name [netlist_master new $cell]
         eco_add_net $output
         eco_connect $name Y $output
-        eco_connect $name A $input
+        connect_new_load $name A $input
         lappend ::added_cells $name
     }
     return $output
 }
 
+# New loads on release nets wait until every one is known; see below.
 set release_loads [dict create]
+proc connect_new_load {name pin target} {
+    if {[string match eco1_* $target]} {
+        eco_connect $name $pin $target
+    } else {
+        dict lappend ::release_loads $target [list $name $pin]
+    }
+}
+
 foreach cell [lsort [dict keys $copied]] {
     set name [eco_name cell $cell]
     foreach {pin net} [dict get $::netlist::new::pins $cell] {
         if {[dict exists $::netlist::new::outputs [netlist_master new $cell]/$pin]} {
             eco_connect $name $pin [dict get $mapped $net]
-            continue
-        }
-        set target [connection_net $net]
-        if {[string match eco1_* $target]} {
-            eco_connect $name $pin $target
         } else {
-            dict lappend release_loads $target [list $name $pin]
+            connect_new_load $name $pin [connection_net $net]
         }
     }
 }
-
-# A release net that takes two or more copied gates drives them through one
-# new buffer, so that the release gate sees a single new load. Reused gates
-# on the release's setup paths otherwise took up to eight new loads each
-# (slow setup -89.7 ps at the routed patch, on a pointer compare that the
-# read path shares).
-set isolated 0
-dict for {target loads} [lsort -stride 2 $release_loads] {
-    if {[llength $loads] < 2} {
-        eco_connect {*}[lindex $loads 0] $target
-        continue
-    }
-    set name [eco_name cell iso_$target]
-    set output [eco_name net iso_$target]
-    eco_add_cell $name BUFx2_ASAP7_75t_L
-    eco_add_net $output
-    eco_connect $name A $target
-    eco_connect $name Y $output
-    lappend added_cells $name
-    foreach load $loads {
-        eco_connect {*}$load $output
-    }
-    incr isolated
-}
-puts "eco1: $isolated release nets drive their new loads through a buffer"
 
 # ----------------------------------------------------------------------------
 # D pins
@@ -396,9 +375,35 @@ foreach register [concat $added_registers $rewired_registers] {
             eco_disconnect $name D
         }
     }
-    eco_connect $name D [connection_net $d_net]
+    connect_new_load $name D [connection_net $d_net]
 }
 puts "eco1: $unchanged rewired registers keep their release D logic"
+
+# A release net that takes two or more new loads drives them through one
+# new buffer beside its driver, so that the release gate sees a single short
+# new load. Reused gates and registers on the release's setup paths
+# otherwise took up to eight new loads each, some 20 um away (slow setup
+# -89.7 ps at the routed patch, on a pointer compare that the read path
+# shares).
+set isolated [dict create]
+dict for {target loads} [lsort -stride 2 $release_loads] {
+    if {[llength $loads] < 2} {
+        eco_connect {*}[lindex $loads 0] $target
+        continue
+    }
+    set name [eco_name cell iso_$target]
+    set output [eco_name net iso_$target]
+    eco_add_cell $name BUFx2_ASAP7_75t_L
+    eco_add_net $output
+    eco_connect $name A $target
+    eco_connect $name Y $output
+    lappend added_cells $name
+    dict set isolated $name $target
+    foreach load $loads {
+        eco_connect {*}$load $output
+    }
+}
+puts "eco1: [dict size $isolated] release nets drive their new loads through a buffer"
 
 # ----------------------------------------------------------------------------
 # Sweep
@@ -517,9 +522,22 @@ proc centroid {inst} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# Buffers that shield a release net stand at that net's driver.
+set fixed [dict create]
+dict for {name target} $isolated {
+    set net [find_net $target]
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+        dict set fixed $name [pin_point $driver]
+    } else {
+        dict set fixed $name [port_point [lindex [$net getBTerms] 0]]
+    }
+}
+
 for {set pass 0} {$pass < 40} {incr pass} {
-    set next [dict create]
+    set next $fixed
     foreach name $new_cells {
+        if {[dict exists $fixed $name]} continue
         set point [centroid [find_inst $name]]
         if {$point ne ""} { dict set next $name $point }
     }

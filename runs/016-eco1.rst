@@ -117,3 +117,9 @@ What is open
   including the database's buffers, and repairs hold without degrading setup on the reset fan-out.
 * ``equiv`` and ``gatesim`` passed on the patched netlist only when run again after the run, with ``--only``.
 * The run was made in the main checkout on a copied build folder, not from an empty one.
+* After run 016, a trial of the stage outside make (first patched netlist, 37 new registers, without the simulated
+  matching) grouped every new load on a release net behind one buffer placed at the release driver. Its routed patch
+  missed setup by 3.3 ps, and its first repair round left no miss (slow setup +3.5 ps, fast hold +7.8 ps; 1,280
+  cells added, 2,364 nets rerouted). That grouping is committed in ``eco/eco1_netlist.tcl`` after this record and has
+  not yet run on the current patched netlist, through make, or through sign-off.
+
