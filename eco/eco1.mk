@@ -59,10 +59,23 @@ ECO1_REGISTERS := u_blend.underflow_line* u_position.window_output_line* u_regs.
                   u_regs.underflow_first* u_regs.underflow_count* u_regs.rdata_q*
 ECO1_MATCH     := $(ECO1_BACKEND)/matches.tsv
 
+# Repair margins of the ECO's rounds. The release flow repairs to 10 ps, and
+# release 1.0's layout met with less (setup +8.6 ps at SS, hold +7.4 ps at
+# FF, run 015), so a round with the release margins reworked release paths
+# that met: in one trial it cloned a buffer of the pixel reset's fan-out,
+# and setup fell from +1.4 to -18.1 ps; in the next it swapped the VT of
+# eight release gates and put 30 hold buffers on release paths, to fix one
+# hold miss of the ECO's own. The ECO's margins lie below the release's
+# worst slacks, so that a round repairs what misses, and what the ECO made
+# worse than that, and leaves release paths as they are.
+ECO1_SETUP_MARGIN_PS := 0
+ECO1_HOLD_MARGIN_PS  := 4
+
 eco1_env = $(backend_env) RCX_RULES=$(RCX_RULES) SCAN_SYNC_PATTERN="$(SCAN_SYNC_PATTERN)" \
            ECO_START_ODB=$(FINAL_ODB) ECO_START_CHAINS=$(SCAN_ORDER_FILE) ECO_OLD_NETLIST=$(FLOW_BUILD)/synth.v \
            ECO_NEW_NETLIST=$(ECO1_FLOW)/synth.v ECO_REGISTERS="$(ECO1_REGISTERS)" ECO_MATCH_FILE=$(ECO1_MATCH) \
-           ECO_OUT_DIR=$(ECO1_BACKEND) BACKEND_REPORTS=$(ECO1_REPORTS) ECO_LOGS=$(ECO1_LOGS)
+           ECO_OUT_DIR=$(ECO1_BACKEND) BACKEND_REPORTS=$(ECO1_REPORTS) ECO_LOGS=$(ECO1_LOGS) \
+           ECO_SETUP_MARGIN_PS=$(ECO1_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO1_HOLD_MARGIN_PS)
 
 # $(call eco1_step,script,log)
 eco1_step = echo "openroad $(1), log $(2)" && $(eco1_env) taskset -c $(CPU_LIST) openroad -threads $(THREADS) \
@@ -85,7 +98,8 @@ $(ECO1_FINAL): $(ECO1_STAMPS)/eco.sha
 	@$(call eco1_step,eco/eco1_repair.tcl,$(ECO1_LOGS)/repair.log)
 $(ECO1_STAMPS)/eco.sha: $(FINAL_ODB)
 $(ECO1_STAMPS)/eco.sha: private STAMP_INPUTS = $(ECO1_STAGE_INPUTS)
-$(ECO1_STAMPS)/eco.sha: private STAMP_SETTINGS = $(BACKEND_SETTINGS)
+$(ECO1_STAMPS)/eco.sha: private STAMP_SETTINGS = $(BACKEND_SETTINGS) $(SCAN_MAX_CHAIN) $(ECO1_SETUP_MARGIN_PS) \
+                                                 $(ECO1_HOLD_MARGIN_PS)
 endif
 
 # ----------------------------------------------------------------------------

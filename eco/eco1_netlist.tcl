@@ -668,14 +668,20 @@ foreach register $added_registers {
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Each new register goes into the link of its own clock's chains that its
-# detour lengthens least, taken in name order. Only links between two flops
-# are broken, so every chain keeps its first and last flop (the port
-# registers, and never a synchronizer's first stage). A chain grows at most
-# to its domain's longest chain or to the domain's flops shared evenly over
-# its chains, whichever is more, so the shift stays as short as the release
-# chains allow. The flop that followed the link takes its SI from the new
-# flop's QN; SDFH has only QN, so the new flop inverts like every other.
+# Each new register goes into a link of its own clock's chains, taken in
+# name order. The release chains run each leaf's flops one after another
+# (Specification, Scan and test), and a link between two flops of one leaf
+# launches and captures on the same clock net. A new register therefore
+# goes, by preference, between two flops of the leaf that clocks it, then
+# after one, then before one, and only then elsewhere; among links of one
+# rank, the one that its detour lengthens least. Linked by detour alone,
+# registers went as far as 293 um from their place, into chains with room
+# left, and the routed patch missed hold on four links and slew on seven
+# pins. Only links between two flops are broken, so every chain keeps its
+# first and last flop (the port registers, and never a synchronizer's
+# first stage). A chain grows at most to the specification's bound
+# (SCAN_MAX_CHAIN). The flop that followed the link takes its SI from the
+# new flop's QN; SDFH has only QN, so the new flop inverts like every other.
 set chains [dict create]
 set chain_domain [dict create]
 set listing [open $::env(ECO_START_CHAINS)]
@@ -688,25 +694,15 @@ while {[gets $listing line] >= 0} {
     dict set chain_domain $chain $domain
 }
 close $listing
-set domain_flops [dict create]
-set domain_chains [dict create]
-set domain_longest [dict create]
-dict for {chain flops} $chains {
-    set domain [dict get $chain_domain $chain]
-    dict incr domain_flops $domain [llength $flops]
-    dict incr domain_chains $domain
-    if {![dict exists $domain_longest $domain] || [llength $flops] > [dict get $domain_longest $domain]} {
-        dict set domain_longest $domain [llength $flops]
+set chain_limit $::env(SCAN_MAX_CHAIN)
+puts "eco1: chains take up to $chain_limit flops"
+set clock_nets [dict create]
+proc clock_net_of {name} {
+    if {![dict exists $::clock_nets $name]} {
+        set net [[[find_inst $name] findITerm CLK] getNet]
+        dict set ::clock_nets $name [expr {$net eq "NULL" ? "" : [$net getName]}]
     }
-}
-foreach register $added_registers {
-    dict incr domain_flops [netlist_pin_net new $register CLK]
-}
-set chain_limit [dict create]
-dict for {domain count} $domain_flops {
-    set even [expr {($count + [dict get $domain_chains $domain] - 1) / [dict get $domain_chains $domain]}]
-    dict set chain_limit $domain [expr {max($even, [dict get $domain_longest $domain])}]
-    puts "eco1: chains of $domain take up to [dict get $chain_limit $domain] flops"
+    return [dict get $::clock_nets $name]
 }
 
 proc flop_point {name} {
@@ -723,17 +719,20 @@ proc distance {a b} {
 foreach register $added_registers {
     set name [database_name $register]
     set domain [netlist_pin_net new $register CLK]
+    set leaf [clock_net_of $name]
     set best ""
     foreach chain [lsort -integer [dict keys $chains]] {
         if {[dict get $chain_domain $chain] ne $domain} continue
         set flops [dict get $chains $chain]
-        if {[llength $flops] >= [dict get $chain_limit $domain]} continue
+        if {[llength $flops] >= $chain_limit} continue
         for {set index 1} {$index < [llength $flops]} {incr index} {
             set before [lindex $flops [expr {$index - 1}]]
             set after  [lindex $flops $index]
+            set rank [expr {([clock_net_of $before] eq $leaf ? 0 : 2) + ([clock_net_of $after] eq $leaf ? 0 : 1)}]
             set detour [expr {[distance $before $name] + [distance $name $after] - [distance $before $after]}]
-            if {$best eq "" || $detour < $best_detour} {
+            if {$best eq "" || $rank < $best_rank || ($rank == $best_rank && $detour < $best_detour)} {
                 set best [list $chain $index]
+                set best_rank $rank
                 set best_detour $detour
             }
         }
@@ -747,8 +746,8 @@ foreach register $added_registers {
     eco_connect $name SI $link
     eco_connect $after SI [[[[find_inst $name] findITerm QN] getNet] getName]
     dict set chains $chain [linsert $flops $index $name]
-    puts [format "eco1: %s in chain %d at %d, between %s and %s, %.1f um detour" $name $chain $index \
-        [lindex $flops [expr {$index - 1}]] $after [expr {$best_detour / 1000.0}]]
+    puts [format "eco1: %s in chain %d at %d, between %s and %s, rank %d, %.1f um detour" $name $chain $index \
+        [lindex $flops [expr {$index - 1}]] $after $best_rank [expr {$best_detour / 1000.0}]]
 }
 
 set lines [list $header]

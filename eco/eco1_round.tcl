@@ -40,8 +40,8 @@ set stopped_steps {}
 
 global_route -start_incremental
 repair_step [list repair_design -verbose]
-repair_step [list repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal -verbose]
-repair_step [list repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose]
+repair_step [list repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal -verbose]
+repair_step [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose]
 
 set masters_after [cell_masters $block]
 set added 0
