@@ -35,7 +35,8 @@ def quoted(name):
 body = ",\n    ".join(quoted(name) for name in entries)
 listing = f"except = [\n    {body},\n]"
 text = toml.read_text()
-text, count = re.subn(r"except = \[[^\]]*\](?:\n\])?", lambda match: listing, text, count=1, flags=re.S)
+# The list ends on a line of its own; names hold brackets.
+text, count = re.subn(r"^except = \[\n.*?^\]$", lambda match: listing, text, count=1, flags=re.S | re.M)
 if count != 1:
     sys.exit("frozen_except: no except list in the [frozen] table")
 text = re.sub(r"# except: .*", f"# except: {len(removed)} removed, {len(moved)} moved and {len(flops)} new "
