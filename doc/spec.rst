@@ -575,12 +575,21 @@ database has no gate of the same function:
 
 The release's D logic of ``rdata_q`` is then swept where nothing reads it. Most of it stays, because the coefficient
 write merge reads the coefficient read port too. New flip-flops are SDFH scan flip-flops like the rest. Each is clocked
-from the nearest leaf of its own clock's built tree that already drives ungated registers, and is stitched into the
-nearest chain of its clock, with no chain ending on a synchronizer's first stage. The new cells are placed with every
-release cell locked, only the nets whose pins changed are routed again, and the block is extracted and timed.
+from the nearest leaf of its own clock's built tree that already drives ungated registers. It is stitched into a chain
+of its clock between two flip-flops of that leaf where one is free, else after one, else before one, else anywhere,
+and among the links of one such rank into the one that its detour lengthens least. A link between two flip-flops of
+one leaf launches and captures on the same clock net, and the chains keep the order of section Scan and test, each
+leaf's flip-flops together. Chains may grow to that section's 700 flip-flops, and none ends on a synchronizer's first
+stage. Linked by detour alone into chains with room left, new flip-flops were stitched up to 293 um from their place,
+and the routed patch missed hold on four scan links and slew on seven pins (record 017). The new cells are placed with
+every release cell locked, only the nets whose pins changed are routed again, and the block is extracted and timed.
 
 Repair rounds then run on the extraction, each legalizing only its new and resized cells and routing only the nets
-whose pins changed. A round is kept only if it reduces the number of misses (setup and hold endpoints below zero
+whose pins changed. A round repairs slew and load, then setup to a margin of 0 ps, then hold to a margin of 4 ps.
+Both margins lie below release 1.0's worst slacks (setup +8.6 ps at SS, hold +7.4 ps at FF in run 015), so a round
+changes only paths that miss or that the ECO brought below them. With the release flow's 10 ps margins, a round
+swapped the VT of eight release gates and put 30 hold buffers on release paths to repair one hold miss of the ECO's
+own (record 017). A round is kept only if it reduces the number of misses (setup and hold endpoints below zero
 plus slew and load violators over both corners), or, with equal misses, lowers neither the worst setup slack nor the
 worst hold slack at either corner. Otherwise it is rolled back and the rounds end. This is stricter than release 1.0's
 ECO stage (section Repair and ECO). At most three rounds run.
