@@ -121,12 +121,13 @@ B1    The shift view holds ``scan_en`` at its port, The release 1.1 view holds `
       so OpenSTA passes no clock through the clock  scan flip-flops' SE pins and leaves the       run 015's layout, 7,134
       gates, and integration's flat shift timing    gates free (integration notes, Shift          unclocked registers with
       leaves every register behind a gate           constraints of release 1.1)                   release 1.0's view and none
-      unclocked.                                                                                  with release 1.1's; its
-                                                                                                  self-test on the old form
+      unclocked.                                                                                  with release 1.1's; on run
+                                                                                                  017's layout, none of 8,323;
+                                                                                                  its self-test on the old form
 B2    The specification and records said that the   The specification (Repair and ECO) and record The specification's text, read
       release ECO stage keeps a round only if the   014 now give the rule as the stage applies    against ``flow/eco.tcl``;
-      block is no worse, and left out that it       it; ECO 1's stage keeps a round only if the   ECO 1's stage log (record 016)
-      reroutes every net ending on a routing-cell   misses fall, or stay equal with no worst
+      block is no worse, and left out that it       it; ECO 1's stage keeps a round only if the   ECO 1's stage logs (records
+      reroutes every net ending on a routing-cell   misses fall, or stay equal with no worst      016 and 017)
       edge.                                         slack lower
 B3    The README's shift setup figure is the stream The README gives the worst shift path, the    README, release 1.0's targets
       FIFO's crossing bound, shift hold at TT is    bound's reason, 13.7 ps, the drop against     table (run 015's sign-off

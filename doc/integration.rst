@@ -132,20 +132,25 @@ Changes of release 1.1
 ----------------------
 
 Release 1.1 is functional ECO 1 on release 1.0's layout (Specification, Functional ECO 1). What it changes for
-integration, from the views of run 016, is given in the following table. Run 016's ECO is not signed off, so these
-are the expected kinds of change, and the figures will be given again from the run that signs release 1.1 off. Its
-views go to views/eco1/ beside release 1.0's.
+integration is given in the following table, from the views in views/eco1, which run 017 wrote from ECO 1's closed
+layout (record 017). Release 1.1 is not yet signed off from an empty build folder, so the table will be given again
+from that run if its views differ.
 
 =============== ==================================================================================================
 View            Release 1.1 against release 1.0
 =============== ==================================================================================================
 LEF             Unchanged apart from its header: same outline, pins, layers and obstructions
-Netlist         Changed: 475 cells added (49 scan flip-flops, stitched into 13 of the 16 chains) and 190
-                removed, in the register block, the blender and the position unit
-Liberty         Changed: the cell area (15,788 to 15,825 um2) and arc values, by up to 14.4 ps at SS in ``func``
-                and 38.1 ps in ``shift``; same pins, arcs and limits
-SDC, ``func``   Unchanged apart from its header
-SDC, ``shift``  Changed: ``scan_en`` is held on the scan flip-flops' SE pins (below)
+Netlist         Changed: 476 cells added (49 scan flip-flops and one hold buffer among them) and 190 removed, in
+                the register block, the blender and the position unit; the new flip-flops lengthen chains 3, 4,
+                5, 6 and 12 (section Test)
+Liberty         Changed: the cell area (15,788 to 15,825 um2) and arc values, by up to 12.1 ps at SS in ``func``
+                and 52.6 ps in ``shift`` (the setup of ``rst_fab_n`` against ``clk_axil``); same pins, arcs and
+                limits
+SDC, ``func``   Changed in form: the new flip-flops join the expanded cell lists of the crossing exceptions, and
+                the ``clk_axil`` port budgets name ``u_coef.g_phase[19].g_tap[0].entry[4]`` as their reference
+                register in place of ``u_palette.entry[22]``, with the same delay values
+SDC, ``shift``  Changed: ``scan_en`` is held on the scan flip-flops' SE pins (below), and the changes of the
+                ``func`` file
 Ports, clocks   Unchanged
 =============== ==================================================================================================
 
@@ -268,13 +273,17 @@ flip-flop has only an inverted output, so a chain inverts at every stage, and a 
 chain's length is odd. ``make check-scan`` shifts a pattern through every chain of the final netlist in Icarus, 1,160
 shift cycles in all on run 014.
 
-========== ========== ==================
-Chains     Clock      Flip-flops each
-========== ========== ==================
-0 to 9     clk_pix    571 or 572
-10 to 12   clk_axil   452 or 453
-13 to 15   clk_fab    393 or 394
-========== ========== ==================
+========== ========== ========================= ==============================================
+Chains     Clock      Flip-flops, release 1.0   Flip-flops, release 1.1 (run 017)
+========== ========== ========================= ==============================================
+0 to 9     clk_pix    571 or 572                571 or 572, but chain 3: 578, chain 4: 583,
+                                                chain 5: 574, chain 6: 575
+10 to 12   clk_axil   452 or 453                452, but chain 12: 478
+13 to 15   clk_fab    393 or 394                393 or 394
+========== ========== ========================= ==============================================
+
+In release 1.1 each new flip-flop sits in a chain between two flip-flops of its own clock leaf, and the longest chain
+(583) sets the shift length; ``make check-scan`` shifted 1,182 cycles in all through the 16 chains of run 017.
 
 Estimates and open items
 ========================

@@ -25,6 +25,7 @@ Run   Commit    Stage         WNS       TNS        Hold      Overflow  DRC     A
 014   f7165b4   sign-off      +8.6      n/a        +7.4      0         0       8,222     56,853   014-one-commit.rst
 015   9576c2c   release       +8.6      n/a        +7.4      0         0       8,222     56,853   015-release.rst
 016   8accf33   ECO 1         -7.6      n/a        -17.2     0         0       n/a       57,136   016-eco1.rst
+017   fb0fbcf   ECO 1         +3.5      0          +3.8      0         0       n/a       57,137   017-eco1.rst
 ===== ========= ============= ========= ========== ========= ========= ======= ========= ======== =========================
 
 Run 005 started from a placement of the working tree after commit 0207585, before the sequencer's underflow change,
@@ -63,3 +64,8 @@ Run 016 is ECO 1 on release 1.0's final database, made at commit 8accf33 in the 
 build folder, with its sign-off run and own checks (record 016). Its sign-off ended SIGNOFF FAIL on setup, hold and
 slew, and its equivalence and gate-level checks read release 1.0's netlist by a fault of the make rules. Its hold
 figure is the worst at FF, and its cell count is the VT check's.
+
+Run 017 is ECO 1 again, at commit fb0fbcf in the main checkout on a copy of run 015's build folder, with new-flip-flop
+stitching by clock leaf and repair margins below release 1.0's worst slacks (record 017). Its sign-off passed every
+check but ``rebuilt``, which passed once its views were committed. Its hold figure is the worst at FF, and its cell
+count is the VT check's.

@@ -7,23 +7,22 @@ The block `spu` is implemented flat on ASAP7 with the metal stack cut at M7, in 
 
 ![Routed layout of ECO 1](runs/eco1-layout.png)
 
-The picture shows ECO 1's final database from run 016 (made by `eco/eco_picture.py`): release 1.0's layout with the
+The picture shows ECO 1's final database from run 017 (made by `eco/eco_picture.py`): release 1.0's layout with the
 SRAM columns in grey on the left of the long arm, standard cells in blue by density, keep-outs hatched, signal pins in
-orange, and the 475 cells that ECO 1 added in red, beside the register block. Release 1.0's own picture, from run
-014, is runs/layout.png.
+orange, and the 476 cells that ECO 1 added in red, around the register block and the position unit. Release 1.0's own
+picture, from run 014, is runs/layout.png.
 
 ## Releases
 
 **Release 1.1 is not signed off.** It is functional ECO 1 on release 1.0: the UNDERFLOW_POS register at 0x038 and ID
 revision 0x02 (Semmering-SPU Interface, Register map), built as a patch of the RTL, model and testbench
 (`eco/eco1.patch`) and a scripted ECO stage on release 1.0's final database (Specification, Functional ECO 1), with the
-findings of release 1.0's review (Semmering-SPU Design Review, section Findings of the review of release 1.0). Run 016
-built ECO 1 at commit 8accf33 on a copy of run 015's build folder and ran its sign-off (record 016). The sign-off ended
-SIGNOFF FAIL: setup -7.6 ps at SS on release 1.0's limiting reset fan-out, hold -17.2 ps at FF on the new registers'
-paths, and five slew misses, none of them repaired, since the one repair round left more setup misses and was rolled
-back. Its equivalence and gate-level checks read release 1.0's netlist in place of the patched one, a fault of the make
-rules mended since; run again on the patched netlist, `equiv` and `gatesim` passed, and `rtl` had passed in the run. No run of `make signoff` from an empty folder has built both releases at one commit yet, and no
-`--release` run of either configuration has been made at the head of main.
+findings of release 1.0's review (Semmering-SPU Design Review, section Findings of the review of release 1.0). ECO 1's
+layout is closed: run 017 built it at commit fb0fbcf on a copy of run 015's build folder, and its sign-off passed every
+check but `rebuilt`, which failed only because the ECO's views were not yet committed and passed once they were
+(commit 02ec2a8, record 017). What release 1.1 still lacks is the run that the work statement asks for: one `make
+signoff` from an empty folder at one commit giving both verdicts, and `signoff run --release` of both configurations
+on that build. Until those pass, release 1.1 is not signed off.
 
 **Release 1.0 is commit 9576c2c** (tag release-1.0). In a fresh clone of that commit with an empty build folder (run
 015), `make signoff` ended SIGNOFF PASS (29 checks passed) with every own check passing, and `signoff run
@@ -40,22 +39,29 @@ commit 9576c2c adds only its views and their `[[rebuilt]]` entries.
 
 ## Release 1.1 (ECO 1)
 
-The figures of ECO 1 come from run 016 at commit 8accf33 (record 016), beside release 1.0's from run 015.
+The figures of ECO 1 come from run 017 at commit fb0fbcf (record 017, runs/017-eco1-figures.txt), beside release
+1.0's from run 015 at commit 9576c2c. Run 017 is not a run from an empty folder, so the state column says what its
+sign-off found, not that release 1.1 is signed off.
 
-| Target | Specification | Release 1.0 (run 015) | ECO 1 (run 016) | State of ECO 1 |
+| Target | Specification | Release 1.0 (run 015) | ECO 1 (run 017) | State of ECO 1 |
 |---|---|---|---|---|
-| Setup, SS, `func` | 0 or more | +8.6 ps | -7.6 ps, 5 endpoints, the pixel reset's fan-out | missed |
-| Hold, FF, `func` | 0 or more | +7.4 ps | -17.2 ps, 10 endpoints, `u_blend.underflow_line` into `u_regs.underflow_first` | missed |
-| Hold, FF and TT, `shift` | 0 or more | +7.4 ps | -8.7 ps FF, -2.5 ps TT, new scan links | missed |
-| Slew | 320 ps at SS | met | 5 pins over, worst 413 ps | missed |
-| Cells added, resized, nets rerouted | at most 6,520, 300 and 11,100 (twice the estimate) | n/a | 475, 0, 1,735 (sign-off's counts; the stage routed 809 nets again, and the router moved the wires of others) | within |
-| Frozen ports, pins, outline, placement, clock tree | unchanged but the listed cells | n/a | sign-off `frozen` PASS, 190 swept gates and 49 new flip-flops listed | met |
-| Clock-path slew | 80 ps at SS | 78.1 ps | 78.8 ps | met |
-| IR, DRC, LVS, routing, grid | as release 1.0 | PASS | PASS | met |
-| Bench, coverage, mutants of the patched bench | as release 1.0 | PASS | bench 17 of 17 (12 runs), coverage 99.9% and 98.6%, mutants 96.7% and 90% (survivors 15, 91, 111) | met |
-| Equivalence, RTL, gate simulation | PASS | PASS | `equiv` and `gatesim` PASS on the patched netlist (run again, 6 of 6 and 24 of 24 items), `rtl` PASS | met when run again |
-| Scan, reset, SLVT, utilization, stack | own checks | PASS | SCAN PASS (8,302 flip-flops), XCHECK, VT 2.92%, UTIL 56.74%, STACK PASS | met |
+| Setup, `func` | 0 or more at SS, TT, FF | +8.6 SS, +147.3 TT, +205.7 FF ps | +3.5 SS (`u_blend.sof_1` to `u_position.realign_line[8]`), +144.9 TT, +203.6 FF ps | met |
+| Hold, `func` | 0 or more | +11.1 SS, +13.7 TT, +7.4 FF ps | +11.6 SS, +13.2 TT, +3.8 FF ps (the new `clk_pix` to `clk_axil` path into `u_regs.underflow_first`) | met |
+| Shift | 0 or more | hold +7.4 ps FF; worst shift path +2,783 ps | hold +11.6 SS, +13.2 TT, +7.4 FF ps; setup items as release 1.0 | met |
+| Slew, capacitance | 320 ps at SS | met | 0 pins over, worst 315.4 ps | met |
+| Cells added, resized, nets rerouted | at most 6,520, 300 and 11,100 (twice the estimate) | n/a | 476, 0, 1,688 (sign-off's counts; the stage routed 809 nets again) | within |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | n/a | sign-off `frozen` PASS, 190 swept gates and 49 new flip-flops listed | met |
+| Views rebuilt | committed views equal the built ones | 16 of 16 | 16 of 16 once committed (views/eco1) | met |
+| Clock-path slew | 80 ps at SS | 78.1 ps | 78.2 ps at SS (`u_position.active_clk`); `clk_pix` register skew 48.5 ps | met |
+| IR | at most 3% | 2.21% VDD | 2.21% VDD, 2.11% VSS of 0.7 V | met |
+| DRC, LVS, routing, grid | as release 1.0 | PASS as judged | PASS as judged (the same 258 rules and windows; 0 opens, 0 shorts) | met as judged |
+| Bench, coverage, mutants of the patched bench | as release 1.0 | PASS | bench 17 of 17 (12 runs), coverage 99.9% and 98.6%, mutants 96.7% and 90% | met |
+| Equivalence, RTL, gate simulation | PASS | PASS | `equiv` 8,316 of 8,316 registers, `rtl` PASS, `gatesim` 24 of 24 | met |
+| Scan, reset, SLVT, utilization, stack | own checks | PASS | SCAN PASS (8,302 flip-flops, 1,182 shift cycles), XCHECK, VT 2.92%, UTIL 56.74%, STACK PASS | met |
 | Shift view clocks every register | every register clocked | 7,134 of 8,274 unclocked (release 1.0's view) | 0 of 8,323 | met |
+| Hold buffers | reported | 1,766 | 1,767 (one added) | reported |
+| Power | reported | 42.41 mW at TT | 42.50 mW at TT | estimate |
+| One-commit `make signoff` from an empty folder, both `--release` runs | SIGNOFF PASS | PASS (run 015) | not yet run | open |
 
 ## Release 1.0
 
@@ -130,13 +136,10 @@ with an empty HOME in 8 minutes 14 seconds.
 
 ECO 1 and release 1.1:
 
-- ECO 1 misses setup (-7.6 ps at SS), hold (-17.2 ps at FF, -8.7 ps in `shift`) and slew (5 pins) after its routed
-  patch. The patch put one new load far down the pixel reset's release fan-out (`_59392_`, +11 fF, +8.8 ps), and the
-  repair round that cleared hold and slew left 22 setup misses on the same fan-out and was rolled back (record 016).
-- Run 016's own sign-off read release 1.0's netlist for `equiv` and `gatesim`; both passed only when run again on
-  the patched netlist, outside that run.
-- No `make signoff` from an empty folder at one commit has given both verdicts, and no `--release` run was made.
-- ECO 1's views are not committed; views/eco1 is still to come from the run that signs it off.
+- No `make signoff` from an empty folder at one commit has given both verdicts with ECO 1 closed, and no `--release`
+  run of either configuration has been made at the head of main. Run 017 closed ECO 1 on a copy of run 015's build.
+- Inner makes in the ECO's folder run the flow's netlist to placement stages on the patched netlist again and write
+  the timing models again, about 20 minutes lost each time; the views come out equal (record 017).
 - The review found that `fab_reset_seen` and `object_abort` in the object buffers both sample the asynchronous fall of
   the pixel side's fabric reset, so they can resolve apart and lose the parser's abort (Semmering-SPU Testbench,
   section Mutants without a port test). The RTL of both releases has it; no release changes it yet.
@@ -175,7 +178,7 @@ Release 1.0, as it stands:
 | eco/ | ECO 1: the patch of RTL, model and testbench, the ECO stage's scripts, its make rules, the shift-view writer and check, the SDC derate sorter, and record helpers |
 | scripts/ | The project's own checks and reports, their bad-input makers and report helpers |
 | signoff/ | Sign-off configurations of release 1.0 (spu.toml) and ECO 1 (spu_eco1.toml), the locked limits; the IR-bound configuration and its generated feed points |
-| views/ | The hand-off views of release 1.0 that integration reads: LEF, Liberty per mode and corner, SDC per mode, compressed netlist |
+| views/ | The hand-off views that integration reads, release 1.0's in views/ and ECO 1's in views/eco1: LEF, Liberty per mode and corner, SDC per mode, compressed netlist |
 | runs/ | Run table, run records, layout picture, runs/signoff.csv |
 
 ## Building
