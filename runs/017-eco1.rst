@@ -92,6 +92,15 @@ IR, DRC, LVS                    2.21% VDD, 2.11% VSS of 0.7 V; DRC 258 rules jud
                                 opens and 0 shorts over 57,453 nets
 =============================== ===============================================================================
 
+Release run
+===========
+
+With the views committed and the working tree clean at commit 02ec2a8, ``signoff run signoff/spu_eco1.toml
+--release`` on the same build ended **SIGNOFF PASS** (31 passed; antenna, levels and faults not applicable), with
+``rebuilt`` 16 of 16 and ``record`` 17 of 17 against the figures committed in runs/signoff.csv. Its verdict lines are
+at the end of the excerpt. This is a release run on a copied build folder, not the one-commit run from an empty folder
+that signs release 1.1 off.
+
 Own checks
 ==========
 
@@ -137,5 +146,5 @@ Faults of the run
 What is open
 ============
 
-* Release 1.1 needs the one-commit ``make signoff`` from an empty folder and both ``--release`` runs.
+* Release 1.1 needs the one-commit ``make signoff`` from an empty folder and both ``--release`` runs on that build.
 * The run was made in the main checkout on a copied build folder.

@@ -20,7 +20,8 @@ revision 0x02 (Semmering-SPU Interface, Register map), built as a patch of the R
 findings of release 1.0's review (Semmering-SPU Design Review, section Findings of the review of release 1.0). ECO 1's
 layout is closed: run 017 built it at commit fb0fbcf on a copy of run 015's build folder, and its sign-off passed every
 check but `rebuilt`, which failed only because the ECO's views were not yet committed and passed once they were
-(commit 02ec2a8, record 017). What release 1.1 still lacks is the run that the work statement asks for: one `make
+(commit 02ec2a8, record 017); `signoff run signoff/spu_eco1.toml --release` on that build then ended SIGNOFF PASS (31
+passed). What release 1.1 still lacks is the run that the work statement asks for: one `make
 signoff` from an empty folder at one commit giving both verdicts, and `signoff run --release` of both configurations
 on that build. Until those pass, release 1.1 is not signed off.
 
@@ -61,7 +62,7 @@ sign-off found, not that release 1.1 is signed off.
 | Shift view clocks every register | every register clocked | 7,134 of 8,274 unclocked (release 1.0's view) | 0 of 8,323 | met |
 | Hold buffers | reported | 1,766 | 1,767 (one added) | reported |
 | Power | reported | 42.41 mW at TT | 42.50 mW at TT | estimate |
-| One-commit `make signoff` from an empty folder, both `--release` runs | SIGNOFF PASS | PASS (run 015) | not yet run | open |
+| One-commit `make signoff` from an empty folder, both `--release` runs | SIGNOFF PASS | PASS (run 015) | not yet run; `--release` of ECO 1 on run 017's copied build PASS (31 passed) | open |
 
 ## Release 1.0
 
