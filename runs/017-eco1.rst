@@ -99,7 +99,9 @@ With the views committed and the working tree clean at commit 02ec2a8, ``signoff
 --release`` on the same build ended **SIGNOFF PASS** (31 passed; antenna, levels and faults not applicable), with
 ``rebuilt`` 16 of 16 and ``record`` 17 of 17 against the figures committed in runs/signoff.csv. Its verdict lines are
 at the end of the excerpt. This is a release run on a copied build folder, not the one-commit run from an empty folder
-that signs release 1.1 off.
+that signs release 1.1 off. Release 1.0's own release run, ``signoff run signoff/spu.toml --release`` on the same
+build at commit 5c9cd56, ended SIGNOFF PASS (30 passed; frozen, antenna, levels and faults not applicable), so the
+head of main still meets release 1.0's bars on its layout.
 
 Own checks
 ==========

@@ -33,7 +33,7 @@ flow scripts and constraints are unchanged at the head of main, so `make` rebuil
 were written again from run 015's layout at design commit 7916e60; they differ from the tagged ones only in the
 commit that their headers name and, in the SDC, in a header line that says the derates on the SRAM cells are given in
 name order (`rebuilt` 16 of 16 against that build). write_sdc gives those lines in an order that changes from run to
-run, so every SDC view now passes through `eco/sort_derates.py`.
+run, so every SDC view now passes through `eco/sort_derates.py`. On that build at commit 5c9cd56, `signoff run signoff/spu.toml --release` ended SIGNOFF PASS again (30 passed; record 017).
 
 The design sources of release 1.0 are those of commit f7165b4, at which run 014 first closed the block (record 014);
 commit 9576c2c adds only its views and their `[[rebuilt]]` entries.
@@ -130,8 +130,8 @@ gives for each what no port can tell apart, and for mutant 15 the hazard of a se
 its reset from a possibly metastable first stage. Release 1.0's sign-off ran twelve runs. Since then one run can hold
 several tests, and the eleven runs of the base bench (16 items, `reset_min` at seeds 3 and 18 in runs of their own)
 pass bench, coverage (99.9%, 98.5%) and mutants (96.7%, 90%), and gate-level simulation on release 1.0's netlists
-(22 of 22 items, 25 minutes, on run 015's build). The test command `make ci` (`.ci/run`) passed on a fresh clone of commit 575ba1e
-with an empty HOME in 8 minutes 14 seconds.
+(22 of 22 items, 25 minutes, on run 015's build). The test command `make ci` (`.ci/run`) passed on a fresh clone of commit ed83610
+with an empty HOME in 9 minutes 8 seconds, ECO 1's design and bench checks on the patched copy included.
 
 ## Open items
 
