@@ -26,6 +26,7 @@ Run   Commit    Stage         WNS       TNS        Hold      Overflow  DRC     A
 015   9576c2c   release       +8.6      n/a        +7.4      0         0       8,222     56,853   015-release.rst
 016   8accf33   ECO 1         -7.6      n/a        -17.2     0         0       n/a       57,136   016-eco1.rst
 017   fb0fbcf   ECO 1         +3.5      0          +3.8      0         0       n/a       57,137   017-eco1.rst
+018   fb0fbcf   both, empty   +3.5      0          +3.8      0         0       n/a       57,137   018-rehearsal.rst
 ===== ========= ============= ========= ========== ========= ========= ======= ========= ======== =========================
 
 Run 005 started from a placement of the working tree after commit 0207585, before the sequencer's underflow change,
@@ -69,3 +70,7 @@ Run 017 is ECO 1 again, at commit fb0fbcf in the main checkout on a copy of run 
 stitching by clock leaf and repair margins below release 1.0's worst slacks (record 017). Its sign-off passed every
 check but ``rebuilt``, which passed once its views were committed. Its hold figure is the worst at FF, and its cell
 count is the VT check's.
+
+Run 018 went from an empty build folder in a fresh clone of commit fb0fbcf through release 1.0 (SIGNOFF PASS) and
+ECO 1, whose views came out byte for byte as run 017's; its ECO sign-off failed only ``rebuilt``, since that commit
+holds no views/eco1 (record 018). Its figures are ECO 1's.

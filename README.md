@@ -21,7 +21,9 @@ findings of release 1.0's review (Semmering-SPU Design Review, section Findings 
 layout is closed: run 017 built it at commit fb0fbcf on a copy of run 015's build folder, and its sign-off passed every
 check but `rebuilt`, which failed only because the ECO's views were not yet committed and passed once they were
 (commit 02ec2a8, record 017); `signoff run signoff/spu_eco1.toml --release` on that build then ended SIGNOFF PASS (31
-passed). What release 1.1 still lacks is the run that the work statement asks for: one `make
+passed). Run 018, a fresh clone of fb0fbcf with an empty build folder, built release 1.0 (SIGNOFF PASS) and ECO 1
+with views byte for byte as committed; its ECO sign-off failed only `rebuilt`, since that commit predates views/eco1
+(record 018). What release 1.1 still lacks is the run that the work statement asks for: one `make
 signoff` from an empty folder at one commit giving both verdicts, and `signoff run --release` of both configurations
 on that build. Until those pass, release 1.1 is not signed off.
 
