@@ -39,8 +39,12 @@ files in views/eco1 that run 017 wrote, and so is its final netlist; its SPEF di
     SIGNOFF FAIL spu_eco1 (not signed off): 29 passed; failed: rebuilt; not applicable: antenna, levels, faults, record
 
 ``rebuilt`` failed because commit fb0fbcf has no views/eco1; every other check passed, and the report's figures
-equal run 017's in every entry but the RTL simulation's run time. The own checks of the ECO's layout were still
-running when this record was written, and are not reported here.
+equal run 017's in every entry but the RTL simulation's run time. The own checks of the ECO's layout then passed
+with run 017's figures (STACK PASS, CLOCKS PASS in both modes at SS, TT and FF, VT 2.92% of 57,137 cells, UTIL
+56.74%, SCAN 8,302 flip-flops and 1,182 shift cycles, XCHECK PASS, SHIFT VIEW PASS at SS and FF with every register
+clocked, HOLD 1,767, ABSTRACT PASS, MODEL PASS in both modes at SS, TT and FF), and the shift-view self-test failed
+on its bad input, as it must. ``make signoff`` ended with exit status 2 after 249.5 minutes, from the ECO sign-off's
+``rebuilt`` alone; on seven cores beside run 017, so a run on eight free cores should take less.
 
 What it shows and what it does not
 ==================================
