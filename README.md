@@ -178,8 +178,8 @@ Release 1.0, as it stands:
 | model/, tb/ | Reference model and self-checking testbench |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | Yosys and OpenROAD scripts, one per stage, the flow settings and the backend make rules (release 1.0's, unchanged) |
-| eco/ | ECO 1: the patch of RTL, model and testbench, the ECO stage's scripts, its make rules, the shift-view writer and check, the SDC derate sorter, and record helpers |
-| scripts/ | The project's own checks and reports, their bad-input makers and report helpers |
+| eco/ | ECO 1: the patch of RTL, model and testbench, the ECO stage's scripts, its make rules, the shift-view writer and check, the SDC derate sorter, and the scripts of the records |
+| scripts/ | The project's own checks and reports, their bad-input makers and report scripts |
 | signoff/ | Sign-off configurations of release 1.0 (spu.toml) and ECO 1 (spu_eco1.toml), the locked limits; the IR-bound configuration and its generated feed points |
 | views/ | The hand-off views that integration reads, release 1.0's in views/ and ECO 1's in views/eco1: LEF, Liberty per mode and corner, SDC per mode, compressed netlist |
 | runs/ | Run table, run records, layout picture, runs/signoff.csv |
