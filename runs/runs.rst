@@ -27,6 +27,7 @@ Run   Commit    Stage         WNS       TNS        Hold      Overflow  DRC     A
 016   8accf33   ECO 1         -7.6      n/a        -17.2     0         0       n/a       57,136   016-eco1.rst
 017   fb0fbcf   ECO 1         +3.5      0          +3.8      0         0       n/a       57,137   017-eco1.rst
 018   fb0fbcf   both, empty   +3.5      0          +3.8      0         0       n/a       57,137   018-rehearsal.rst
+019   93dfd5c   both, empty   +3.8      0          +3.8      0         0       n/a       57,137   019-one-commit.rst
 ===== ========= ============= ========= ========== ========= ========= ======= ========= ======== =========================
 
 Run 005 started from a placement of the working tree after commit 0207585, before the sequencer's underflow change,
@@ -74,3 +75,8 @@ count is the VT check's.
 Run 018 went from an empty build folder in a fresh clone of commit fb0fbcf through release 1.0 (SIGNOFF PASS) and
 ECO 1, whose views came out byte for byte as run 017's; its ECO sign-off failed only ``rebuilt``, since that commit
 holds no views/eco1 (record 018). Its figures are ECO 1's.
+
+Run 019 went from an empty build folder in a fresh clone of commit 93dfd5c through release 1.0 and ECO 1 with both
+sign-offs and both ``--release`` runs. Each failed only ``rebuilt``, on the compressed netlist, since its global-route
+repair took one buffer to SLVT that release 1.0's database keeps LVT; repeats of that stage gave either outcome at
+eight threads (record 019). Its figures are ECO 1's.

@@ -22,16 +22,24 @@ layout is closed: run 017 built it at commit fb0fbcf on a copy of run 015's buil
 check but `rebuilt`, which failed only because the ECO's views were not yet committed and passed once they were
 (commit 02ec2a8, record 017); `signoff run signoff/spu_eco1.toml --release` on that build then ended SIGNOFF PASS (31
 passed). Run 018, a fresh clone of fb0fbcf with an empty build folder, built release 1.0 (SIGNOFF PASS) and ECO 1
-with views byte for byte as committed; its ECO sign-off failed only `rebuilt`, since that commit predates views/eco1
-(record 018). What release 1.1 still lacks is the run that the work statement asks for: one `make
-signoff` from an empty folder at one commit giving both verdicts, and `signoff run --release` of both configurations
-on that build. Until those pass, release 1.1 is not signed off.
+with views byte for byte as committed (record 018).
+
+Run 019 was the one-commit run that the work statement asks for: `make signoff` in a fresh clone of commit 93dfd5c
+with an empty build folder. It did not sign release 1.1 off. Release 1.0's sign-off and ECO 1's each failed `rebuilt`
+on the compressed netlist alone (28 and 29 checks passed), and every own check passed on both layouts. The built
+netlists differ from the committed ones in one cell: the global-route stage's timing repair took the buffer
+`rebuffer4892` to SLVT, which it left LVT in release 1.0's database. At eight threads that repair gives one of the two
+databases from the same input: of nine eight-thread global-route databases made from release 1.0's clock-tree
+database, five hold release 1.0's and four the other, and at one thread it repeats exactly but gives the other
+(record 019). The flow therefore does not rebuild release 1.0's database in every run, and until a one-commit run
+passes both sign-offs and both `--release` runs, release 1.1 is not signed off.
 
 **Release 1.0 is commit 9576c2c** (tag release-1.0). In a fresh clone of that commit with an empty build folder (run
 015), `make signoff` ended SIGNOFF PASS (29 checks passed) with every own check passing, and `signoff run
 signoff/spu.toml --release` on that build ended **SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and faults
 not applicable), in the `func` and `shift` modes at SS, TT and FF (record 015). Its RTL is now locked, and its RTL,
-flow scripts and constraints are unchanged at the head of main, so `make` rebuilds its database. The views in views/
+flow scripts and constraints are unchanged at the head of main, so `make` rebuilds its database, in those runs in
+which the global-route repair makes release 1.0's choice (record 019). The views in views/
 were written again from run 015's layout at design commit 7916e60; they differ from the tagged ones only in the
 commit that their headers name and, in the SDC, in a header line that says the derates on the SRAM cells are given in
 name order (`rebuilt` 16 of 16 against that build). write_sdc gives those lines in an order that changes from run to
@@ -64,7 +72,7 @@ sign-off found, not that release 1.1 is signed off.
 | Shift view clocks every register | every register clocked | 7,134 of 8,274 unclocked (release 1.0's view) | 0 of 8,323 | met |
 | Hold buffers | reported | 1,766 | 1,767 (one added) | reported |
 | Power | reported | 42.41 mW at TT | 42.50 mW at TT | estimate |
-| One-commit `make signoff` from an empty folder, both `--release` runs | SIGNOFF PASS | PASS (run 015) | not yet run; `--release` of ECO 1 on run 017's copied build PASS (31 passed) | open |
+| One-commit `make signoff` from an empty folder, both `--release` runs | SIGNOFF PASS | PASS (run 015) | run 019 at 93dfd5c: both sign-offs and both `--release` runs FAIL on `rebuilt` alone (the netlist's `rebuffer4892`, SLVT in that build); `--release` of ECO 1 on run 017's copied build PASS (31 passed) | open |
 
 ## Release 1.0
 
@@ -139,8 +147,12 @@ with an empty HOME in 9 minutes 8 seconds, ECO 1's design and bench checks on th
 
 ECO 1 and release 1.1:
 
-- No `make signoff` from an empty folder at one commit has given both verdicts with ECO 1 closed, and no `--release`
-  run of either configuration has been made at the head of main. Run 017 closed ECO 1 on a copy of run 015's build.
+- No `make signoff` from an empty folder at one commit has given both verdicts as SIGNOFF PASS, and no `--release`
+  run of either configuration has passed on such a build. Run 019 at 93dfd5c failed `rebuilt` in both configurations
+  on the netlist's one cell, `rebuffer4892` (record 019).
+- The global-route stage's timing repair (`flow/groute.tcl`) does not repeat at eight threads: from one clock-tree
+  database it gave release 1.0's netlist in five of nine runs and one more SLVT swap in four. At one thread it repeats,
+  byte for byte, with the other outcome, so running it so would change release 1.0's database; it is left as it is.
 - Inner makes in the ECO's folder run the flow's netlist to placement stages on the patched netlist again and write
   the timing models again, about 20 minutes lost each time; the views come out equal (record 017).
 - The review found that `fab_reset_seen` and `object_abort` in the object buffers both sample the asynchronous fall of
@@ -206,4 +218,5 @@ sign-off: only its SIGNOFF PASS signs the design off.
 | `make tech` | The seven-metal technology derived from the kit into build/tech |
 
 Every result is built under `build/`, which is not committed. A stage runs again when the content of one of its inputs
-or settings changes. THREADS (8) and CPU_LIST (7-14) pin the runs; results repeat at a fixed thread count.
+or settings changes. THREADS (8) and CPU_LIST (7-14) pin the runs. Results repeat at a fixed thread count in every stage but global
+route, whose timing repair at eight threads gives one of two databases (record 019).
