@@ -134,7 +134,9 @@ Changes of release 1.1
 Release 1.1 is functional ECO 1 on release 1.0's layout (Specification, Functional ECO 1). What it changes for
 integration is given in the following table, from the views in views/eco1, which run 017 wrote from ECO 1's closed
 layout (record 017). Release 1.1 is not yet signed off from an empty build folder, so the table will be given again
-from that run if its views differ.
+from that run if its views differ. The one-commit run 019 wrote netlists of both releases that differ from the
+committed ones in one cell, ``rebuffer4892``, a ``BUFx6f`` that its global-route repair took to SLVT; its LEF, Liberty
+and SDC views are byte for byte the committed ones (record 019). The committed netlists hold the LVT cell.
 
 =============== ==================================================================================================
 View            Release 1.1 against release 1.0

@@ -125,3 +125,7 @@ Release 1.1 is not signed off. The design sources, the ECO sources and the commi
 runs 017 and 018, and each configuration failed only on the netlist, in the one cell that the global-route repair
 sets one way or the other from run to run. A second one-commit run can end either way: of the nine eight-thread
 global-route databases in the table above, five hold release 1.0's choice.
+
+No row for the netlist stands in signoff/pending. With a trial row ``spu:rebuilt:views/spu.v.gz``, ``signoff run
+signoff/spu.toml --only rebuilt`` ended OPEN on run 019's build and failed on the main checkout's copy of run 015's
+build ("nothing fails under the pending row"), so a row would fail every run that makes release 1.0's choice.
