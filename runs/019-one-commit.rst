@@ -37,8 +37,8 @@ for run times, except that of the global-route stage (``flow/groute.tcl``): its 
 218 with the same counts of moves, and ends with 475 threshold-voltage swaps where run 015 made 474. The extra swap
 takes ``rebuffer4892`` from LVT to SLVT, and every later stage carries it to the netlist.
 
-The stage was then run again on run 019's clock-tree database with the flow's own settings, on cores 8 to 14, by
-``runs/019-groute-repeat.sh``, and each result's instances (name, master, position, orientation) were listed and
+The stage was then run again on run 019's clock-tree database with the flow's own settings, on cores 8 to 14 (repeats
+8 to 11 on cores 0 to 7 and 8 to 14 side by side), by ``runs/019-groute-repeat.sh``, and each result's instances (name, master, position, orientation) were listed and
 compared with run 015's global-route database. The global-route databases kept in the build folders of runs 014, 015
 and 018 were listed the same way.
 
@@ -53,13 +53,16 @@ repeat 3 (the script as committed)     8       parts                            
 repeat 4, address randomization off    8       parts at iteration 684                    LVT, all instances as run 015
 repeat 5, address randomization off    8       parts                                     SLVT, the only difference
 repeat 6 and repeat 7                  1       parts; the two logs and databases equal   SLVT, the only difference
+repeats 8 and 9, side by side          8       parts                                     SLVT and LVT
+repeats 10 and 11, side by side        8       parts                                     SLVT, the only difference
 ====================================== ======= ======================================== ==============================
 
 At eight threads the stage gives one of two databases from the same input, and the outcome does not follow the
 address layout (repeats 4 and 5, under ``setarch -R``, parted from each other). At one thread it repeated exactly,
 byte for byte, and gave the SLVT outcome in about 25 minutes against 7. Release 1.0's database is therefore the
-outcome that the repair reaches at eight threads in some runs and not in others: five of the nine eight-thread
-databases above hold it. The brief that the flow repeats exactly at a fixed thread count does not hold for this
+outcome that the repair reaches at eight threads in some runs and not in others: six of the thirteen eight-thread
+databases above hold it. The three made before run 019 (runs 014, 015 and 018) all hold it, and three of the ten
+made from run 019 on; what changed between them was not found. The brief that the flow repeats exactly at a fixed thread count does not hold for this
 stage.
 
 Running the stage at one thread would make the flow repeat, but it would give the other database, and release 1.0's
@@ -123,8 +126,8 @@ What it shows and what it does not
 
 Release 1.1 is not signed off. The design sources, the ECO sources and the committed views at 93dfd5c are those of
 runs 017 and 018, and each configuration failed only on the netlist, in the one cell that the global-route repair
-sets one way or the other from run to run. A second one-commit run can end either way: of the nine eight-thread
-global-route databases in the table above, five hold release 1.0's choice.
+sets one way or the other from run to run. A second one-commit run can end either way: of the thirteen eight-thread
+global-route databases in the table above, six hold release 1.0's choice.
 
 No row for the netlist stands in signoff/pending. With a trial row ``spu:rebuilt:views/spu.v.gz``, ``signoff run
 signoff/spu.toml --only rebuilt`` ended OPEN on run 019's build and failed on the main checkout's copy of run 015's
