@@ -152,8 +152,8 @@ ECO 1 and release 1.1:
   on the netlist's one cell, `rebuffer4892` (record 019).
 - The global-route stage's timing repair (`flow/groute.tcl`) does not repeat at eight threads: from one clock-tree
   database it gave release 1.0's instances and masters in six of thirteen runs and one more SLVT swap in seven. At one
-  thread it repeats,
-  byte for byte, with the other outcome, so running it so would change release 1.0's database; it is left as it is.
+  thread it repeats, byte for byte, with the other outcome, so running it so would change release 1.0's database; it
+  is left as it is.
   signoff/pending holds no row for it: the sign-off fails a pending row whose item passes, and this item passes in
   some runs and fails in others.
 - Inner makes in the ECO's folder run the flow's netlist to placement stages on the patched netlist again and write
