@@ -55,15 +55,25 @@ repeat 5, address randomization off    8       parts                            
 repeat 6 and repeat 7                  1       parts; the two logs and databases equal   SLVT, the only difference
 repeats 8 and 9, side by side          8       parts                                     SLVT and LVT
 repeats 10 and 11, side by side        8       parts                                     SLVT, the only difference
+two trial builds at c0eaa27            8       parts                                     LVT (cores 0-7), SLVT (8-14)
 ====================================== ======= ======================================== ==============================
 
 At eight threads the stage gives one of two databases from the same input, and the outcome does not follow the
 address layout (repeats 4 and 5, under ``setarch -R``, parted from each other). At one thread it repeated exactly,
 byte for byte, and gave the SLVT outcome in about 25 minutes against 7. Release 1.0's database is therefore the
-outcome that the repair reaches at eight threads in some runs and not in others: six of the thirteen eight-thread
-databases above hold it. The three made before run 019 (runs 014, 015 and 018) all hold it, and three of the ten
-made from run 019 on; what changed between them was not found. The brief that the flow repeats exactly at a fixed thread count does not hold for this
-stage.
+outcome that the repair reaches at eight threads in some runs and not in others: seven of the fifteen eight-thread
+databases above hold it. The three made before run 019 (runs 014, 015 and 018) all hold it, and four of the twelve
+made from run 019 on; what changed between them was not found.
+
+The two trial builds went from empty build folders in fresh clones of commit c0eaa27, which changes only documents
+and records after 93dfd5c, side by side on cores 0 to 7 and 8 to 14, and were stopped once the global-route database
+was written: ``make signoff`` was stopped when the detailed-route stage began, and ``rebuffer4892``'s master was
+read from build/backend/groute.odb by an odb query (for the first, ``runs/019-groute-repeat.sh --list`` gave run
+015's instance list). Their placement databases from the resize stage on differ from run 015's in 32 bytes, with the
+same instances, masters and places, and the first's logs up to global route equal run 015's but for run times and
+the synthesis log's paths. The first's global-route log equals run 015's line for line.
+
+The README's premise that results repeat at a fixed thread count does not hold for the global-route stage.
 
 Running the stage at one thread would make the flow repeat, but it would give the other database, and release 1.0's
 scripts stay as they are so that ``make`` rebuilds its database; the change was not made. The logs of the other
@@ -126,8 +136,9 @@ What it shows and what it does not
 
 Release 1.1 is not signed off. The design sources, the ECO sources and the committed views at 93dfd5c are those of
 runs 017 and 018, and each configuration failed only on the netlist, in the one cell that the global-route repair
-sets one way or the other from run to run. A second one-commit run can end either way: of the thirteen eight-thread
-global-route databases in the table above, six hold release 1.0's choice.
+sets one way or the other from run to run. A second one-commit run can end either way: of the fifteen eight-thread
+global-route databases in the table above, seven hold release 1.0's choice. A run whose global-route database holds
+the SLVT cell can be stopped there, about 25 minutes in, since it cannot rebuild release 1.0's netlist.
 
 No row for the netlist stands in signoff/pending. With a trial row ``spu:rebuilt:views/spu.v.gz``, ``signoff run
 signoff/spu.toml --only rebuilt`` ended OPEN on run 019's build and failed on the main checkout's copy of run 015's

@@ -29,8 +29,8 @@ with an empty build folder. It did not sign release 1.1 off. Release 1.0's sign-
 on the compressed netlist alone (28 and 29 checks passed), and every own check passed on both layouts. The built
 netlists differ from the committed ones in one cell: the global-route stage's timing repair took the buffer
 `rebuffer4892` to SLVT, which it left LVT in release 1.0's database. At eight threads that repair gives one of the two
-databases from the same input: of thirteen eight-thread global-route databases made from release 1.0's clock-tree
-database, six hold release 1.0's and seven the other, and at one thread it repeats exactly but gives the other
+databases from the same input: of fifteen eight-thread global-route databases made from release 1.0's clock tree,
+seven hold release 1.0's and eight the other, and at one thread it repeats exactly but gives the other
 (record 019). The flow therefore does not rebuild release 1.0's database in every run, and until a one-commit run
 passes both sign-offs and both `--release` runs, release 1.1 is not signed off.
 
@@ -151,7 +151,7 @@ ECO 1 and release 1.1:
   run of either configuration has passed on such a build. Run 019 at 93dfd5c failed `rebuilt` in both configurations
   on the netlist's one cell, `rebuffer4892` (record 019).
 - The global-route stage's timing repair (`flow/groute.tcl`) does not repeat at eight threads: from one clock-tree
-  database it gave release 1.0's instances and masters in six of thirteen runs and one more SLVT swap in seven. At one
+  database it gave release 1.0's instances and masters in seven of fifteen runs and one more SLVT swap in eight. At one
   thread it repeats, byte for byte, with the other outcome, so running it so would change release 1.0's database; it
   is left as it is.
   signoff/pending holds no row for it: the sign-off fails a pending row whose item passes, and this item passes in
