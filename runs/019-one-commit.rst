@@ -38,25 +38,26 @@ for run times, except that of the global-route stage (``flow/groute.tcl``): its 
 takes ``rebuffer4892`` from LVT to SLVT, and every later stage carries it to the netlist.
 
 The stage was then run again on run 019's clock-tree database with the flow's own settings, on cores 8 to 14 (repeats
-8 to 11 on cores 0 to 7 and 8 to 14 side by side), by ``runs/019-groute-repeat.sh``, and each result's instances (name, master, position, orientation) were listed and
-compared with run 015's global-route database. The global-route databases kept in the build folders of runs 014, 015
-and 018 were listed the same way.
+8 to 11 on cores 0 to 7 and 8 to 14 side by side), by ``runs/019-groute-repeat.sh`` (repeats 1, 2 and 4 to 7 by an
+earlier form of it that ran the same command), and each result's instances (name, master, position, orientation)
+were listed and compared with run 015's global-route database. Iterations are those of the setup repair's table. The
+global-route databases kept in the build folders of runs 014, 015 and 018 were listed the same way.
 
-====================================== ======= ======================================== ==============================
-Global-route database                  Threads Repair log against run 015's              ``rebuffer4892``
-====================================== ======= ======================================== ==============================
-run 014, run 015, run 018 (kept)       8       (run 015's own)                           LVT, all instances as run 015
-run 019                                8       parts at iteration 218                    SLVT, the only difference
-repeat 1                               8       equal line for line                       LVT, all instances as run 015
-repeat 2                               8       parts                                     SLVT, the only difference
-repeat 3 (the script as committed)     8       parts                                     SLVT, the only difference
-repeat 4, address randomization off    8       parts at iteration 684                    LVT, all instances as run 015
-repeat 5, address randomization off    8       parts                                     SLVT, the only difference
-repeat 6 and repeat 7                  1       parts; the two logs and databases equal   SLVT, the only difference
-repeats 8 and 9, side by side          8       parts                                     SLVT and LVT
-repeats 10 and 11, side by side        8       parts                                     SLVT, the only difference
-two trial builds at c0eaa27            8       parts                                     LVT (cores 0-7), SLVT (8-14)
-====================================== ======= ======================================== ==============================
+====================================== ======= ============================================= ============================
+Global-route database                  Threads Repair log against run 015's                  ``rebuffer4892``
+====================================== ======= ============================================= ============================
+run 014, run 015, run 018 (kept)       8       (run 015's own)                               LVT, all as run 015
+run 019                                8       parts at iteration 218                        SLVT, the only difference
+repeat 1                               8       equal line for line                           LVT, all as run 015
+repeat 2                               8       parts at 684, one resize more                 SLVT, the only difference
+repeat 3 (the script as committed)     8       parts at 684, one resize more                 SLVT, the only difference
+repeat 4, address randomization off    8       parts at 218 in total slack only              LVT, all as run 015
+repeat 5, address randomization off    8       parts at 684, one resize more                 SLVT, the only difference
+repeat 6 and repeat 7                  1       parts at 684; the two are byte-equal          SLVT, the only difference
+repeat 8 (cores 0-7), 9 (cores 8-14)   8       parts at 684; parts at 218 in total slack     SLVT; LVT, all as run 015
+repeats 10 and 11, side by side        8       parts at 684, one resize more                 SLVT, the only difference
+trial builds at c0eaa27, 0-7 and 8-14  8       equal line for line; parts at 684             LVT; SLVT
+====================================== ======= ============================================= ============================
 
 At eight threads the stage gives one of two databases from the same input, and the outcome does not follow the
 address layout (repeats 4 and 5, under ``setarch -R``, parted from each other). At one thread it repeated exactly,
