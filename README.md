@@ -153,9 +153,8 @@ ECO 1 and release 1.1:
 - The global-route stage's timing repair (`flow/groute.tcl`) does not repeat at eight threads: from one clock-tree
   database it gave release 1.0's instances and masters in seven of fifteen runs and one more SLVT swap in eight. At one
   thread it repeats, byte for byte, with the other outcome, so running it so would change release 1.0's database; it
-  is left as it is.
-  signoff/pending holds no row for it: the sign-off fails a pending row whose item passes, and this item passes in
-  some runs and fails in others.
+  is left as it is. signoff/pending holds no row for it: the sign-off fails a pending row whose item passes, and this
+  item passes in some runs and fails in others.
 - Inner makes in the ECO's folder run the flow's netlist to placement stages on the patched netlist again and write
   the timing models again, about 20 minutes lost each time; the views come out equal (record 017).
 - The review found that `fab_reset_seen` and `object_abort` in the object buffers both sample the asynchronous fall of
@@ -166,7 +165,6 @@ ECO 1 and release 1.1:
   reset.
 
 Release 1.0, as it stands:
-
 
 - The limiting setup paths are the pixel reset's fan-out from `u_pix_reset.stage2` to the line buffer's held words,
   19 cells with a third of the delay in wires (+8.6 ps at SS). A buffer tree for high-fanout nets was tried and not
