@@ -123,8 +123,8 @@ B1    The shift view holds ``scan_en`` at its port, The release 1.1 view holds `
       leaves every register behind a gate           constraints of release 1.1)                   release 1.0's view and none
       unclocked.                                                                                  with release 1.1's; on run
                                                                                                   017's layout, none of 8,323
-                                                                                                  (and on run 019's); its
-                                                                                                  self-test on the old form
+                                                                                                  (and on runs 019 and 023's);
+                                                                                                  its self-test on the old form
 B2    The specification and records said that the   The specification (Repair and ECO) and record The specification's text, read
       release ECO stage keeps a round only if the   014 now give the rule as the stage applies    against ``flow/eco.tcl``;
       block is no worse, and left out that it       it; ECO 1's stage keeps a round only if the   ECO 1's stage logs (records

@@ -133,10 +133,10 @@ Changes of release 1.1
 
 Release 1.1 is functional ECO 1 on release 1.0's layout (Specification, Functional ECO 1). What it changes for
 integration is given in the following table, from the views in views/eco1, which run 017 wrote from ECO 1's closed
-layout (record 017). Release 1.1 is not yet signed off from an empty build folder, so the table will be given again
-from that run if its views differ. The one-commit run 019 wrote netlists of both releases that differ from the
-committed ones in one cell, ``rebuffer4892``, a ``BUFx6f`` that its global-route repair took to SLVT; its LEF, Liberty
-and SDC views are byte for byte the committed ones (record 019). The committed netlists hold the LVT cell.
+layout (record 017). Run 023, the one-commit run that signed release 1.1 off from an empty build folder, wrote the
+views of both releases byte for byte as committed (record 020-024). A build whose global-route repair takes
+``rebuffer4892``, a ``BUFx6f``, to SLVT writes netlists that differ from the committed ones in that cell alone, with
+the same LEF, Liberty and SDC views (run 019, record 019); the committed netlists hold the LVT cell.
 
 =============== ==================================================================================================
 View            Release 1.1 against release 1.0

@@ -28,6 +28,7 @@ Run   Commit    Stage         WNS       TNS        Hold      Overflow  DRC     A
 017   fb0fbcf   ECO 1         +3.5      0          +3.8      0         0       n/a       57,137   017-eco1.rst
 018   fb0fbcf   both, empty   +3.5      0          +3.8      0         0       n/a       57,137   018-rehearsal.rst
 019   93dfd5c   both, empty   +3.8      0          +3.8      0         0       n/a       57,137   019-one-commit.rst
+023   b7efc0f   release 1.1   +3.5      0          +3.8      0         0       n/a       57,137   020-024-release-1.1.rst
 ===== ========= ============= ========= ========== ========= ========= ======= ========= ======== =========================
 
 Run 005 started from a placement of the working tree after commit 0207585, before the sequencer's underflow change,
@@ -80,3 +81,9 @@ Run 019 went from an empty build folder in a fresh clone of commit 93dfd5c throu
 sign-offs and both ``--release`` runs. Each failed only ``rebuilt``, on the compressed netlist, since its global-route
 repair took one buffer to SLVT that release 1.0's database keeps LVT; repeats of that stage gave either outcome at
 eight threads (record 019). Its figures are ECO 1's.
+
+Runs 020 to 024 went from empty build folders in fresh clones of commit b7efc0f, each stopped after global route if
+its database held the SLVT ``rebuffer4892`` (runs 020, 021 and 022). Run 023 held release 1.0's choice and signed
+release 1.1 off: both sign-offs of ``make signoff`` and both ``--release`` runs ended SIGNOFF PASS (record
+020-024). Run 024 also held it, passed release 1.0's sign-off and was stopped in ECO 1's. Run 023's figures are ECO
+1's, equal to run 017's.

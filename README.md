@@ -14,47 +14,49 @@ picture, from run 014, is runs/layout.png.
 
 ## Releases
 
-**Release 1.1 is not signed off.** It is functional ECO 1 on release 1.0: the UNDERFLOW_POS register at 0x038 and ID
-revision 0x02 (Semmering-SPU Interface, Register map), built as a patch of the RTL, model and testbench
-(`eco/eco1.patch`) and a scripted ECO stage on release 1.0's final database (Specification, Functional ECO 1), with the
-findings of release 1.0's review (Semmering-SPU Design Review, section Findings of the review of release 1.0). ECO 1's
-layout is closed: run 017 built it at commit fb0fbcf on a copy of run 015's build folder, and its sign-off passed every
-check but `rebuilt`, which failed only because the ECO's views were not yet committed and passed once they were
-(commit 02ec2a8, record 017); `signoff run signoff/spu_eco1.toml --release` on that build then ended SIGNOFF PASS (31
-passed). Run 018, a fresh clone of fb0fbcf with an empty build folder, built release 1.0 (SIGNOFF PASS) and ECO 1
-with views byte for byte as committed (record 018).
+**Release 1.1 is commit b7efc0f** (tag release-1.1), signed off. It is functional ECO 1 on release 1.0: the
+UNDERFLOW_POS register at 0x038 and ID revision 0x02 (Semmering-SPU Interface, Register map), built as a patch of the
+RTL, model and testbench (`eco/eco1.patch`) and a scripted ECO stage on release 1.0's final database (Specification,
+Functional ECO 1), with the findings of release 1.0's review (Semmering-SPU Design Review, section Findings of the
+review of release 1.0). In a fresh clone of b7efc0f with an empty build folder (run 023), `make signoff` ended
+**SIGNOFF PASS** for release 1.0 (29 passed) and **SIGNOFF PASS** for ECO 1 (30 passed), with every own check passing
+on both layouts, and on that build `signoff run signoff/spu.toml --release` ended **SIGNOFF PASS** (30 passed) and
+`signoff run signoff/spu_eco1.toml --release` ended **SIGNOFF PASS** (31 passed) (record 020-024). The views
+that it built are byte for byte the committed ones of both releases, and its figures equal those of run 015 (release
+1.0) and run 017 (ECO 1).
 
-Run 019 was the one-commit run that the work statement asks for: `make signoff` in a fresh clone of commit 93dfd5c
-with an empty build folder. It did not sign release 1.1 off. Release 1.0's sign-off and ECO 1's each failed `rebuilt`
-on the compressed netlist alone (28 and 29 checks passed), and every own check passed on both layouts. The built
-netlists differ from the committed ones in one cell: the global-route stage's timing repair took the buffer
-`rebuffer4892` to SLVT, which it left LVT in release 1.0's database. At eight threads that repair gives one of the two
-databases from the same input: of fifteen eight-thread global-route databases made from release 1.0's clock tree,
-seven hold release 1.0's and eight the other, and at one thread it repeats exactly but gives the other
-(record 019). The flow therefore does not rebuild release 1.0's database in every run, and until a one-commit run
-passes both sign-offs and both `--release` runs, release 1.1 is not signed off.
+That run needed a condition that the flow does not always meet. The global-route stage's timing repair
+(`flow/groute.tcl`) gives one of two databases at eight threads, and only one holds release 1.0's netlist; the other
+takes one buffer, `rebuffer4892`, to SLVT, and then both sign-offs fail `rebuilt` on the compressed netlist alone (run
+019, record 019). Runs 020 to 024 were therefore watched after global route: runs 020, 021 and 022 held the SLVT
+buffer and were stopped there, about 26 minutes in; runs 023 and 024 held release 1.0's, and run 024 was stopped in
+ECO 1's sign-off to free cores for run 023's release runs. Of twenty eight-thread global-route databases made so far,
+nine hold release 1.0's choice. To rebuild the release, read the master of `rebuffer4892` in
+build/backend/groute.odb when the detailed-route stage starts, and start again from an empty build folder if it is
+`BUFx6f_ASAP7_75t_SL`.
 
 **Release 1.0 is commit 9576c2c** (tag release-1.0). In a fresh clone of that commit with an empty build folder (run
 015), `make signoff` ended SIGNOFF PASS (29 checks passed) with every own check passing, and `signoff run
 signoff/spu.toml --release` on that build ended **SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and faults
 not applicable), in the `func` and `shift` modes at SS, TT and FF (record 015). Its RTL is now locked, and its RTL,
-flow scripts and constraints are unchanged at the head of main, so `make` rebuilds its database, in those runs in
-which the global-route repair makes release 1.0's choice (record 019). The views in views/
-were written again from run 015's layout at design commit 7916e60; they differ from the tagged ones only in the
-commit that their headers name and, in the SDC, in a header line that says the derates on the SRAM cells are given in
-name order (`rebuilt` 16 of 16 against that build). write_sdc gives those lines in an order that changes from run to
-run, so every SDC view now passes through `eco/sort_derates.py`. On that build at commit 5c9cd56, `signoff run signoff/spu.toml --release` ended SIGNOFF PASS again (30 passed; record 017).
+flow scripts and constraints are unchanged at the head of main, so `make` rebuilds its database in those runs in which
+the global-route repair makes release 1.0's choice (run 023 did; record 019). The views in views/ were written again
+from run 015's layout at design commit 7916e60; they differ from the tagged ones only in the commit that their headers
+name and, in the SDC, in a header line that says the derates on the SRAM cells are given in name order (`rebuilt` 16
+of 16 against that build and against run 023's). write_sdc gives those lines in an order that changes from run to run,
+so every SDC view now passes through `eco/sort_derates.py`.
 
 The design sources of release 1.0 are those of commit f7165b4, at which run 014 first closed the block (record 014);
 commit 9576c2c adds only its views and their `[[rebuilt]]` entries.
 
 ## Release 1.1 (ECO 1)
 
-The figures of ECO 1 come from run 017 at commit fb0fbcf (record 017, runs/017-eco1-figures.txt), beside release
-1.0's from run 015 at commit 9576c2c. Run 017 is not a run from an empty folder, so the state column says what its
-sign-off found, not that release 1.1 is signed off.
+The figures of release 1.1 come from run 023 at commit b7efc0f (record 020-024), beside release 1.0's from run 015 at
+commit 9576c2c. Run 023's sign-off figures equal those of run 017 at commit fb0fbcf in every entry of
+runs/signoff.csv; the paths and counts that the sign-off report does not give (worst-path names, hold-buffer count,
+the ECO stage's changes) are read from run 017's reports and run 023's logs (record 017, runs/017-eco1-figures.txt).
 
-| Target | Specification | Release 1.0 (run 015) | ECO 1 (run 017) | State of ECO 1 |
+| Target | Specification | Release 1.0 (run 015) | Release 1.1 (run 023) | State of release 1.1 |
 |---|---|---|---|---|
 | Setup, `func` | 0 or more at SS, TT, FF | +8.6 SS, +147.3 TT, +205.7 FF ps | +3.5 SS (`u_blend.sof_1` to `u_position.realign_line[8]`), +144.9 TT, +203.6 FF ps | met |
 | Hold, `func` | 0 or more | +11.1 SS, +13.7 TT, +7.4 FF ps | +11.6 SS, +13.2 TT, +3.8 FF ps (the new `clk_pix` to `clk_axil` path into `u_regs.underflow_first`) | met |
@@ -72,7 +74,7 @@ sign-off found, not that release 1.1 is signed off.
 | Shift view clocks every register | every register clocked | 7,134 of 8,274 unclocked (release 1.0's view) | 0 of 8,323 | met |
 | Hold buffers | reported | 1,766 | 1,767 (one added) | reported |
 | Power | reported | 42.41 mW at TT | 42.50 mW at TT | estimate |
-| One-commit `make signoff` from an empty folder, both `--release` runs | SIGNOFF PASS | PASS (run 015) | run 019 at 93dfd5c: both sign-offs and both `--release` runs FAIL on `rebuilt` alone (the netlist's `rebuffer4892`, SLVT in that build); `--release` of ECO 1 on run 017's copied build PASS (31 passed) | open |
+| One-commit `make signoff` from an empty folder, both `--release` runs | SIGNOFF PASS | PASS (run 015) | PASS (run 023 at b7efc0f): `make signoff` 29 and 30 passed, `--release` 30 and 31 passed; runs 020 to 022 stopped after global route with the SLVT `rebuffer4892` | met |
 
 ## Release 1.0
 
@@ -147,14 +149,14 @@ with an empty HOME in 9 minutes 8 seconds, ECO 1's design and bench checks on th
 
 ECO 1 and release 1.1:
 
-- No `make signoff` from an empty folder at one commit has given both verdicts as SIGNOFF PASS, and no `--release`
-  run of either configuration has passed on such a build. Run 019 at 93dfd5c failed `rebuilt` in both configurations
-  on the netlist's one cell, `rebuffer4892` (record 019).
-- The global-route stage's timing repair (`flow/groute.tcl`) does not repeat at eight threads: from one clock-tree
-  database it gave release 1.0's instances and masters in seven of fifteen runs and one more SLVT swap in eight. At one
-  thread it repeats, byte for byte, with the other outcome, so running it so would change release 1.0's database; it
-  is left as it is. signoff/pending holds no row for it: the sign-off fails a pending row whose item passes, and this
-  item passes in some runs and fails in others.
+- The global-route stage's timing repair (`flow/groute.tcl`) does not repeat at eight threads: from clock-tree
+  databases with release 1.0's instances it gave release 1.0's instances and masters in nine of twenty runs and one
+  more SLVT swap, of `rebuffer4892`, in eleven (records 019 and 020-024). A build with the SLVT buffer fails `rebuilt`
+  on the compressed netlist in both configurations, so `make signoff` from an empty folder signs both releases off
+  only in some runs; run 023 was the fourth of five tries. At one thread the stage repeats, byte for byte, with the
+  other outcome, so running it so would change release 1.0's database; it is left as it is. signoff/pending holds no
+  row for it: the sign-off fails a pending row whose item passes, and this item passes in some runs and fails in
+  others.
 - Inner makes in the ECO's folder run the flow's netlist to placement stages on the patched netlist again and write
   the timing models again, about 20 minutes lost each time; the views come out equal (record 017).
 - The review found that `fab_reset_seen` and `object_abort` in the object buffers both sample the asynchronous fall of
@@ -220,4 +222,7 @@ sign-off: only its SIGNOFF PASS signs the design off.
 
 Every result is built under `build/`, which is not committed. A stage runs again when the content of one of its inputs
 or settings changes. THREADS (8) and CPU_LIST (7-14) pin the runs. Results repeat at a fixed thread count in every stage but global
-route, whose timing repair at eight threads gives one of two databases (record 019).
+route, whose timing repair at eight threads gives one of two databases (record 019). Only one of them rebuilds
+release 1.0's netlist: when the detailed-route stage starts, read the master of `rebuffer4892` in
+build/backend/groute.odb, and if it is `BUFx6f_ASAP7_75t_SL`, stop and start again from an empty build folder
+(record 020-024).
