@@ -142,8 +142,9 @@ gives for each what no port can tell apart, and for mutant 15 the hazard of a se
 its reset from a possibly metastable first stage. Release 1.0's sign-off ran twelve runs. Since then one run can hold
 several tests, and the eleven runs of the base bench (16 items, `reset_min` at seeds 3 and 18 in runs of their own)
 pass bench, coverage (99.9%, 98.5%) and mutants (96.7%, 90%), and gate-level simulation on release 1.0's netlists
-(22 of 22 items, 25 minutes, on run 015's build). The test command `make ci` (`.ci/run`) passed on a fresh clone of commit ed83610
-with an empty HOME in 9 minutes 8 seconds, ECO 1's design and bench checks on the patched copy included.
+(22 of 22 items, 25 minutes, on run 015's build). The test command `make ci` (`.ci/run`) passed on a fresh clone of commit
+c94658b with an empty HOME in 12 minutes 48 seconds on seven cores, ECO 1's design and bench checks on the patched
+copy included.
 
 ## Open items
 
