@@ -21,8 +21,7 @@ help:
 	@echo "make place           through detailed placement, with timing reports"
 	@echo "make ci-place        through global placement, with the CI checks"
 	@echo "make early           signoff run --early on the placed database"
-	@echo "make signoff         release 1.0 and ECO 1: every stage, the whole sign-off of each and the layout checks"
-	@echo "make eco1-signoff    ECO 1 alone on release 1.0's final database"
+	@echo "make signoff         every stage, the whole sign-off and the layout checks"
 	@echo "make check-constraints, check-floorplan   the own checks on CHECK_ODB"
 	@echo "make check-stack     no shape on M8, M9, V7 or V8 (STACK_ODB, STACK_GDS)"
 	@echo "make check-stack-selftest, check-floorplan-selftest   each check on a bad input"
@@ -285,16 +284,12 @@ selftests: check-stack-selftest check-floorplan-selftest layout-selftests
 layout-checks: check-stack-final check-clock-tree check-vt check-utilization check-scan check-reset-x check-grid \
                report-hold-buffers report-worst-paths
 
-# ECO 1 follows on release 1.0's final database, so that one run gives the
-# verdicts of both.
 signoff: signoff-inputs
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k layout-checks SIGNOFF_REPORT=$(SIGNOFF_REPORT) || status=1; \
 	$(MAKE) --no-print-directory -k selftests || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	echo "release 1.0: $$(tail -n 1 $(SIGNOFF_LOG))"; \
-	echo "ECO 1:       $$(tail -n 1 $(ECO1_LOG) 2>/dev/null || echo 'no sign-off log')"; \
+	echo "sign-off: $$(tail -n 1 $(SIGNOFF_LOG))"; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check above failed"; fi; exit $$status
 
 # ============================================================================
@@ -305,20 +300,15 @@ signoff: signoff-inputs
 # flow runs through global placement, and the early sign-off judges that
 # database's constraints and taps.
 CI_OUT       := build/ci
-CI_FUNCTIONS := lock,design,bench,mutants
+CI_FUNCTIONS := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function ci-early ci-eco1
+.PHONY: ci ci-function ci-early
 
-ci: ci-function ci-eco1 ci-place ci-early
+ci: ci-function ci-place ci-early
 
 ci-function:
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/spu.toml --only $(CI_FUNCTIONS) --out $(CI_OUT)/function 2>&1 | tee $(CI_OUT)/function.log
-
-# ECO 1's design and bench checks on the patched copy of the sources
-ci-eco1: eco1-src
-	@mkdir -p $(CI_OUT)
-	signoff run signoff/spu_eco1.toml --only design,bench --out $(CI_OUT)/eco1 2>&1 | tee $(CI_OUT)/eco1.log
 
 ci-early: $(FLOW_BUILD)/5_gplace.odb
 	@mkdir -p $(CI_OUT)
@@ -337,9 +327,3 @@ FORCE:
 
 clean-flow:
 	rm -rf $(FLOW_STAMPS) $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/synth.v
-
-# ============================================================================
-# Functional ECO 1
-# ============================================================================
-
-include eco/eco1.mk

@@ -82,7 +82,8 @@
       "+test=reset_pix",
       "+test=reset_min +trial_seeds=3,18",
       "+test=reset_min +seed=3",
-      "+test=reset_min +seed=18"
+      "+test=reset_min +seed=18",
+      "+test=underflow_pos"
     ],
     "timescale": "1ns/1ps"
   },

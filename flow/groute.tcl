@@ -39,6 +39,9 @@ report_corner_slack [stage_report grt_timing_before_repair.rpt]
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
+# At several threads the setup repair below gives one of two databases from
+# the same input, so the repair steps run on one thread and the flow repeats.
+set_thread_count 1
 repair_design -verbose
 global_route -start_incremental
 detailed_placement
@@ -50,6 +53,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_report grt_congestion_repair_timing.rpt]
+set_thread_count $::env(THREADS)
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -252,6 +252,8 @@ module spu #(
     logic [11:0] window_line;
     logic        window_parity;
     logic        underflow;
+    logic [11:0] underflow_line;
+    logic [11:0] window_output_line;
 
     // Frame control
     logic        frame_start;
@@ -641,6 +643,7 @@ module spu #(
         .window_pixel  (window_pixel),
         .window_first  (window_first),
         .window_line   (window_line),
+        .window_output_line (window_output_line),
         .window_parity (window_parity),
         .head_valid    (head_valid),
         .head_y        (head_y),
@@ -651,7 +654,8 @@ module spu #(
         .head_line     (head_line),
         .head_first    (head_first),
         .head_remove   (head_remove),
-        .underflow     (underflow)
+        .underflow     (underflow),
+        .underflow_line (underflow_line)
     );
 
     spu_position u_position (
@@ -693,6 +697,7 @@ module spu #(
         .window_pixel        (window_pixel),
         .window_first        (window_first),
         .window_line         (window_line),
+        .window_output_line  (window_output_line),
         .window_parity       (window_parity),
         .underflow           (underflow),
         .object_error        (object_error),
@@ -750,6 +755,7 @@ module spu #(
         .frame_toggle        (frame_toggle),
         .underflow_toggle    (underflow_toggle),
         .object_error_toggle (object_error_toggle),
+        .underflow_line      (underflow_line),
         .active_enable       (active_enable),
         .decode_max          (decode_max),
         .decode_clear_toggle (decode_clear_toggle),

@@ -31,6 +31,7 @@ module spu_blend (
     input  logic        window_pixel,
     input  logic        window_first,
     input  logic [11:0] window_line,
+    input  logic [11:0] window_output_line,
     input  logic        window_parity,
 
     // Head of spu_gfx_fifo
@@ -45,7 +46,8 @@ module spu_blend (
     output logic        head_remove,
 
     // Event to spu_position
-    output logic        underflow
+    output logic        underflow,
+    output logic [11:0] underflow_line
 );
 
     // ========================================================================
@@ -163,6 +165,16 @@ module spu_blend (
                 line_failed  <= 1'b0;
             end
             underflow <= line_fail;
+        end
+    end
+
+    // Held until the next underflow, so that the register domain reads it
+    // with the event that follows
+    always_ff @(posedge clk_pix) begin
+        if (!pix_rst_n) begin
+            underflow_line <= '0;
+        end else if (line_fail) begin
+            underflow_line <= window_output_line;
         end
     end
 

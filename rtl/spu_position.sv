@@ -49,6 +49,7 @@ module spu_position (
     output logic        window_pixel,
     output logic        window_first,
     output logic [11:0] window_line,
+    output logic [11:0] window_output_line,
     output logic        window_parity,
 
     // Events
@@ -272,6 +273,7 @@ module spu_position (
             window_pixel  <= 1'b0;
             window_first  <= 1'b0;
             window_line   <= '0;
+            window_output_line <= '0;
             window_parity <= 1'b0;
             realign       <= 1'b0;
             realign_line  <= '0;
@@ -279,6 +281,7 @@ module spu_position (
             window_pixel  <= video_valid && in_window;
             window_first  <= video_valid && in_window && (video_sof || pixel_column == active_x0);
             window_line   <= video_sof ? 12'd0 : pixel_row[11:0];
+            window_output_line <= pixel_line;
             window_parity <= frame_parity ^ forced_commit;
             realign       <= line_start;
             if (line_start) begin

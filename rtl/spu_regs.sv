@@ -52,6 +52,7 @@ module spu_regs #(
     input  logic        frame_toggle,
     input  logic        underflow_toggle,
     input  logic        object_error_toggle,
+    input  logic [11:0] underflow_line,
     input  logic        active_enable,
     input  logic [15:0] decode_max,
     output logic        decode_clear_toggle,
@@ -88,8 +89,9 @@ module spu_regs #(
     localparam logic [11:2] ADDR_PHASE      = 10'h00B;
     localparam logic [11:2] ADDR_CONFIG     = 10'h00C;
     localparam logic [11:2] ADDR_DECODE_MAX = 10'h00D;
+    localparam logic [11:2] ADDR_UNDERFLOW  = 10'h00E;
 
-    localparam logic [31:0] BLOCK_ID        = 32'h5350_5501;
+    localparam logic [31:0] BLOCK_ID        = 32'h5350_5502;
     localparam logic [1:0]  RESP_OKAY       = 2'b00;
     localparam logic [1:0]  RESP_SLVERR     = 2'b10;
 
@@ -473,6 +475,36 @@ module spu_regs #(
         end
     end
 
+    // First underflowed line and underflow count
+    logic        underflow_valid;
+    logic [11:0] underflow_first;
+    logic [11:0] underflow_count;
+    logic [31:0] underflow_image;
+
+    assign underflow_image = {underflow_valid, 3'd0, underflow_count, 4'd0, underflow_first};
+
+    // The line register in the pixel domain holds its value from the
+    // underflow until the next one, so it is stable when the event arrives.
+    always_ff @(posedge clk_axil) begin
+        if (!axil_rst_n) begin
+            underflow_valid <= 1'b0;
+            underflow_first <= '0;
+            underflow_count <= '0;
+        end else if (irq_clear[2]) begin
+            underflow_valid <= events[2];
+            underflow_first <= events[2] ? underflow_line : 12'd0;
+            underflow_count <= {11'd0, events[2]};
+        end else if (events[2]) begin
+            underflow_valid <= 1'b1;
+            if (!underflow_valid) begin
+                underflow_first <= underflow_line;
+            end
+            if (underflow_count != 12'hFFF) begin
+                underflow_count <= underflow_count + 12'd1;
+            end
+        end
+    end
+
     // Staged settings, one gated bank each
     logic video_size_clk;
     logic obj_pos_clk;
@@ -709,6 +741,7 @@ module spu_regs #(
                 ADDR_PHASE:      read_value = phase_image;
                 ADDR_CONFIG:     read_value = 32'(H_TAPS);
                 ADDR_DECODE_MAX: read_value = (decode_clear_wait == 2'd0) ? {16'd0, decode_max_sample} : 32'd0;
+                ADDR_UNDERFLOW:  read_value = underflow_image;
                 default:         read_value = 32'd0;
             endcase
         end

@@ -26,4 +26,11 @@ module spu_reset_sync (
     // The tester drives the reset port directly in scan modes.
     assign sync_rst_n = test_mode ? async_rst_n : stage2;
 
+    // The output must fall with the input, before the next clock edge. A
+    // second stage without its own clear would take the reset from the first
+    // stage's clearing edge, possibly metastable, and reach only part of its
+    // loads.
+    reset_asserts: assert property (@(posedge clk) !async_rst_n |-> !sync_rst_n)
+        else $error("%m: reset output still high at a clock edge with the reset input low");
+
 endmodule

@@ -25,10 +25,11 @@ module spu_tb;
     localparam int REG_PHASE      = 12'h02C;
     localparam int REG_CONFIG     = 12'h030;
     localparam int REG_DECODE_MAX = 12'h034;
+    localparam int REG_UNDERFLOW_POS = 12'h038;
     localparam int REG_COEF       = 12'h200;
     localparam int REG_PALETTE    = 12'h800;
 
-    localparam int ID_VALUE       = 32'h5350_5501;
+    localparam int ID_VALUE       = 32'h5350_5502;
     localparam int RESP_OKAY      = 0;
     localparam int RESP_SLVERR    = 2;
 
@@ -654,6 +655,7 @@ module spu_tb;
                 value = 0;
                 mask  = 32'hFFFF_0000;
             end
+            REG_UNDERFLOW_POS: underflow_pos_expected(value, mask);
             default:        value = 0;
         endcase
     endfunction
@@ -2238,6 +2240,7 @@ module spu_tb;
     // ========================================================================
 
     `include "spu_tb_runs.svh"
+    `include "spu_tb_underflow.svh"
 
     // ========================================================================
     // Test sequence
@@ -2306,7 +2309,8 @@ module spu_tb;
         foreach (tests[i]) begin
             test_name = tests[i];
             if (!(test_name inside {"workload", "mixed", "malformed", "realign", "pingpong", "palette", "phase",
-                                    "reset_fab", "reset_pix", "reset_axil", "reset_min", "registers"}))
+                                    "reset_fab", "reset_pix", "reset_axil", "reset_min", "registers",
+                                    "underflow_pos"}))
                 fail($sformatf("unknown test %s", test_name));
             if (errors != 0) begin
                 test_summary();
@@ -2337,5 +2341,6 @@ module spu_tb;
     initial forever begin @(started); if (test_name == "reset_axil") begin run_reset_axil(); finish_run(); end end
     initial forever begin @(started); if (test_name == "reset_min")  begin run_reset_min();  finish_run(); end end
     initial forever begin @(started); if (test_name == "registers")  begin run_registers();  finish_run(); end end
+    initial forever begin @(started); if (test_name == "underflow_pos") begin run_underflow_pos(); finish_run(); end end
 
 endmodule

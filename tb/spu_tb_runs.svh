@@ -1172,6 +1172,7 @@
     task automatic check_reset_values(input bit skip_video_size);
         int value;
         reg_check(REG_ID);
+        reg_check(REG_UNDERFLOW_POS);
         reg_check(REG_CTRL);
         reg_check(REG_IRQ_ENABLE);
         irq_expect(0, 15, "after register reset");
@@ -1718,14 +1719,16 @@
         reg_write(REG_ID, 32'hFFFF_FFFF);
         reg_write(REG_CONFIG, 0);
         reg_write(REG_STATUS, 32'hFFFF_FFFF);
+        reg_write(REG_UNDERFLOW_POS, 32'hFFFF_FFFF);
         reg_check(REG_ID);
         reg_check(REG_CONFIG);
+        reg_check(REG_UNDERFLOW_POS);
         status_read(value);
         if (value != 0)
             fail($sformatf("STATUS 0x%x after a write to it", value));
 
         // Unmapped addresses read zero and writes change nothing
-        unmapped = '{12'h038, 12'h03C, 12'h040, 12'h100, 12'h1FC, 12'h600, 12'h618, 12'h7FC, 12'hC00,
+        unmapped = '{12'h03C, 12'h040, 12'h044, 12'h100, 12'h1FC, 12'h600, 12'h618, 12'h7FC, 12'hC00,
                      12'hC18, 12'hFFC};
         for (int i = 0; i < 11; i++) begin
             reg_write(unmapped[i], random_next());
