@@ -211,9 +211,21 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_$(1)_$(2).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(1)_$(2)_ea
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model_rule,$(mode),$(corner)))))
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef flow/write_constraints.tcl
-	$(call backend_stage,flow/write_constraints.tcl,$(FINAL_ODB),$@,$(BACKEND_LOGS)/views_sdc_$*.log,\
-	    VIEW_MODE=$* VIEW_LIBS="$(LIBS_SLOW)" VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef)
+# write_sdc gives the derates on the SRAMs' library cells in an order that
+# changes from run to run, and the views are compared byte for byte, so each
+# SDC view passes through scripts/sort_derates.py. The shift view clocks
+# every register behind a clock gate.
+$(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef flow/write_constraints.tcl \
+        scripts/sort_derates.py $(VIEW_CONSTRAINTS)
+	$(call backend_stage,flow/write_constraints.tcl,$(FINAL_ODB),$@.unsorted,$(BACKEND_LOGS)/views_sdc_func.log,\
+	    VIEW_MODE=func VIEW_LIBS="$(LIBS_SLOW)" VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef)
+	$(PYTHON_EXE) scripts/sort_derates.py $@.unsorted $@ && rm $@.unsorted
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef flow/write_constraints_shift.tcl \
+        scripts/sort_derates.py flow/shift_mode.tcl $(VIEW_CONSTRAINTS)
+	$(call backend_stage,flow/write_constraints_shift.tcl,$(FINAL_ODB),$@.unsorted,$(BACKEND_LOGS)/views_sdc_shift.log,\
+	    VIEW_MODE=shift VIEW_LIBS="$(LIBS_SLOW)" VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef)
+	$(PYTHON_EXE) scripts/sort_derates.py $@.unsorted $@ && rm $@.unsorted
 
 # ----------------------------------------------------------------------------
 # Checks of the hand-off views
@@ -235,8 +247,8 @@ MODEL_OUTPUT_TOLERANCE_PS := 2
 view-checks: check-abstract check-timing-model
 
 # make signoff runs them with the layout checks and their self-tests.
-layout-checks: view-checks
-selftests: view-selftests
+layout-checks: view-checks check-shift-view
+selftests: view-selftests check-shift-view-selftest
 
 check-abstract: $(CHECKED_ABSTRACT) $(VIEWS_DIR)/$(DESIGN_TOP).v
 	@mkdir -p $(VIEW_CHECKS_DIR)
@@ -519,3 +531,5 @@ ir-bounds:
 backend-script:
 	$(backend_env) STAGE_IN=$(SCRIPT_IN) STAGE_OUT=$(SCRIPT_OUT) RCX_RULES=$(RCX_RULES) \
 	    taskset -c $(CPU_LIST) openroad -threads $(THREADS) -exit -no_init $(SCRIPT)
+
+include flow/shift_view.mk

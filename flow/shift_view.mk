@@ -2,7 +2,7 @@
 # shift_view.mk  Clocked registers under the shift view
 # ============================================================================
 
-# Included after flow/backend.mk, whose libraries, views and check folders
+# Included at the end of flow/backend.mk, whose libraries, views and check folders
 # it takes. Integration times the block flat in OpenSTA from the delivered
 # netlist, parasitics and constraints, so the check reads exactly those.
 
@@ -25,7 +25,7 @@ check-shift-view: $(SHIFT_VIEW_SDC) $(SHIFT_VIEW_NETLIST) \
 	    log=$(CHECKS_DIR)/shift_view_$(basename $(notdir $(SHIFT_VIEW_SDC)))_$$corner.log; \
 	    DESIGN_TOP=$(DESIGN_TOP) CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_NETLIST=$(SHIFT_VIEW_NETLIST) \
 	        CHECK_SPEF=$$spef CHECK_SDC=$(SHIFT_VIEW_SDC) \
-	        taskset -c $(CPU_LIST) sta -threads $(THREADS) -no_init -exit eco/check_shift_view.tcl > $$log 2>&1 || failed=1; \
+	        taskset -c $(CPU_LIST) sta -threads $(THREADS) -no_init -exit scripts/check_shift_view.tcl > $$log 2>&1 || failed=1; \
 	    grep -E "^(  (clk_|unclocked|no clock|total)|scan inputs|worst|scan link|  FAIL|SHIFT VIEW)" $$log; \
 	    if ! grep -q "^SHIFT VIEW PASS" $$log; then \
 	        failed=1; grep -q "^SHIFT VIEW FAIL" $$log || echo "SHIFT VIEW FAIL: $$corner ended without a verdict, log $$log"; \

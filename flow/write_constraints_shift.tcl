@@ -180,7 +180,7 @@ foreach {pattern reason} $reasons {
 }
 
 set output [open $::env(STAGE_OUT) w]
-puts $output "# spu_shift.sdc  written by eco/write_constraints_shift.tcl from constraints/spu_shift.sdc"
+puts $output "# spu_shift.sdc  written by flow/write_constraints_shift.tcl from constraints/spu_shift.sdc"
 puts $output "# and constraints/spu.sdc on the final layout of design commit $::env(DESIGN_COMMIT); times in ps, loads in fF"
 puts -nonewline $output [join $body "\n"]
 close $output

@@ -22,7 +22,7 @@ for line in lines + [None]:
     block = []
     if line is not None:
         out.append(line)
-note = "# derates on library cells in name order, by eco/sort_derates.py"
+note = "# derates on library cells in name order, by scripts/sort_derates.py"
 if note not in out:
     heading = 0
     while heading < len(out) and out[heading].startswith("#") and heading < 2:
