@@ -25,6 +25,7 @@ help:
 	@echo "make check-constraints, check-floorplan   the own checks on CHECK_ODB"
 	@echo "make check-stack     no shape on M8, M9, V7 or V8 (STACK_ODB, STACK_GDS)"
 	@echo "make check-stack-selftest, check-floorplan-selftest   each check on a bad input"
+	@echo "make check-reset-crossings   reset synchronizer outputs taken as data, from the RTL"
 
 # ============================================================================
 # Technology
@@ -210,6 +211,42 @@ ci-place: $(FLOW_BUILD)/5_gplace.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FLOW_BUILD)/5_gplace.odb FLOORPLAN_LEGALIZE=1
 
 # ----------------------------------------------------------------------------
+# Reset crossings
+# ----------------------------------------------------------------------------
+
+# Every register, SRAM input and output port that takes a reset synchronizer's
+# output through logic without being reset by it, read from the RTL. Each
+# accepted one has a line with its reason in the reasons file.
+RESET_CROSSINGS_DIR     := build/reset_crossings
+RESET_CROSSINGS_REASONS ?= constraints/reset_crossings.txt
+RESET_CROSSINGS_LIBS    := $(SYNTH_FLOP_LIB) $(MACRO_LIBS)
+RESET_CROSSINGS_DESIGN  ?= --parameters "$(DESIGN_PARAMETERS)"
+
+.PHONY: check-reset-crossings check-reset-crossings-selftest
+
+check-reset-crossings:
+	@mkdir -p $(RESET_CROSSINGS_DIR)
+	@$(PYTHON_EXE) scripts/check_reset_crossings.py --design design.json $(RESET_CROSSINGS_DESIGN) \
+	    --liberty $(RESET_CROSSINGS_LIBS) --reasons $(RESET_CROSSINGS_REASONS) --work $(RESET_CROSSINGS_DIR)/check
+
+# The check must fail on a small design whose synchronizer output reaches two
+# registers, an SRAM enable and a port with the register behind it, with one
+# accepted finding and one stale reason.
+RESET_CROSSINGS_BAD := --top reset_crossings_bad \
+    --files rtl/spu_reset_sync.sv rtl/spu_sram_256x32.sv tests/cases/reset_crossings_bad.sv
+
+check-reset-crossings-selftest:
+	@mkdir -p $(RESET_CROSSINGS_DIR)
+	@if $(MAKE) --no-print-directory check-reset-crossings RESET_CROSSINGS_DESIGN="$(RESET_CROSSINGS_BAD)" \
+	    RESET_CROSSINGS_REASONS=tests/cases/reset_crossings_bad.txt RESET_CROSSINGS_DIR=$(RESET_CROSSINGS_DIR)/selftest \
+	    > $(RESET_CROSSINGS_DIR)/selftest.log 2>&1; then \
+	  cat $(RESET_CROSSINGS_DIR)/selftest.log; echo "SELFTEST FAIL: the bad design passed"; exit 1; fi
+	@cat $(RESET_CROSSINGS_DIR)/selftest.log
+	@grep -q "^RESET CROSSINGS FAIL: 4 findings$$" $(RESET_CROSSINGS_DIR)/selftest.log \
+	  || { echo "SELFTEST FAIL: four findings expected"; exit 1; }
+	@echo "SELFTEST PASS: check_reset_crossings failed on the bad design, as it must"
+
+# ----------------------------------------------------------------------------
 # Stack proof
 # ----------------------------------------------------------------------------
 
@@ -297,14 +334,15 @@ signoff: signoff-inputs
 # ============================================================================
 
 # The README's test command. The function checks run on the RTL alone, the
-# flow runs through global placement, and the early sign-off judges that
-# database's constraints and taps.
+# flow runs through global placement, the early sign-off judges that
+# database's constraints and taps, and the reset crossings are read from the
+# RTL.
 CI_OUT       := build/ci
 CI_FUNCTIONS := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-early
 
-ci: ci-function ci-place ci-early
+ci: ci-function ci-place ci-early check-reset-crossings check-reset-crossings-selftest
 
 ci-function:
 	@mkdir -p $(CI_OUT)
