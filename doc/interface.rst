@@ -121,14 +121,17 @@ Register interface transfers
 
 The slave handles one write and one read at a time, independently of each other.
 
-A write is accepted in a cycle in which ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high and no write response
-is outstanding. ``s_axil_awready`` and ``s_axil_wready`` are then high together in that cycle. The slave never accepts
-the address and the data of a write in different cycles. ``s_axil_bvalid`` rises in the next cycle, except for a palette
-write, whose response waits until the entry is written in the pixel domain (section 3.4). ``s_axil_bvalid`` stays high
-until ``s_axil_bready`` is high.
+A write is accepted at the second ``clk_axil`` edge after the later of the first edge at which ``s_axil_awvalid`` and
+``s_axil_wvalid`` are both high and the edge that took the previous write response. ``s_axil_awready`` and
+``s_axil_wready`` are high together in the cycle that ends with that edge, and in no other. A palette write can wait
+longer (section 3.4). The slave never accepts the address and the data of a write in different cycles.
+``s_axil_bvalid`` rises in the next cycle, except for a palette write, whose response waits until the entry is written
+in the pixel domain. ``s_axil_bvalid`` stays high until ``s_axil_bready`` is high.
 
-A read is accepted in a cycle in which ``s_axil_arvalid`` is high and no read data is outstanding, with
-``s_axil_arready`` high in that cycle. ``s_axil_rvalid`` rises in the next cycle with the data, and stays high until
+A read is accepted at the second ``clk_axil`` edge after the later of the first edge at which ``s_axil_arvalid`` is
+high and the edge that took the previous read data, with ``s_axil_arready`` high in the cycle that ends with that edge
+alone. A coefficient read can wait for a coefficient write, and is then accepted at the second edge after the edge
+that accepts the write. ``s_axil_rvalid`` rises in the next cycle with the data, and stays high until
 ``s_axil_rready`` is high.
 
 A read accepted in the same cycle as a write to the same register returns the value from before the write. Writes with
@@ -190,7 +193,7 @@ STATUS        2       FAB_RESET     1 while the fabric domain is in reset
 STATUS        3       PAL_BUSY      1 while a palette write is waiting for the pixel domain
 STATUS        4       ACTIVE        1 while the active settings show the object (ENABLE taken and sizes
                                     nonzero)
-IRQ_STATUS    0       COMMIT_DONE   A commit point took the staged fields
+IRQ_STATUS    0       COMMIT_DONE   A commit point took the staged fields at a CTRL.COMMIT request
 IRQ_STATUS    1       FRAME         A commit point was reached (every frame, requested or not)
 IRQ_STATUS    2       UNDERFLOW     A window line showed video alone because its samples were late
 IRQ_STATUS    3       OBJ_ERROR     A malformed object was bounded (section 4.3)
@@ -209,7 +212,8 @@ PHASE         15:0    HPHASE        Source column of output pixel 0, fraction on
 PHASE         31:16   VPHASE        Source line of output line 0, fraction only
 CONFIG        3:0     H_TAPS        Horizontal taps of this build (2 to 6)
 DECODE_MAX    15:0    CYCLES        Longest line decode time since the last write, in clk_pix cycles
-                                    (section 4.4). Any write clears it. Saturates at 0xFFFF.
+                                    (section 4.4). Any write clears it, whatever its byte strobes. Saturates
+                                    at 0xFFFF.
 UNDERFLOW_POS 11:0    LINE          Output line (section 5.1) of the first window line that underflowed since
                                     IRQ_STATUS.UNDERFLOW was last cleared. Release 1.1 only.
 UNDERFLOW_POS 27:16   COUNT         Window lines that underflowed since then. Saturates at 4095. Release 1.1
@@ -260,7 +264,9 @@ A palette write in that interval discards them, and the line is looked up again 
 response is returned at least 64 ``clk_pix`` cycles before the first pixel of the window's first line therefore applies
 to the whole frame. A later write in that interval can leave the first line's samples late, and the line then shows
 video alone from its first late pixel, as section Lines and realignment gives; no sample looked up before the write is
-shown. The interval ends when the first window pixel is blended, and a write after that changes only later lookups. Software changes the colours of a frame by writing the palette after the FRAME event (section 5.3).
+shown. The interval ends when the first window pixel is blended, or at the end of the window's first line if that line
+has no window pixel. A write after that changes only later lookups. Software changes the colours of a frame by writing
+the palette after the FRAME event (section 5.3).
 
 A palette write is not accepted while the pixel domain is in reset. A palette write that is waiting when the pixel
 domain enters reset stays waiting, and is written after the reset ends. A register-domain reset cancels a waiting
@@ -278,9 +284,13 @@ Read and write of one register in one cycle     The read returns the value befor
 Palette write and a palette lookup              The lookup wins the cycle; the write waits for a free cycle
 Coefficient write and a filter lookup           Order free: samples filtered in the cycles around the write use the
                                                 old or the new coefficient
-Staged register write and a commit point        Order free: a field written in the cycle of the commit point is
-                                                taken old or new; write staged fields before setting CTRL.COMMIT
-VIDEO_SIZE write and the video                  Takes effect from the next pixel; change it only while video is idle
+Staged register write and a commit point        Order free: a field written in the cycle of the commit point, the
+                                                cycle that ends with the clk_pix edge that samples its pixel at the
+                                                input ports, is taken old or new; write staged fields before setting
+                                                CTRL.COMMIT
+VIDEO_SIZE write and the video                  HEIGHT moves the commit point from the next pixel, and the window is
+                                                clipped anew only at the next commit point that takes the staged
+                                                fields; change it only while video is idle
 Stream beat and a ping-pong swap                No interaction; a beat is written into the buffer that is filling
                                                 and never lost, and a swap costs the parser no cycle
 vid_in_sof or vid_in_eol and a commit point     Section 5.3
@@ -333,6 +343,7 @@ A run crosses the source width                  The run is cut at the width
 A line has more pixels than the source width    The line ends at the width; codes up to its end-of-line code are
                                                 skipped
 A line has fewer pixels than the source width   The pixels after its last code are transparent
+The object ends inside a line                   The pixels decoded on that line are shown
 The object ends before SRC_HEIGHT lines         The missing lines are transparent
 Codes after line SRC_HEIGHT - 1                 Dropped up to the end of the object; zero padding is not an error
 The next commit point comes before the object's Lines not yet decoded are not shown; the rest of the object is
@@ -345,7 +356,7 @@ No object arrives for a frame                   At the next commit point the obj
 Zero padding after a short object decodes as end-of-line codes, so it gives empty lines, which are transparent as
 well. OBJ_ERROR is raised once for each line that is cut at the width, once if a nonzero byte follows the last line,
 once when the object ends before SRC_HEIGHT lines, and once when a fabric reset or a commit point ends an object before
-its last beat.
+its last beat, a late object included.
 
 Decode time
 -----------
@@ -373,7 +384,8 @@ Window
 ------
 
 The object window covers the output columns X0 to X0 + OUT_WIDTH - 1 and the lines Y0 to Y0 + OUT_HEIGHT - 1, clipped
-to the active size in VIDEO_SIZE. Pixels outside the window pass through unchanged.
+to VIDEO_SIZE as it stands at the commit point that takes the window's settings. Pixels outside the window pass through
+unchanged.
 
 Commit point
 ------------
@@ -393,11 +405,14 @@ rest of it is discarded up to its last beat before the next object is taken.
 Lines and realignment
 ---------------------
 
-A window line is shown only if all its samples are ready in time. A line whose first sample is not ready when its first
-window pixel arrives, or whose samples run out within the window, shows video alone from that pixel to the end of the
-line, and raises UNDERFLOW. At each ``vid_in_eol`` the block abandons graphics of lines that the video has passed, so a
-short line, an early marker, a late stream or an underflow costs at most the lines concerned. The following lines are
-shown again as soon as their source lines are decoded.
+A window line is shown only if all its samples are ready in time. They are ready in time if the end-of-line code of the
+line's last source line is taken at least 21 ``clk_pix`` cycles before the edge that samples its first window pixel at
+the input ports. The expander writes at most 16 pixels a cycle, so runs that it has not yet written when that code is
+taken add one cycle for every 16 of their pixels. A line whose first sample is not ready when its first window pixel
+arrives, or whose samples run out within the window, shows video alone from that pixel to the end of the line, and
+raises UNDERFLOW. At each ``vid_in_eol`` the block abandons graphics of lines that the video has passed, so a short
+line, an early marker, a late stream or an underflow costs at most the lines concerned. The following lines are shown
+again as soon as their source lines are decoded.
 
 Graphics
 ========
@@ -413,8 +428,8 @@ source pixel, with
 The integer parts are *ix* = *px* >> 16 and *iy* = *py* >> 16. The filter phase is *ph* = bits 15:11 of *px*, and the
 vertical weight is *w* = bits 15:10 of *py*.
 
-Source pixels beyond the source edges repeat the edge pixel. A source pixel at or after the last pixel decoded on its
-line is transparent, as is every pixel of a line that is missing.
+Source pixels beyond the source edges repeat the edge pixel. A source pixel past the last pixel decoded on its line is
+transparent, as is every pixel of a line that is missing.
 
 Horizontal filter
 -----------------
@@ -489,9 +504,11 @@ rst_pix_n        The video path, the object buffers, the parser, the line buffer
 rst_axil_n       The registers, the coefficients and the interrupt return to their reset values, UNDERFLOW_POS to zero,
                  and a waiting palette write is cancelled. The AXI4-Lite slave holds every ready and valid low during the reset. The active
                  settings in the pixel domain are kept. The new coefficients take effect at once.
-rst_fab_n        The stream slave and the stream FIFO are reset and ``s_axis_tready`` is low. The object in progress
-                 ends as if its last beat had arrived, so its missing lines are transparent. The object buffers are
-                 emptied, and the first beat after the reset starts a new object. UNDERFLOW_POS keeps its value.
+rst_fab_n        The stream slave and the stream FIFO are reset and ``s_axis_tready`` is low. The object that the
+                 parser is decoding, waiting for or discarding ends as if its last beat had arrived, so the missing
+                 lines of an object being decoded or waited for are transparent. The object buffers are emptied, and
+                 the first beat after the reset starts a new object, which is the next one taken. UNDERFLOW_POS keeps
+                 its value.
 ================ ====================================================================================================
 
 ``s_axis_tready`` is high only while both the fabric and the pixel domain are out of reset.

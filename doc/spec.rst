@@ -199,7 +199,8 @@ word_valid                1     to parser  A word is offered
 word_data                 128   to parser  Sixteen object bytes, byte 0 in bits 7:0
 word_last                 1     to parser  The word is the last of its object
 word_ready                1     to buffer  The parser takes the word (may depend on word_valid)
-object_abort              1     to parser  Pulse: a fabric reset ended the object in progress
+object_abort              1     to parser  Pulse: a fabric reset ended the object that the parser is
+                                           decoding, waiting for or discarding
 ========================= ===== ========== ============================================================
 
 Parser to expander
@@ -275,13 +276,14 @@ its 16 credits back in that cycle, and ignores ``sample_release`` for the two cy
 pop or drop by up to two cycles. A sample is readable at the FIFO head in the cycle after its write. From a release to
 the write of the sample issued on that credit takes 12 cycles, so at 1x the FIFO holds four entries at every pop.
 
-A palette write between a commit point and the first window pixel restarts the first window line (Semmering-SPU
-Interface, section Palette). In the cycle of the write the scaler sends ``gfx_flush``, takes the sequence back to
-window line 0 and its source lines, and holds ``gfx_drop`` for the 12 cycles in which the samples of tokens issued
-before the write still arrive; then it flushes once more and builds the line again. The first ``sample_taken`` of the
-frame's own samples closes that interval in the cycle in which the blender takes the sample, so a write in that cycle
-or later restarts nothing. A line lost while the restart drains underflows as window line 0, and the sequencer leaves
-it at once for line 1.
+A palette write between a commit point and the first window pixel, or the end of the first window line if that line
+has none, restarts the first window line (Semmering-SPU Interface, section Palette). In the cycle of the write the
+scaler sends ``gfx_flush``, takes the sequence back to window line 0 and its source lines, and holds ``gfx_drop`` for
+the 12 cycles in which the samples of tokens issued before the write still arrive; then it flushes once more and builds
+the line again. The first ``sample_taken`` of the frame's own samples closes that interval in the cycle in which the
+blender takes the sample, so a write in that cycle or later restarts nothing. The sequencer's abandon of window line 0
+closes it as well. A line lost while the restart drains underflows as window line 0, and the sequencer leaves it at
+once for line 1.
 
 The FIFO head reaches the blender combinationally, and the blender's pop or drop returns combinationally, because
 together they form the one-cycle pop loop. The signals are given in the following table.
@@ -354,7 +356,8 @@ Signal                    Width Direction    Meaning
 staged_*                  -     to position  CTRL.ENABLE, OBJ_POS, OBJ_SRC, OBJ_OUT, HSTEP, VSTEP, PHASE
 video_width, video_height 12    to position  VIDEO_SIZE, used directly
 commit_request            1     to position  CTRL.COMMIT
-commit_toggle             1     to regs      Toggles when a commit point takes the staged settings
+commit_toggle             1     to regs      Toggles when a commit point takes the staged settings at a
+                                               CTRL.COMMIT request
 frame_toggle              1     to regs      Toggles at each commit point
 underflow_toggle          1     to regs      Toggles for an underflow event
 object_error_toggle       1     to regs      Toggles for an object_error event

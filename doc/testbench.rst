@@ -176,7 +176,7 @@ enable.
 Mutant 111 holds ``crossing || spill`` at 1, so the expander also writes a line buffer word when a line ends on a
 16-pixel boundary with no pixel in that cycle (an end-of-line code, or a run of length 0, right after a full word).
 The word goes to the address of the line length divided by 16 in the slot being filled, and the recorded length is the
-same. Every pixel of that word is at or after the line's last decoded pixel, which the scaler reads as transparent as
+same. Every pixel of that word is past the line's last decoded pixel, which the scaler reads as transparent as
 the specification requires. Each slot is its own SRAM and a slot is never read while it fills, so no other line is
 touched and no output can change.
 
