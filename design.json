@@ -73,13 +73,13 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=mixed",
-      "+test=malformed,realign,registers",
+      "+test=mixed,hidden_window",
+      "+test=malformed,realign,registers,late_objects,commit_request,decode_wait",
       "+test=pingpong",
       "+test=palette",
-      "+test=reset_axil,phase",
+      "+test=reset_axil,phase,decode_reset_axil",
       "+test=reset_fab",
-      "+test=reset_pix",
+      "+test=reset_pix,decode_reset_pix",
       "+test=reset_min +trial_seeds=3,18",
       "+test=reset_min +seed=3",
       "+test=reset_min +seed=18",

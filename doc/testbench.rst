@@ -20,42 +20,59 @@ against the transfer rules, and the interrupt and the STATUS fields against the 
 The scenarios are tests, each named by ``+test=NAME`` and given in the following table. ``+seed=N`` (1 if not given)
 seeds the random generator and sets the phase of ``clk_fab`` against ``clk_pix``.
 
-============== ==================================================================
-Test           Scenario
-============== ==================================================================
-``workload``   Full-width frames, worst-case line decode time, video latency
-``mixed``      Mixed codes, scaling from 1x to 2x, edge clamping, window changes
-``malformed``  Each malformed object of the interface specification
-``realign``    Early markers, clipped windows, a starved stream, late lines
-``pingpong``   Ping-pong refills of the object buffers from a slow stream
-``palette``    Palette and coefficient writes during video
-``phase``      Video and pixel resets on each phase of ``clk_axil``
-``reset_fab``  Fabric resets in mid-object and around commit points
-``reset_pix``  Pixel resets in mid-object, between objects, during palette writes
-``reset_axil`` Register resets with transfers outstanding and in handshake
-``reset_min``  Minimum-length resets, alone and together, from random states
-``registers``  Register access rules, byte strobes and events
-============== ==================================================================
+===================== ==========================================================================
+Test                  Scenario
+===================== ==========================================================================
+``workload``          Full-width frames, worst-case line decode time, video latency
+``mixed``             Mixed codes, scaling from 1x to 2x, edge clamping, window changes
+``malformed``         Each malformed object of the interface specification
+``realign``           Early markers, clipped windows, a starved stream, late lines
+``pingpong``          Ping-pong refills of the object buffers from a slow stream
+``palette``           Palette and coefficient writes during video
+``phase``             Video and pixel resets on each phase of ``clk_axil``
+``reset_fab``         Fabric resets in mid-object and around commit points
+``reset_pix``         Pixel resets in mid-object, between objects, during palette writes
+``reset_axil``        Register resets with transfers outstanding and in handshake
+``reset_min``         Minimum-length resets, alone and together, from random states
+``registers``         Register access rules, byte strobes and events
+``hidden_window``     Windows right of or below the video, or 0 wide or high, each still take
+                      their frame's object, so every visible frame shows its own
+``late_objects``      The objects of two frames in a row arrive late, so both are discarded and
+                      the next frame shows its own object
+``commit_request``    CTRL.COMMIT written 3 and 5 ``clk_pix`` cycles after the commit point that
+                      takes the previous request reads 1 and is taken at the next commit point
+``decode_wait``       DECODE_MAX reads 1,920 after lines of 3,840 one-pixel codes whose fourth
+                      waits for a free line buffer
+``decode_reset_pix``  DECODE_MAX keeps its value through a pixel reset alone
+``decode_reset_axil`` DECODE_MAX reads 0 after a register reset alone, with zero, one or two
+                      writes to it before
+===================== ==========================================================================
 
 One run can hold several tests, named in order and separated by commas (``+test=reset_axil,phase``). The runs that
-sign-off executes are listed in ``design.json`` and given in the following table. The shortest tests share a run, so
-that the bench stays within the sign-off limit of twelve runs with room for one more.
+sign-off executes are listed in ``design.json`` and given in the following table. The shorter tests share runs, so
+that the bench stays within the sign-off limit of twelve runs.
 
-=========================================== ==================================================================
-Plusargs                                    Tests
-=========================================== ==================================================================
-``+test=workload``                          ``workload``
-``+test=mixed``                             ``mixed``
-``+test=malformed,realign,registers``       ``malformed``, then ``realign``, then ``registers``
-``+test=pingpong``                          ``pingpong``
-``+test=palette``                           ``palette``
-``+test=reset_axil,phase``                  ``reset_axil``, then ``phase``
-``+test=reset_fab``                         ``reset_fab``
-``+test=reset_pix``                         ``reset_pix``
-``+test=reset_min +trial_seeds=3,18``       ``reset_min`` at seed 1, with its trials repeated at seeds 3 and 18
-``+test=reset_min +seed=3``                 ``reset_min`` at seed 3
-``+test=reset_min +seed=18``                ``reset_min`` at seed 18
-=========================================== ==================================================================
+=============================================================================== ==========================================
+Plusargs                                                                        Tests
+=============================================================================== ==========================================
+``+test=workload``                                                              ``workload``
+``+test=mixed,hidden_window``                                                   ``mixed``, then ``hidden_window``
+``+test=malformed,realign,registers,late_objects,commit_request,decode_wait``   ``malformed``, ``realign``, ``registers``,
+                                                                                ``late_objects``, ``commit_request``, then
+                                                                                ``decode_wait``
+``+test=pingpong``                                                              ``pingpong``
+``+test=palette``                                                               ``palette``
+``+test=reset_axil,phase,decode_reset_axil``                                    ``reset_axil``, ``phase``, then
+                                                                                ``decode_reset_axil``
+``+test=reset_fab``                                                             ``reset_fab``
+``+test=reset_pix,decode_reset_pix``                                            ``reset_pix``, then ``decode_reset_pix``
+``+test=reset_min +trial_seeds=3,18``                                           ``reset_min`` at seed 1, with its trials
+                                                                                repeated at seeds 3 and 18
+``+test=reset_min +seed=3``                                                     ``reset_min`` at seed 3
+``+test=reset_min +seed=18``                                                    ``reset_min`` at seed 18
+``+test=underflow_pos``                                                         ``underflow_pos`` (section Underflow
+                                                                                position)
+=============================================================================== ==========================================
 
 The test ``reset_min`` draws eight random trials, each a reset of one domain or of all three at the minimum length
 after one or two random frames. It then repeats the eight trials with the generator reseeded to each seed of

@@ -2241,6 +2241,7 @@ module spu_tb;
 
     `include "spu_tb_runs.svh"
     `include "spu_tb_underflow.svh"
+    `include "spu_tb_commit.svh"
 
     // ========================================================================
     // Test sequence
@@ -2310,7 +2311,8 @@ module spu_tb;
             test_name = tests[i];
             if (!(test_name inside {"workload", "mixed", "malformed", "realign", "pingpong", "palette", "phase",
                                     "reset_fab", "reset_pix", "reset_axil", "reset_min", "registers",
-                                    "underflow_pos"}))
+                                    "underflow_pos", "hidden_window", "late_objects", "commit_request",
+                                    "decode_wait", "decode_reset_pix", "decode_reset_axil"}))
                 fail($sformatf("unknown test %s", test_name));
             if (errors != 0) begin
                 test_summary();
@@ -2342,5 +2344,11 @@ module spu_tb;
     initial forever begin @(started); if (test_name == "reset_min")  begin run_reset_min();  finish_run(); end end
     initial forever begin @(started); if (test_name == "registers")  begin run_registers();  finish_run(); end end
     initial forever begin @(started); if (test_name == "underflow_pos") begin run_underflow_pos(); finish_run(); end end
+    initial forever begin @(started); if (test_name == "hidden_window") begin run_hidden_window(); finish_run(); end end
+    initial forever begin @(started); if (test_name == "late_objects") begin run_late_objects(); finish_run(); end end
+    initial forever begin @(started); if (test_name == "commit_request") begin run_commit_request(); finish_run(); end end
+    initial forever begin @(started); if (test_name == "decode_wait") begin run_decode_wait(); finish_run(); end end
+    initial forever begin @(started); if (test_name == "decode_reset_pix") begin run_decode_reset_pix(); finish_run(); end end
+    initial forever begin @(started); if (test_name == "decode_reset_axil") begin run_decode_reset_axil(); finish_run(); end end
 
 endmodule
