@@ -152,8 +152,8 @@ module spu #(
     logic [1:0][11:0]  code_count;
     logic              code_line_end;
     logic              expand_almost_full;
-    logic [15:0]       decode_max;
-    logic              decode_clear_toggle;
+    logic [15:0]       decode_time;
+    logic              decode_toggle;
     logic              object_error;
 
     // Expander to line buffers
@@ -363,8 +363,9 @@ module spu #(
         .code_count          (code_count),
         .code_line_end       (code_line_end),
         .expand_almost_full  (expand_almost_full),
-        .decode_max          (decode_max),
-        .decode_clear_toggle (decode_clear_toggle),
+        .line_write_ready    (line_write_ready),
+        .decode_time         (decode_time),
+        .decode_toggle       (decode_toggle),
         .object_error        (object_error)
     );
 
@@ -716,6 +717,8 @@ module spu #(
     ) u_regs (
         .clk_axil            (clk_axil),
         .axil_rst_n          (axil_rst_n),
+        .clk_pix             (clk_pix),
+        .pix_rst_n           (pix_rst_n),
         .pix_rst_axil_n      (pix_rst_axil_n),
         .fab_rst_axil_n      (fab_rst_axil_n),
         .scan_en             (scan_en),
@@ -757,8 +760,8 @@ module spu #(
         .object_error_toggle (object_error_toggle),
         .underflow_line      (underflow_line),
         .active_enable       (active_enable),
-        .decode_max          (decode_max),
-        .decode_clear_toggle (decode_clear_toggle),
+        .decode_time         (decode_time),
+        .decode_toggle       (decode_toggle),
         .palette_request     (palette_request),
         .palette_index       (palette_index),
         .palette_data        (palette_data),

@@ -18,7 +18,6 @@ module spu_axis_rx (
     input  logic [3:0]   fifo_write_level
 );
 
-    logic         both_rst_n;
     logic         ready;
     logic         ready_next;
     logic         port_valid;
@@ -30,27 +29,28 @@ module spu_axis_rx (
     logic         in_object;
     logic         in_object_next;
     logic         discard;
+    logic         pix_in_reset;
 
     // ------------------------------------------------------------------------
     // Ready
     // ------------------------------------------------------------------------
-
-    assign both_rst_n = fab_rst_n & pix_rst_fab_n;
 
     // A beat accepted now is written two edges later, so ready assumes that
     // one more beat is on its way whenever ready is high.
     assign ready_next = ready ? (fifo_write_level <= 4'd6) : (fifo_write_level <= 4'd7);
 
     always_ff @(posedge clk_fab) begin
-        if (!both_rst_n) begin
+        if (!fab_rst_n || !pix_rst_fab_n) begin
             ready <= 1'b0;
         end else begin
             ready <= ready_next;
         end
     end
 
-    // The reset synchronizers clear at once, so ready falls with either reset.
-    assign s_axis_tready = ready & both_rst_n;
+    // The port and the block take ready from one register, so a pixel reset
+    // lowers it for both at the same edge. A fabric reset lowers the port at
+    // once and resets every register that acts on an accepted beat.
+    assign s_axis_tready = ready & fab_rst_n;
 
     // ------------------------------------------------------------------------
     // Port registers
@@ -62,13 +62,13 @@ module spu_axis_rx (
             port_accepted <= 1'b0;
         end else begin
             port_valid    <= s_axis_tvalid;
-            port_accepted <= s_axis_tready;
+            port_accepted <= ready;
         end
     end
 
     spu_clock_gate u_beat_gate (
         .clk       (clk_fab),
-        .enable    (s_axis_tready),
+        .enable    (ready),
         .scan_en   (scan_en),
         .gated_clk (beat_clk)
     );
@@ -96,9 +96,13 @@ module spu_axis_rx (
 
     // A pixel reset in mid-object discards the rest of that object
     always_ff @(posedge clk_fab) begin
+        pix_in_reset <= !pix_rst_fab_n;
+    end
+
+    always_ff @(posedge clk_fab) begin
         if (!fab_rst_n) begin
             discard <= 1'b0;
-        end else if (!pix_rst_fab_n) begin
+        end else if (pix_in_reset) begin
             discard <= in_object_next;
         end else if (beat_valid && beat_last) begin
             discard <= 1'b0;

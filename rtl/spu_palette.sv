@@ -88,12 +88,19 @@ module spu_palette (
     // The request is qualified by the register domain's own request level, so
     // it falls in the same clk_axil cycle as palette_request and a register
     // reset cancels it at once. A pixel reset clears the acknowledge, and a
-    // request that is still high is written again after the reset.
+    // request that is still high is written again after the reset. The reset
+    // reaches the write through a register, so the SRAM inputs change only
+    // at clock edges.
+    logic pix_running;
     logic request_valid;
     logic write_now;
 
+    always_ff @(posedge clk_pix) begin
+        pix_running <= pix_rst_n;
+    end
+
     assign request_valid = palette_request && entry_loaded;
-    assign write_now     = pix_rst_n && request_valid && !palette_ack && !lookup0_enable && !lookup1_enable;
+    assign write_now     = pix_running && request_valid && !palette_ack && !lookup0_enable && !lookup1_enable;
 
     always_ff @(posedge clk_pix) begin
         if (!pix_rst_n) begin

@@ -23,9 +23,10 @@ module spu_parser (
     output logic [23:0]      code_count,
     output logic             code_line_end,
     input  logic             expand_almost_full,
+    input  logic             line_write_ready,
 
-    output logic [15:0]      decode_max,
-    input  logic             decode_clear_toggle,
+    output logic [15:0]      decode_time,
+    output logic             decode_toggle,
     output logic             object_error
 );
 
@@ -137,12 +138,17 @@ module spu_parser (
     logic              overflow_error;
 
     logic              in_line;
+    logic              buffer_wait;
+    logic              buffer_waiting;
     logic [15:0]       line_cycles;
     logic [15:0]       line_cycles_plus;
-    logic              decode_event;
-    logic [15:0]       decode_time;
-    logic              clear_seen;
-    logic              decode_clear;
+    logic              line_event;
+    logic [15:0]       line_time;
+    logic              report_fire;
+    logic              report_hold;
+    logic              report_pending;
+    logic [15:0]       report_pending_time;
+    logic [15:0]       report_time;
 
     // ------------------------------------------------------------------------
     // Code fields
@@ -728,38 +734,63 @@ module spu_parser (
         end
     end
 
+    // A hold by the expander that begins or goes on while no line buffer is
+    // free is a wait for a buffer, and its cycles are not counted.
+    assign buffer_wait = expand_almost_full && (!line_write_ready || buffer_waiting);
+
+    always_ff @(posedge clk_pix) begin
+        if (!pix_rst_n || !expand_almost_full) begin
+            buffer_waiting <= 1'b0;
+        end else if (!line_write_ready) begin
+            buffer_waiting <= 1'b1;
+        end
+    end
+
     always_ff @(posedge clk_pix) begin
         if (!pix_rst_n || !in_line) begin
             line_cycles <= 16'd1;
-        end else begin
+        end else if (!buffer_wait) begin
             line_cycles <= line_cycles_plus;
         end
     end
 
     always_ff @(posedge clk_pix) begin
         if (!pix_rst_n) begin
-            decode_event <= 1'b0;
-            decode_time  <= 16'd0;
+            line_event <= 1'b0;
+            line_time  <= 16'd0;
         end else begin
-            decode_event <= eol_taken;
-            decode_time  <= in_line ? line_cycles_plus : 16'd1;
+            line_event <= eol_taken;
+            line_time  <= in_line ? line_cycles_plus : 16'd1;
         end
     end
 
-    // DECODE_MAX clear from the register domain
-    assign decode_clear = (decode_clear_toggle != clear_seen);
+    // Report to the register domain, which keeps the maximum. The toggle
+    // changes at most once in two cycles, so that every change is seen on
+    // clk_axil with its time. A line that ends in the cycle after a report
+    // waits one cycle, merged with a line that ends then.
+    assign report_fire = (line_event || report_pending) && !report_hold;
+    assign report_time = (report_pending && (!line_event || report_pending_time > line_time)) ? report_pending_time
+                                                                                               : line_time;
 
     always_ff @(posedge clk_pix) begin
         if (!pix_rst_n) begin
-            clear_seen <= 1'b0;
-            decode_max <= 16'd0;
+            report_hold    <= 1'b0;
+            report_pending <= 1'b0;
+            decode_toggle  <= 1'b0;
+            decode_time    <= 16'd0;
         end else begin
-            clear_seen <= decode_clear_toggle;
-            if (decode_clear) begin
-                decode_max <= decode_event ? decode_time : 16'd0;
-            end else if (decode_event && (decode_time > decode_max)) begin
-                decode_max <= decode_time;
+            report_hold    <= report_fire;
+            report_pending <= (line_event || report_pending) && !report_fire;
+            if (report_fire) begin
+                decode_toggle <= !decode_toggle;
+                decode_time   <= report_time;
             end
+        end
+    end
+
+    always_ff @(posedge clk_pix) begin
+        if (line_event && !report_fire) begin
+            report_pending_time <= report_time;
         end
     end
 

@@ -7,6 +7,8 @@ module spu_regs #(
 ) (
     input  logic        clk_axil,
     input  logic        axil_rst_n,
+    input  logic        clk_pix,
+    input  logic        pix_rst_n,
     input  logic        pix_rst_axil_n,
     input  logic        fab_rst_axil_n,
     input  logic        scan_en,
@@ -54,8 +56,8 @@ module spu_regs #(
     input  logic        object_error_toggle,
     input  logic [11:0] underflow_line,
     input  logic        active_enable,
-    input  logic [15:0] decode_max,
-    output logic        decode_clear_toggle,
+    input  logic [15:0] decode_time,
+    input  logic        decode_toggle,
 
     // Palette write handshake
     output logic        palette_request,
@@ -94,11 +96,6 @@ module spu_regs #(
     localparam logic [31:0] BLOCK_ID        = 32'h5350_5502;
     localparam logic [1:0]  RESP_OKAY       = 2'b00;
     localparam logic [1:0]  RESP_SLVERR     = 2'b10;
-
-    // Reads that follow a DECODE_MAX write return zero for this many cycles,
-    // until the cleared pixel-domain maximum has come back through its sample
-    // register.
-    localparam logic [1:0]  DECODE_CLEAR_CYCLES = 2'd2;
 
     typedef enum logic [1:0] {
         WRITE_IDLE,
@@ -167,6 +164,20 @@ module spu_regs #(
     end
 
     // ========================================================================
+    // Reset state of the other domains
+    // ========================================================================
+
+    // The synchronizer outputs fall at any point of a cycle, so each enters
+    // the logic here through one register.
+    logic pix_in_reset;
+    logic fab_in_reset;
+
+    always_ff @(posedge clk_axil) begin
+        pix_in_reset <= !pix_rst_axil_n;
+        fab_in_reset <= !fab_rst_axil_n;
+    end
+
+    // ========================================================================
     // Write channel
     // ========================================================================
 
@@ -187,7 +198,7 @@ module spu_regs #(
 
     // A new palette write waits for the four-phase handshake to return to
     // zero, and is not taken while the pixel domain is in reset.
-    assign palette_blocked = palette_request || palette_ack || !pix_rst_axil_n;
+    assign palette_blocked = palette_request || palette_ack || pix_in_reset;
 
     assign write_start = write_state == WRITE_IDLE
                       && aw_valid_q
@@ -420,12 +431,12 @@ module spu_regs #(
     assign phase_merged      = byte_merge(phase_image,      w_data_q, w_strobe_q);
 
     // Pixel-domain events
-    logic [3:0] event_toggles;
-    logic [3:0] event_sample;
-    logic [3:0] event_seen;
-    logic [3:0] events;
+    logic [4:0] event_toggles;
+    logic [4:0] event_sample;
+    logic [4:0] event_seen;
+    logic [4:0] events;
 
-    assign event_toggles = {object_error_toggle, underflow_toggle, frame_toggle, commit_toggle};
+    assign event_toggles = {decode_toggle, object_error_toggle, underflow_toggle, frame_toggle, commit_toggle};
 
     // The toggles restart from zero with the pixel domain, so the detector
     // follows them without events while either domain is in reset.
@@ -441,31 +452,63 @@ module spu_regs #(
 
     assign events = event_sample ^ event_seen;
 
+    // The commit point samples ctrl_commit and commit_sequence at a clk_pix
+    // edge, and its event is acted on here three or four clk_pix cycles
+    // later. commit_taken keeps the sequence bit that the commit point saw,
+    // taken on clk_pix where the commit toggle changes. Accepted writes are
+    // at least three clk_axil cycles apart, so one bit tells whether a
+    // request has been written since the commit point.
+    logic commit_write;
+    logic commit_sequence;
+    logic commit_sequence_pix;
+    logic commit_toggle_pix;
+    logic commit_taken;
+
+    assign commit_write = write_ctrl && w_strobe_q[0] && w_data_q[1];
+
+    always_ff @(posedge clk_pix) begin
+        if (!pix_rst_n) begin
+            commit_toggle_pix <= 1'b0;
+        end else begin
+            commit_toggle_pix <= commit_toggle;
+        end
+    end
+
+    always_ff @(posedge clk_pix) begin
+        commit_sequence_pix <= commit_sequence;
+        if (commit_toggle != commit_toggle_pix) begin
+            commit_taken <= commit_sequence_pix;
+        end
+    end
+
     // Control and interrupt registers
     logic [3:0] irq_status_next;
     logic [3:0] irq_enable_next;
     logic [3:0] irq_clear;
 
     assign irq_clear       = (write_irq_status && w_strobe_q[0]) ? w_data_q[3:0] : 4'd0;
-    assign irq_status_next = (irq_status & ~irq_clear) | events;
+    assign irq_status_next = (irq_status & ~irq_clear) | events[3:0];
     assign irq_enable_next = write_irq_enable ? irq_enable_merged[3:0] : irq_enable;
 
     always_ff @(posedge clk_axil) begin
         if (!axil_rst_n) begin
-            ctrl_enable <= 1'b0;
-            ctrl_commit <= 1'b0;
-            irq_status  <= '0;
-            irq_enable  <= '0;
-            irq         <= 1'b0;
+            ctrl_enable     <= 1'b0;
+            ctrl_commit     <= 1'b0;
+            commit_sequence <= 1'b0;
+            irq_status      <= '0;
+            irq_enable      <= '0;
+            irq             <= 1'b0;
         end else begin
             if (write_ctrl) begin
                 ctrl_enable <= ctrl_merged[0];
             end
 
-            // A commit request written in the cycle of a commit event is kept.
-            if (write_ctrl && w_strobe_q[0] && w_data_q[1]) begin
-                ctrl_commit <= 1'b1;
-            end else if (events[0]) begin
+            // A commit event clears only the request that its commit point
+            // took, so a request written after that point is kept.
+            if (commit_write) begin
+                ctrl_commit     <= 1'b1;
+                commit_sequence <= !commit_sequence;
+            end else if (events[0] && commit_taken == commit_sequence) begin
                 ctrl_commit <= 1'b0;
             end
 
@@ -647,29 +690,29 @@ module spu_regs #(
     // ========================================================================
 
     // Sampled on clk_axil by timed synchronous paths from clk_pix registers.
+    // The decode time is sampled with its toggle.
     logic        active_sample;
-    logic [15:0] decode_max_sample;
-    logic [1:0]  decode_clear_wait;
+    logic [15:0] decode_time_sample;
+    logic [15:0] decode_max;
 
     always_ff @(posedge clk_axil) begin
         if (!axil_rst_n) begin
-            active_sample     <= 1'b0;
-            decode_max_sample <= '0;
+            active_sample      <= 1'b0;
+            decode_time_sample <= '0;
         end else begin
-            active_sample     <= active_enable;
-            decode_max_sample <= decode_max;
+            active_sample      <= active_enable;
+            decode_time_sample <= decode_time;
         end
     end
 
+    // Longest line decode time since the last write
     always_ff @(posedge clk_axil) begin
         if (!axil_rst_n) begin
-            decode_clear_toggle <= 1'b0;
-            decode_clear_wait   <= '0;
+            decode_max <= '0;
         end else if (write_decode_max) begin
-            decode_clear_toggle <= !decode_clear_toggle;
-            decode_clear_wait   <= DECODE_CLEAR_CYCLES;
-        end else if (decode_clear_wait != 2'd0) begin
-            decode_clear_wait   <= decode_clear_wait - 2'd1;
+            decode_max <= events[4] ? decode_time_sample : 16'd0;
+        end else if (events[4] && decode_time_sample > decode_max) begin
+            decode_max <= decode_time_sample;
         end
     end
 
@@ -719,7 +762,7 @@ module spu_regs #(
         end
     end
 
-    assign status_image = {27'd0, active_sample, palette_request, !fab_rst_axil_n, !pix_rst_axil_n, ctrl_commit};
+    assign status_image = {27'd0, active_sample, palette_request, fab_in_reset, pix_in_reset, ctrl_commit};
 
     always_comb begin
         read_value = 32'd0;
@@ -740,7 +783,7 @@ module spu_regs #(
                 ADDR_VSTEP:      read_value = vstep_image;
                 ADDR_PHASE:      read_value = phase_image;
                 ADDR_CONFIG:     read_value = 32'(H_TAPS);
-                ADDR_DECODE_MAX: read_value = (decode_clear_wait == 2'd0) ? {16'd0, decode_max_sample} : 32'd0;
+                ADDR_DECODE_MAX: read_value = {16'd0, decode_max};
                 ADDR_UNDERFLOW:  read_value = underflow_image;
                 default:         read_value = 32'd0;
             endcase
