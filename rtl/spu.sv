@@ -259,6 +259,7 @@ module spu #(
     logic        frame_start;
     logic        frame_parity;
     logic        active_enable;
+    logic        active_take;
     logic [11:0] active_x0;
     logic [11:0] active_y0;
     logic [11:0] active_out_width;
@@ -351,6 +352,7 @@ module spu #(
         .scan_en             (scan_en),
         .frame_start         (frame_start),
         .active_enable       (active_enable),
+        .active_take         (active_take),
         .active_src_width    (active_src_width),
         .active_src_height   (active_src_height),
         .word_valid          (word_valid),
@@ -683,6 +685,7 @@ module spu #(
         .frame_start         (frame_start),
         .frame_parity        (frame_parity),
         .active_enable       (active_enable),
+        .active_take         (active_take),
         .active_x0           (active_x0),
         .active_y0           (active_y0),
         .active_out_width    (active_out_width),

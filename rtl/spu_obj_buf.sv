@@ -20,6 +20,7 @@ module spu_obj_buf (
 );
 
     logic             flush;
+    logic             flush_sampled;
     logic             fab_reset_seen;
 
     logic [1:0]       buffer_full;
@@ -66,13 +67,18 @@ module spu_obj_buf (
 
     assign flush = !fab_rst_pix_n;
 
+    // The abort takes the synchronizer output through one register, since
+    // that output falls at any point of the cycle and two registers that
+    // sample it directly can resolve apart.
     always_ff @(posedge clk_pix) begin
         if (!pix_rst_n) begin
+            flush_sampled  <= 1'b0;
             fab_reset_seen <= 1'b0;
             object_abort   <= 1'b0;
         end else begin
-            fab_reset_seen <= flush;
-            object_abort   <= flush & !fab_reset_seen;
+            flush_sampled  <= flush;
+            fab_reset_seen <= flush_sampled;
+            object_abort   <= flush_sampled & !fab_reset_seen;
         end
     end
 

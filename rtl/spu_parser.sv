@@ -9,6 +9,7 @@ module spu_parser (
 
     input  logic             frame_start,
     input  logic             active_enable,
+    input  logic             active_take,
     input  logic [11:0]      active_src_width,
     input  logic [11:0]      active_src_height,
 
@@ -50,6 +51,9 @@ module spu_parser (
     logic              start;
     logic              take_next;
     logic              object_done;
+    logic              late_again;
+    logic [7:0]        discard_count;  // saturates at 255, two seconds of late frames at 120 Hz
+    logic [7:0]        discard_next;
 
     logic [127:0]      window0;
     logic [127:0]      window1;
@@ -196,13 +200,33 @@ module spu_parser (
         end
     end
 
+    // Objects to discard, the one in progress included. A commit point that
+    // finds the discard unfinished adds the object that the commit point
+    // before took, since that object is late as well.
+    assign late_again = frame_start && take_next;
+
+    always_comb begin
+        discard_next = discard_count;
+        if (object_abort) begin
+            discard_next = 8'd0;
+        end else if (frame_start && (in_parse || (state == STATE_DROP)) && !object_done) begin
+            discard_next = 8'd1;
+        end else if (state == STATE_DISCARD) begin
+            if (late_again && !object_done && (discard_count != 8'hFF)) begin
+                discard_next = discard_count + 8'd1;
+            end else if (object_done && !late_again) begin
+                discard_next = discard_count - 8'd1;
+            end
+        end
+    end
+
     always_comb begin
         state_next = state;
         start      = 1'b0;
         if (frame_start) begin
-            if ((in_parse || in_skip) && !object_done) begin
+            if (discard_next != 8'd0) begin
                 state_next = STATE_DISCARD;
-            end else if (active_enable) begin
+            end else if (active_take) begin
                 state_next = STATE_PARSE;
                 start      = 1'b1;
             end else begin
@@ -227,10 +251,10 @@ module spu_parser (
                     end
                 end
                 STATE_DISCARD: begin
-                    if (object_done && take_next) begin
+                    if (object_done && (discard_next == 8'd0) && take_next) begin
                         state_next = STATE_PARSE;
                         start      = 1'b1;
-                    end else if (object_done) begin
+                    end else if (object_done && (discard_next == 8'd0)) begin
                         state_next = STATE_IDLE;
                     end
                 end
@@ -248,9 +272,11 @@ module spu_parser (
 
     always_ff @(posedge clk_pix) begin
         if (!pix_rst_n) begin
-            state <= STATE_IDLE;
+            state         <= STATE_IDLE;
+            discard_count <= 8'd0;
         end else begin
-            state <= state_next;
+            state         <= state_next;
+            discard_count <= discard_next;
         end
     end
 
@@ -258,13 +284,13 @@ module spu_parser (
         if (!pix_rst_n) begin
             take_next <= 1'b0;
         end else if (frame_start) begin
-            take_next <= active_enable;
+            take_next <= active_take;
         end
     end
 
     // The last word ends the intake until the object is over
     always_ff @(posedge clk_pix) begin
-        if (!pix_rst_n || start || (state_next == STATE_IDLE) || (state_next == STATE_FINISH)) begin
+        if (!pix_rst_n || start || (state_next == STATE_IDLE) || (state_next == STATE_FINISH) || (in_skip && object_done)) begin
             last_taken <= 1'b0;
         end else if (accept && word_last) begin
             last_taken <= 1'b1;
@@ -640,7 +666,9 @@ module spu_parser (
     // subtraction.
     assign keep0  = covered0 ? (remaining != 12'd0) : (count0 != 14'd0);
     assign keep1  = !covered0 && (count1 != 14'd0);
-    assign bundle = stage_valid && (keep0 || keep1 || stage_line_end);
+
+    // An object taken with an empty window is decoded and not shown
+    assign bundle = stage_valid && active_enable && (keep0 || keep1 || stage_line_end);
 
     always_ff @(posedge clk_pix) begin
         if (!pix_rst_n || frame_start) begin

@@ -32,6 +32,7 @@ module spu_position (
     output logic        frame_start,
     output logic        frame_parity,
     output logic        active_enable,
+    output logic        active_take,
     output logic [11:0] active_x0,
     output logic [11:0] active_y0,
     output logic [11:0] active_out_width,
@@ -75,6 +76,7 @@ module spu_position (
     logic [11:0] new_out_width;
     logic [11:0] new_out_height;
     logic [11:0] new_x_end;
+    logic        new_take;
     logic        new_enable;
     logic [16:0] new_hstep;
     logic [16:0] new_vstep;
@@ -108,11 +110,9 @@ module spu_position (
         end
     end
 
-    assign new_enable = staged_enable
-                     && staged_src_width != 12'd0
-                     && staged_src_height != 12'd0
-                     && new_out_width != 12'd0
-                     && new_out_height != 12'd0;
+    // An object is taken whatever the window, so that the stream keeps step
+    assign new_take   = staged_enable && staged_src_width != 12'd0 && staged_src_height != 12'd0;
+    assign new_enable = new_take && new_out_width != 12'd0 && new_out_height != 12'd0;
 
     assign new_hstep = (staged_hstep < STEP_MIN) ? STEP_MIN : (staged_hstep > STEP_MAX) ? STEP_MAX : staged_hstep;
     assign new_vstep = (staged_vstep < STEP_MIN) ? STEP_MIN : (staged_vstep > STEP_MAX) ? STEP_MAX : staged_vstep;
@@ -189,6 +189,7 @@ module spu_position (
     always_ff @(posedge active_clk) begin
         if (!pix_rst_n) begin
             active_enable     <= 1'b0;
+            active_take       <= 1'b0;
             active_x0         <= '0;
             active_y0         <= '0;
             active_x_end      <= '0;
@@ -202,6 +203,7 @@ module spu_position (
             active_vphase     <= '0;
         end else begin
             active_enable     <= new_enable;
+            active_take       <= new_take;
             active_x0         <= staged_x0;
             active_y0         <= staged_y0;
             active_x_end      <= new_x_end;
