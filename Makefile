@@ -315,7 +315,7 @@ check-stack-final: $(FINAL_ODB) $(FINAL_STEM).gds
 	@$(MAKE) --no-print-directory check-stack STACK_ODB=$(FINAL_ODB) STACK_GDS=$(FINAL_STEM).gds
 
 # Each of the project's own checks on a bad input, where it must fail
-selftests: check-stack-selftest check-floorplan-selftest layout-selftests
+selftests: check-stack-selftest check-floorplan-selftest check-reset-crossings-selftest layout-selftests
 
 # The grid report reads the IR drop from the sign-off run's report.
 layout-checks: check-stack-final check-clock-tree check-vt check-utilization check-scan check-reset-x check-grid \
@@ -326,6 +326,7 @@ signoff: signoff-inputs
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k layout-checks SIGNOFF_REPORT=$(SIGNOFF_REPORT) || status=1; \
 	$(MAKE) --no-print-directory -k selftests || status=1; \
+	$(MAKE) --no-print-directory check-reset-crossings || status=1; \
 	echo "sign-off: $$(tail -n 1 $(SIGNOFF_LOG))"; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check above failed"; fi; exit $$status
 

@@ -67,9 +67,9 @@ module spu_obj_buf (
 
     assign flush = !fab_rst_pix_n;
 
-    // The abort takes the synchronizer output through one register, since
-    // that output falls at any point of the cycle and two registers that
-    // sample it directly can resolve apart.
+    // The synchronizer output falls at any point of the cycle, so the abort
+    // and the gates of both SRAMs take it through one register. Registers
+    // that it resets sample it directly.
     always_ff @(posedge clk_pix) begin
         if (!pix_rst_n) begin
             flush_sampled  <= 1'b0;
@@ -86,7 +86,7 @@ module spu_obj_buf (
     // Fill side
     // ------------------------------------------------------------------------
 
-    assign fill_write    = fifo_read_valid & !buffer_full[fill_select] & !flush;
+    assign fill_write    = fifo_read_valid & !buffer_full[fill_select] & !flush_sampled;
     assign fill_complete = (fill_address == 8'd255) | fifo_read_data[128];
     assign fifo_read     = fill_write;
 
@@ -147,7 +147,7 @@ module spu_obj_buf (
 
     // Issue only if the word returned next cycle finds a free register, even
     // when the parser takes nothing in that cycle.
-    assign read_issue = buffer_full[read_select] & !flush & ((kept_count + {1'b0, pending_valid}) <= 2'd1);
+    assign read_issue = buffer_full[read_select] & !flush_sampled & ((kept_count + {1'b0, pending_valid}) <= 2'd1);
 
     always_ff @(posedge clk_pix) begin
         if (!pix_rst_n || flush) begin
