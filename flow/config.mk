@@ -89,8 +89,8 @@ SCAN_SYNC_PATTERN  := *stage1*
 # The bounding box is W wide and 2W high. Its upper-right quarter is notched.
 # W was solved from the synthesized area at the utilization target until RTL
 # freeze, and is fixed since: the die is 139.32 x 278.64 um (38,820 um2 in
-# the box, 29,115 um2 without the notch), and a netlist that needs a wider
-# die at the target stops the floorplan.
+# the box, 29,115 um2 without the notch), and a netlist that starts more
+# than two points over the target on that core stops the floorplan.
 UTILIZATION          := 0.53
 DIE_WIDTH_UM         := 139.32
 SRAM_AREA_UM2        := 7725

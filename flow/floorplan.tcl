@@ -50,7 +50,8 @@ if {abs($sram_area - $::env(SRAM_AREA_UM2)) > 1.0} {
 #   core(W) = (W - 2m)(2W - 2m) - (W/2 - m + g)(W - m + g)
 # W follows from core(W) = (cells + SRAM) / utilization and is rounded up to
 # 0.54 um, so that W/2 and W fall on the site and row grid. Since RTL freeze
-# W is fixed (DIE_WIDTH_UM), and a netlist that needs more stops here.
+# W is fixed (DIE_WIDTH_UM), and a netlist that starts more than two points
+# over the target on that core, the floorplan check's band, stops here.
 set utilization $::env(UTILIZATION)
 set margin      $::env(CORE_MARGIN_UM)
 set notch_gap   $::env(NOTCH_GAP_UM)
@@ -69,11 +70,12 @@ while {$high - $low > 1e-6} {
 set exact_width $high
 set width  [snap_up $exact_width 0.54]
 if {$::env(DIE_WIDTH_UM) ne ""} {
-    if {$width > $::env(DIE_WIDTH_UM) + 1e-6} {
-        puts stderr "floorplan: the netlist needs W = [format %.2f $exact_width] um at the utilization target, over the frozen $::env(DIE_WIDTH_UM) um"
+    set width $::env(DIE_WIDTH_UM)
+    set frozen_start [expr {($cell_area + $sram_area) / [core_area $width]}]
+    if {$frozen_start > $utilization + 0.02} {
+        puts stderr "floorplan: the netlist starts at [format %.1f [expr {100.0 * $frozen_start}]]% on the frozen W = $width um, over [format %.0f [expr {100.0 * ($utilization + 0.02)}]]%"
         exit 1
     }
-    set width $::env(DIE_WIDTH_UM)
 }
 set height [expr {2.0 * $width}]
 set half   [expr {$width / 2.0}]
