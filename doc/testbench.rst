@@ -104,8 +104,10 @@ Resets
 
 Each reset is asserted between clock edges (0.2 ns after a ``clk_pix`` edge, or 0.3 ns after a stream beat) and held
 for 3.72 ns or longer. Every master keeps valid high across the falling edge of its domain's reset and drops it only
-after the next rising edge of its clock, so a slave that still answers in that cycle completes a handshake. No
-handshake is counted while the bench's view of the domain is in reset.
+after the next rising edge of its clock, so a slave that still answers in that cycle completes a handshake. The
+register master counts no handshake while the bench's view of its domain is in reset. The stream master counts a beat
+at every ``clk_fab`` edge at which ``s_axis_tvalid`` and ``s_axis_tready`` are both high, and a beat accepted after
+``rst_pix_n`` fell counts as accepted before the reset.
 
 The handshake outputs are judged 1 ps after every change of the output or of the reset, over the intervals given in
 the following table. The release ends at the second rising edge of the domain's clock after the reset input rises.
@@ -116,15 +118,19 @@ Domain     Outputs                                  Low from                    
 Register   ``s_axil_awready``, ``s_axil_wready``,   The falling edge of ``rst_axil_n``      The release of ``rst_axil_n``
            ``s_axil_bvalid``, ``s_axil_arready``,
            ``s_axil_rvalid``
-Stream     ``s_axis_tready``                        The falling edge of ``rst_fab_n`` or    The release of both in
-                                                    ``rst_pix_n``                           ``clk_fab``
+Stream     ``s_axis_tready``                        The falling edge of ``rst_fab_n``, or   The release of both in
+                                                    the second rising edge of ``clk_fab``   ``clk_fab``
+                                                    after ``rst_pix_n`` falls
 Video      ``vid_out_valid``                        The first rising edge of ``clk_pix``    The release of ``rst_pix_n``
                                                     after ``rst_pix_n`` falls
 ========== ======================================== ======================================= ===============================
 
-The video output has no ready, so the pixel on it when ``rst_pix_n`` falls must still be delivered, and the bench
-checks it like any other. The test ``reset_axil`` moves the reset edge in ten steps of one ``clk_pix`` period across a
-write and a read that are offered together, from before the readies rise to the responses.
+The check allows ``s_axis_tready`` to be high at the first and the second ``clk_fab`` edge after ``rst_pix_n`` falls,
+because a fall in the setup window of the first edge moves the port's fall to the second. The test ``reset_pix``
+therefore queues an object that must follow a pixel reset only from the second edge on. The video output has no ready,
+so the pixel on it when ``rst_pix_n`` falls must still be delivered, and the bench checks it like any other. The test
+``reset_axil`` moves the reset edge in ten steps of one ``clk_pix`` period across a write and a read that are offered
+together, from before the readies rise to the responses.
 
 After each reset the test ``reset_min`` at once supplies an object to the next commit point if the settings that it
 takes show one, and writes the new settings only after that commit point. A commit point that fell among those writes

@@ -457,10 +457,20 @@ module spu_tb;
     // Each domain is in reset from the falling edge of its reset input until
     // the release has passed its second clock edge
     logic axil_port_reset;
-    logic stream_port_reset;
+    logic stream_pix_reset;
 
-    assign axil_port_reset   = !rst_axil_n || !axil_sync2;
-    assign stream_port_reset = !rst_fab_n || !fab_sync2 || !rst_pix_n || !pix_fab_sync2;
+    assign axil_port_reset  = !rst_axil_n || !axil_sync2;
+    assign stream_pix_reset = !rst_pix_n || !pix_fab_sync2;
+
+    // tready may stay high up to the second clk_fab edge after rst_pix_n
+    // falls, since that fall can land in the setup window of the first
+    logic pix_fab_fall1, pix_fab_fall2;
+    logic stream_ready_low;
+
+    always @(posedge clk_fab)
+        {pix_fab_fall2, pix_fab_fall1} <= {pix_fab_fall1, !rst_pix_n};
+
+    assign stream_ready_low = !rst_fab_n || !fab_sync2 || (stream_pix_reset && pix_fab_fall2);
 
     // The video output has no ready: the pixel on it when rst_pix_n falls is
     // still delivered, and vid_out_valid is low from the next clk_pix edge on
@@ -1985,7 +1995,7 @@ module spu_tb;
                 @(posedge clk_fab);
                 if (fab_reset_count != reset_mark)
                     break;
-                if (s_axis_tready && !stream_port_reset)
+                if (s_axis_tready)
                     break;
             end
             if (fab_reset_count != reset_mark)
@@ -1995,6 +2005,12 @@ module spu_tb;
             -> beat_event;
             beats_since_fab_reset++;
             item.state = (k == beats - 1) ? ITEM_DELIVERED : ITEM_STREAMING;
+
+            // A beat accepted in a pixel reset came at the edge that lowered
+            // tready, so it counts as accepted before the reset
+            if (stream_pix_reset)
+                model_stream_pix_reset();
+
             if (k == beats - 1 || item.gap_max > 0 || k + 1 == item.hold_beat) begin
                 #(DRIVE);
                 s_axis_tvalid = 0;
@@ -2081,11 +2097,12 @@ module spu_tb;
             fail("vid_out_valid high after the first clk_pix edge of a pixel reset");
     end
 
-    // tready only while both the fabric and the pixel domain are out of reset
-    always @(stream_port_reset or s_axis_tready) begin
+    // tready low from a fabric reset on, and from the second clk_fab edge of
+    // a pixel reset, until both are released
+    always @(stream_ready_low or s_axis_tready) begin
         #(SETTLE);
-        if (checks_armed && stream_port_reset && s_axis_tready)
-            fail("s_axis_tready high after rst_fab_n or rst_pix_n fell");
+        if (checks_armed && stream_ready_low && s_axis_tready)
+            fail("s_axis_tready high after rst_fab_n fell or from the second clk_fab edge after rst_pix_n fell");
     end
 
     // ========================================================================

@@ -1056,6 +1056,13 @@
     // Run 9: pixel reset in mid-object, between objects and during a palette write
     // ========================================================================
 
+    // An object meant for after a pixel reset is queued once tready must be
+    // low, since a beat offered before then may still be accepted
+    task automatic wait_stream_ready_low();
+        repeat (2)
+            @(posedge clk_fab);
+    endtask
+
     // The first commit point after a pixel reset takes the staged fields
     // with or without a commit request
     task automatic pixel_reset_recovery(input spu_settings_t s, input bit request = 1);
@@ -1117,6 +1124,7 @@
         wait_pix(f.hblank + 40);
         #(0.2);
         assert_resets(1, 0, 0);
+        wait_stream_ready_low();
         void'(queue_object(random_object(128, 12, 0)));
         #(20.0);
         release_resets(1, 0, 0);
@@ -1127,6 +1135,7 @@
         wait_delivered(item);
         #(0.3);
         assert_resets(1, 0, 0);
+        wait_stream_ready_low();
         void'(queue_object(random_object(128, 12, 0)));
         #(minimum_reset_ns());
         release_resets(1, 0, 0);
