@@ -36,6 +36,13 @@ The three resets are asynchronous, active low, and each must be held low for at 
 The block synchronizes each reset into every domain that uses it, so the SoC may assert and release them in any order.
 What each reset clears alone is given in the Semmering-SPU Interface, section Resets.
 
+``s_axis_tready`` falls at the first ``clk_fab`` edge after ``rst_pix_n`` is asserted, from a ``clk_fab`` register, so
+the timing model has no arc from ``rst_pix_n`` to ``s_axis_tready``. ``rst_fab_n`` lowers ``s_axis_tready`` at once,
+and ``rst_axil_n`` the AXI4-Lite readies and valids. After ``rst_pix_n`` is asserted, palette writes are refused from
+the third ``clk_axil`` edge until the fifth edge after its release. The fabric sends one object for every commit point
+that takes one, whatever the window, and each frame whose object is late discards one object (Semmering-SPU Interface,
+sections Object and frame and Malformed objects).
+
 Power
 =====
 

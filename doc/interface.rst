@@ -71,6 +71,7 @@ Object stream
 
 Coded objects arrive on an AXI4-Stream slave in ``clk_fab``. Byte 0 of a beat is ``s_axis_tdata[7:0]`` and comes first in
 the code. ``s_axis_tlast`` marks the last beat of an object. The last beat is padded with zero bytes.
+``s_axis_tready`` changes only at ``clk_fab`` edges, except that ``rst_fab_n`` lowers it at once (section 7).
 
 The stream ports are given in the following table.
 
@@ -188,8 +189,10 @@ CTRL          0       ENABLE        Show the object (staged). 0 shows video alon
 CTRL          1       COMMIT        Write 1 to request a commit. Reads 1 until the commit point takes the
                                     staged fields, then 0. Writing 0 has no effect.
 STATUS        0       COMMIT        Same as CTRL.COMMIT
-STATUS        1       PIX_RESET     1 while the pixel domain is in reset
-STATUS        2       FAB_RESET     1 while the fabric domain is in reset
+STATUS        1       PIX_RESET     1 from the first clk_axil edge after rst_pix_n falls to the third after
+                                    it rises
+STATUS        2       FAB_RESET     1 from the first clk_axil edge after rst_fab_n falls to the third after
+                                    it rises
 STATUS        3       PAL_BUSY      1 while a palette write is waiting for the pixel domain
 STATUS        4       ACTIVE        1 while the active settings show the object (ENABLE taken and sizes
                                     nonzero)
@@ -223,6 +226,10 @@ UNDERFLOW_POS 31      VALID         Set with the first such line. Release 1.1 on
 
 IRQ_STATUS bits are set by their events and cleared by writing 1. An event in the same cycle as the clearing write sets
 the bit again. ``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set, and is driven from a register.
+
+A read accepted 8 or more ``clk_pix`` cycles after the edge that samples an event's pixel at the input ports (for
+UNDERFLOW the line's first late pixel) finds the event in IRQ_STATUS and UNDERFLOW_POS, and finds CTRL.COMMIT,
+STATUS.COMMIT and STATUS.ACTIVE changed by a commit point.
 
 UNDERFLOW_POS follows the UNDERFLOW event of IRQ_STATUS. It changes in the same ``clk_axil`` cycle as IRQ_STATUS.UNDERFLOW
 is set by an event, so a read that returns UNDERFLOW set finds VALID set and COUNT at least 1. Each event adds 1 to
@@ -268,9 +275,12 @@ shown. The interval ends when the first window pixel is blended, or at the end o
 has no window pixel. A write after that changes only later lookups. Software changes the colours of a frame by writing
 the palette after the FRAME event (section 5.3).
 
-A palette write is not accepted while the pixel domain is in reset. A palette write that is waiting when the pixel
-domain enters reset stays waiting, and is written after the reset ends. A register-domain reset cancels a waiting
-palette write. The entry is then either written or left as it was.
+Palette writes are refused from the third ``clk_axil`` edge after ``rst_pix_n`` falls, and a waiting palette write is
+accepted again at the fifth ``clk_axil`` edge after it rises. A palette write that is waiting when ``rst_pix_n`` falls,
+or is accepted at the first or second edge after the fall, stays waiting, and is written at the fourth ``clk_pix``
+edge after the rise and then answered. A palette write whose ``clk_pix`` cycle began before the fall is written whole,
+and written again after the reset. A register-domain reset cancels a waiting palette write. The entry is then either
+written or left as it was.
 
 Order of requests on shared resources
 -------------------------------------
@@ -296,8 +306,13 @@ Stream beat and a ping-pong swap                No interaction; a beat is writte
 vid_in_sof or vid_in_eol and a commit point     Section 5.3
 Clearing write and an event on IRQ_STATUS       The event wins; the bit stays set
 Clearing write and an underflow event           UNDERFLOW_POS holds that line, with COUNT 1 and VALID 1
-CTRL.COMMIT write and a commit point            CTRL.COMMIT stays set and is taken at the next commit point
-Write to DECODE_MAX and a read of it            Reads in the two cycles after the write return zero
+CTRL.COMMIT write and a commit point            A write accepted at or before the edge that samples the commit point's
+                                                pixel is taken by that commit point; one accepted later stays set and
+                                                is taken at the next
+Write to DECODE_MAX and a read of it            Reads return the longest decode time recorded since the write. A line
+                                                whose end-of-line code was taken up to 5 clk_pix edges before the
+                                                write is accepted (6 if it was taken in the cycle after the previous
+                                                line's) can be recorded after the write
 =============================================== =====================================================================
 
 Coded object
@@ -326,10 +341,10 @@ A run of length 0 draws nothing. The longest run is 16,383 pixels.
 Object and frame
 ----------------
 
-The fabric sends one object for every frame that shows it, starting with line 0. An object ends with the beat that has
-``s_axis_tlast`` high. The object is decoded while the frame before it is shown, so the stream must deliver it ahead of
-the lines that need it. The block takes the next object from the stream at each commit point at which CTRL.ENABLE is
-taken as 1 with a nonzero source size, and takes none otherwise.
+The fabric sends one object for every commit point that takes one, starting with line 0. An object ends with the beat
+that has ``s_axis_tlast`` high. The object is decoded while the frame before it is shown, so the stream must deliver it
+ahead of the lines that need it. The block takes the next object from the stream at each commit point at which
+CTRL.ENABLE is taken as 1 with a nonzero source size, whatever the window, and takes none otherwise.
 
 Malformed objects
 -----------------
@@ -350,7 +365,9 @@ The next commit point comes before the object's Lines not yet decoded are not sh
 end                                             discarded up to its last beat
 A code is cut off by the object's last beat     The code is dropped
 No object arrives for a frame                   At the next commit point the object is taken as late, and the first
-                                                object to arrive after it is discarded
+                                                object to arrive after it is discarded. Each late frame discards one
+                                                object, so after several late frames in a row as many objects are
+                                                discarded (255 at most)
 =============================================== =====================================================================
 
 Zero padding after a short object decodes as end-of-line codes, so it gives empty lines, which are transparent as
@@ -362,13 +379,13 @@ Decode time
 -----------
 
 The decode time of a line counts the ``clk_pix`` cycles from the one in which its first code is taken to the one in
-which its end-of-line code is taken, both included. The block takes up to two codes in a cycle, together with an
-end-of-line code that directly follows them. A line of 3,840 one-pixel codes and its end-of-line code therefore take
-1,920 cycles, whether the codes are one byte long or two (index 0), provided the stream has delivered the bytes and a
-line buffer is free. The object buffers hand the parser only complete buffers of 4,096 bytes, or the buffer that holds
-the object's end, so decoding of an object starts once its first 4,096 bytes have arrived. DECODE_MAX records the
-longest decode time of a line ended by its own end-of-line code. Lines ended by the object's end or by a commit point
-are not measured.
+which its end-of-line code is taken, both included, less the cycles in which the line waits for a free line buffer.
+The block takes up to two codes in a cycle, together with an end-of-line code that directly follows them. A line of
+3,840 one-pixel codes and its end-of-line code therefore take 1,920 cycles, whatever the form of each code, provided
+the stream has delivered the bytes. The object buffers hand the parser only complete buffers of 4,096 bytes, or the
+buffer that holds the object's end, so decoding of an object starts once its first 4,096 bytes have arrived.
+DECODE_MAX records the longest decode time of a line ended by its own end-of-line code. Lines ended by the object's end
+or by a commit point are not measured.
 
 Frame timing and settings
 =========================
@@ -496,19 +513,27 @@ rst_pix_n        The video path, the object buffers, the parser, the line buffer
                  passes through again from the first valid pixel after the reset. The active settings return to their
                  reset values, so graphics are off. The
                  position is unknown until the next ``vid_in_sof``, and the first commit point after that takes the
-                 staged fields whether or not CTRL.COMMIT is set, so graphics return from then on. ``s_axis_tready`` is low during the reset. If the fabric was in the
-                 middle of an object when the reset began, the beats after the reset are accepted and discarded up to
-                 and including the next beat with ``s_axis_tlast``. If it was between objects, the next beat starts a
-                 new object. A waiting palette write stays waiting. The register domain keeps its contents and its
-                 active transfers, UNDERFLOW_POS included, and counts no underflow during the reset.
+                 staged fields whether or not CTRL.COMMIT is set, so graphics return from then on.
+                 ``s_axis_tready`` falls at the first ``clk_fab`` edge after the reset is asserted and is still high
+                 at that edge, so a beat presented there is accepted (a reset asserted inside that edge's setup
+                 window moves the fall one edge later). That beat counts as accepted before the reset. If the fabric
+                 was in the middle of an object after that edge, the beats after the reset are accepted and
+                 discarded up to and including the next beat with ``s_axis_tlast``. If it was between objects, the
+                 next beat starts a new object. A waiting palette write stays waiting (section 3.4). The register
+                 domain keeps its contents and its active transfers, UNDERFLOW_POS and DECODE_MAX included, and
+                 counts no underflow during the reset. An underflow whose first late pixel was sampled fewer than 5
+                 ``clk_pix`` cycles before the reset is asserted may be lost, and one sampled fewer than 6 cycles
+                 before may be counted with LINE 0. A line whose end-of-line code is taken fewer than 3 ``clk_pix``
+                 cycles before the reset is asserted (4 if it was taken in the cycle after the previous line's) may
+                 be missing from DECODE_MAX.
 rst_axil_n       The registers, the coefficients and the interrupt return to their reset values, UNDERFLOW_POS to zero,
                  and a waiting palette write is cancelled. The AXI4-Lite slave holds every ready and valid low during the reset. The active
                  settings in the pixel domain are kept. The new coefficients take effect at once.
-rst_fab_n        The stream slave and the stream FIFO are reset and ``s_axis_tready`` is low. The object that the
-                 parser is decoding, waiting for or discarding ends as if its last beat had arrived, so the missing
-                 lines of an object being decoded or waited for are transparent. The object buffers are emptied, and
-                 the first beat after the reset starts a new object, which is the next one taken. UNDERFLOW_POS keeps
-                 its value.
+rst_fab_n        The stream slave and the stream FIFO are reset, and ``s_axis_tready`` falls as soon as the reset
+                 is asserted. The object that the parser is decoding, waiting for or discarding ends as if its last
+                 beat had arrived, so the missing lines of an object being decoded or waited for are transparent.
+                 The object buffers are emptied, and the first beat after the reset starts a new object, which is the
+                 next one taken. UNDERFLOW_POS keeps its value.
 ================ ====================================================================================================
 
-``s_axis_tready`` is high only while both the fabric and the pixel domain are out of reset.
+``s_axis_tready`` rises at the third ``clk_fab`` edge after the later of ``rst_pix_n`` and ``rst_fab_n`` rises.

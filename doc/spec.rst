@@ -65,6 +65,15 @@ u_fab_reset_axil    clk_axil    rst_fab_n    STATUS.FAB_RESET
 The stream FIFO's write side is reset while either ``u_fab_reset`` or ``u_pix_reset_fab`` is asserted, and its read
 side while either ``u_pix_reset`` or ``u_fab_reset_pix`` is asserted, so the FIFO is emptied as a whole by either reset.
 
+A synchronizer output falls at any point of its clock's cycle. Registers that it resets settle at the next edge, but
+logic that keeps running takes it into one register alone (``pix_in_reset`` in ``spu_regs`` and ``spu_axis_rx``,
+``fab_in_reset``, ``pix_running`` in ``spu_palette``, ``flush_sampled`` in ``spu_obj_buf``), and everything else takes
+that register. ``make check-reset-crossings`` (``scripts/check_reset_crossings.py``) reads the RTL in functional mode
+and fails on every other register, SRAM input or output port that a synchronizer output reaches through logic, unless
+``constraints/reset_crossings.txt`` gives a reason. The reasons cover the AXI4-Lite readies and valids and
+``s_axis_tready``, which fall with the reset of their own manager, and ``u_parser.remaining``, which settles within
+the reset. The check runs in CI and in ``make signoff``.
+
 Units
 =====
 
@@ -96,7 +105,7 @@ spu_vscale             clk_pix    Two-tap filter with 6-bit weight per component
 spu_gfx_fifo           clk_pix    16 tagged samples between scaler and blender                                1,200
 spu_blend              clk_pix    Video pipeline, sample pop and realignment, blend, port registers           2,500
 spu_position           clk_pix    Video position, commit point, active settings, event toggles                1,500
-spu_regs               clk_axil   AXI4-Lite slave, register file, staged settings, interrupt                  2,500
+spu_regs               both       AXI4-Lite slave, register file, staged settings, interrupt                  2,500
 ====================== ========== =========================================================================== =========
 
 Horizontal taps
@@ -155,6 +164,8 @@ frame_start               1     One-cycle pulse at each commit point
 frame_parity              1     Toggles at each frame_start; tags the frame's samples
 active_enable             1     The frame shows an object: ENABLE taken as 1 and every size nonzero after
                                 clipping
+active_take               1     The commit point takes an object: ENABLE taken as 1 and both source sizes
+                                nonzero, whatever the window
 active_x0, active_y0      12    Window position
 active_out_width          12    Window width, clipped to the active width
 active_out_height         12    Window height, clipped to the active height
@@ -174,8 +185,12 @@ Stream side
 ``spu_axis_rx`` writes 129-bit words (``s_axis_tlast`` in bit 128) into ``spu_stream_fifo`` with ``fifo_write`` and
 ``fifo_write_data``, and takes back ``fifo_write_level``, the entries counted after this cycle's write. ``spu_obj_buf``
 reads the FIFO with ``fifo_read_valid``, ``fifo_read_data`` and a combinational ``fifo_read``, fills the two buffers,
-and gives the parser a word stream that runs at one word per cycle across a ping-pong swap. ``s_axis_tready`` is the
-ready register gated by both reset synchronizer outputs, so it falls as soon as either reset asserts.
+and gives the parser a word stream that runs at one word per cycle across a ping-pong swap. ``s_axis_tready``, the
+beat clock gate and the slave's accept register take one ready register, which ``u_pix_reset_fab`` clears at a
+``clk_fab`` edge, so the fabric and the block see one value at each edge. ``u_fab_reset`` also gates the port, which
+therefore falls as soon as ``rst_fab_n`` asserts. The discard that follows a pixel reset in mid-object starts from a
+register of ``u_pix_reset_fab``. ``spu_obj_buf`` registers the fabric reset as ``flush_sampled``, which drives the abort
+and the fill and read gates of both SRAMs.
 
 The stream FIFO's crossing registers are given in the following table. The low pointer bits are held apart from the
 Gray codes as ``write_address`` and ``read_address``, so that synthesis cannot merge a Gray bit into a binary register.
@@ -203,6 +218,12 @@ object_abort              1     to parser  Pulse: a fabric reset ended the objec
                                            decoding, waiting for or discarding
 ========================= ===== ========== ============================================================
 
+The parser starts an object at ``frame_start`` when ``active_take`` is 1, and sends the expander no bundle while
+``active_enable`` is 0, so an object whose window is empty is decoded and shown nowhere. It counts the objects still
+to discard, saturating at 255. A commit point that finds the object unfinished sets the count to 1, each later commit
+point that finds the discard unfinished adds the object that the commit point before took, and each object's last
+word takes one off.
+
 Parser to expander
 ------------------
 
@@ -223,9 +244,11 @@ expand_almost_full        1     to parser  Registered; the parser sends no bundl
 
 A missing line at the end of an object is passed as a bundle with ``code_line_end`` alone. ``word_ready`` comes from
 parser registers only. ``expand_almost_full`` rises at six of the expander's eight bundle entries, which leaves room
-for the three bundles that can be in flight. The expander writes nothing in the cycle after ``line_done``. The parser also gives
-``decode_max`` (16 bits, the longest decode time since the last clear), takes ``decode_clear_toggle`` from the register
-domain, and pulses ``object_error`` for each bounded fault.
+for the three bundles that can be in flight. The expander writes nothing in the cycle after ``line_done``. The parser
+also pulses ``object_error`` for each bounded fault, and gives each line's decode time as ``decode_time`` (16 bits)
+with ``decode_toggle``, which changes at most once in two cycles. A line that ends in the cycle after a report waits
+one cycle and is merged with a line that ends then. The decode time leaves out the cycles of a hold by the expander
+that begins or goes on while ``line_write_ready`` is low, which is the wait for a free line buffer.
 
 Expander to line buffers
 ------------------------
@@ -235,7 +258,8 @@ The signals are given in the following table.
 ========================= ===== ========== ============================================================
 Signal                    Width Direction  Meaning
 ========================= ===== ========== ============================================================
-line_write_ready          1     to expand  A buffer is allocated to the line being written
+line_write_ready          1     to expand  A buffer is allocated to the line being written (also to the
+                                           parser)
 line_write                1     to buffer  Write one word (only while ready)
 line_write_address        8     to buffer  Word address, 16 indices a word
 line_write_data           128   to buffer  Index of pixel 16 a + j in bits 8 j + 7 to 8 j
@@ -339,10 +363,12 @@ Stage   Step
 The blender's ``underflow`` pulse also reaches the sequencer. A window line that underflows is lost to its end, so
 the sequencer leaves it at once, if it is still building it, and uses the rest of the line to build the next one.
 
-``spu_palette`` pulses ``palette_written`` when it writes an entry, which lets the scaler rebuild a line that was looked
-up ahead of the video. ``spu_line_buf`` keeps ``line_write_ready`` high across ``line_done`` when another buffer is
-free, and holds it low for at least one cycle after ``frame_start``. Its read data are a buffer select of the registered
-read words and reach the tap windows without a further register.
+``spu_palette`` pulses ``palette_written`` when it writes an entry, which lets the scaler rebuild a line that was
+looked up ahead of the video. Its write takes the pixel reset through a register (``pix_running``), so the palette
+SRAMs' enable, write and address change only at clock edges. A write in the cycle in which the reset asserts completes,
+and the request, still high, is written again after the reset. ``spu_line_buf`` keeps ``line_write_ready`` high across
+``line_done`` when another buffer is free, and holds it low for at least one cycle after ``frame_start``. Its read data
+are a buffer select of the registered read words and reach the tap windows without a further register.
 
 Register domain to pixel domain
 -------------------------------
@@ -361,6 +387,9 @@ commit_toggle             1     to regs      Toggles when a commit point takes t
 frame_toggle              1     to regs      Toggles at each commit point
 underflow_toggle          1     to regs      Toggles for an underflow event
 object_error_toggle       1     to regs      Toggles for an object_error event
+decode_time               16    to regs      Decode time of the line last reported, changed with its
+                                               toggle
+decode_toggle             1     to regs      Toggles for each report of decode_time
 palette_request           1     to palette   Four-phase request, held until acknowledged
 palette_index             8     to palette   Entry, stable while palette_request is high
 palette_data              32    to palette   Straight colour, stable while palette_request is high
@@ -372,10 +401,17 @@ coef_read_data            10    to regs      Coefficient at coef_phase and coef_
 ========================= ===== ============ ==========================================================
 
 ``spu_regs`` accepts a new palette write only when ``palette_request`` and ``palette_ack`` are both low, and not
-while STATUS.PIX_RESET is set. It also takes ``active_enable`` for STATUS.ACTIVE. ``spu_coef`` gives the pixel domain
-the ``H_TAPS`` coefficients of one phase, selected by a pixel-domain phase, and the selection is registered in
-``clk_pix``. Its register port has one address for reads and writes. A coefficient write is strobed in the cycle after
-its AXI4-Lite handshake, and a read of the same coefficient accepted with the write returns the old value.
+while ``pix_in_reset`` is set. ``pix_in_reset`` and ``fab_in_reset`` are the ``clk_axil`` registers that carry
+``u_pix_reset_axil`` and ``u_fab_reset_axil`` into the write channel and STATUS. ``spu_regs`` also takes
+``active_enable`` for STATUS.ACTIVE, and keeps DECODE_MAX, the largest ``decode_time`` sampled at a toggle since the
+last write, reset by ``rst_axil_n`` alone. Each CTRL.COMMIT write flips a sequence bit. A ``clk_pix`` register keeps
+the bit that the commit point sampled with ``commit_request``, and the commit event clears CTRL.COMMIT only if no
+COMMIT write has come since, so a request accepted after the commit point's edge stays set for the next.
+
+``spu_coef`` gives the pixel domain the ``H_TAPS`` coefficients of one phase, selected by a pixel-domain phase, and the
+selection is registered in ``clk_pix``. Its register port has one address for reads and writes. A coefficient write is
+strobed in the cycle after its AXI4-Lite handshake, and a read of the same coefficient accepted with the write returns
+the old value.
 
 Floorplan
 =========
@@ -652,4 +688,13 @@ eb3968d The AXI4-Lite readies and valids are gated with    Design review, output
         the register domain's reset synchronizer           assertion
 be56de4 The parser raises OBJ_ERROR on an abort in the     Bench run ``reset_fab``,
         cycle of a commit point                            commit-point sweep
+ea7ec07 The commit request is kept past a commit point;    Bench tests ``commit_request``,
+        DECODE_MAX is kept in ``spu_regs`` without the     ``decode_wait``, ``decode_reset_pix``
+        buffer wait; ``s_axis_tready``, the palette gate   and ``decode_reset_axil``;
+        and the palette SRAMs take their resets through    ``make check-reset-crossings``
+        registers
+ab3637e Objects are taken on ENABLE and the source size;   Bench tests ``hidden_window`` and
+        one object is discarded per late frame; the abort  ``late_objects``;
+        takes ``flush_sampled``                            ``make check-reset-crossings``
+0a90aa4 The object buffer SRAMs take ``flush_sampled``     ``make check-reset-crossings``
 ======= ================================================== ====================================
