@@ -69,8 +69,9 @@ C2    Line tags alone cannot realign after a late   Samples carry their window l
                                                     the video has passed.
 C3    A pixel reset during a palette write hangs    The request is held in ``clk_axil`` until     Bench runs ``reset_pix`` and
       the register interface.                       acknowledged and served again after a pixel   ``reset_axil``
-                                                    reset. No palette write is accepted during
-                                                    a pixel reset. A register reset cancels it.
+                                                    reset. No palette write is accepted from the
+                                                    third ``clk_axil`` edge of a pixel reset. A
+                                                    register reset cancels it.
 C4    Skew between the ``clk_pix`` and ``clk_axil`` A maximum port-to-port skew is stated in the  Timing sign-off in ``func``
       ports is not constrained.                     integration notes and added to the setup and
                                                     hold uncertainty between the two clocks.

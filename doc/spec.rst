@@ -688,6 +688,8 @@ eb3968d The AXI4-Lite readies and valids are gated with    Design review, output
         the register domain's reset synchronizer           assertion
 be56de4 The parser raises OBJ_ERROR on an abort in the     Bench run ``reset_fab``,
         cycle of a commit point                            commit-point sweep
+2c37c79 UNDERFLOW_POS at 0x038 and ID revision 0x02,       Functional ECO 1 (section
+        release 1.1's patch in the sources                 Functional ECO 1)
 ea7ec07 The commit request is kept past a commit point;    Bench tests ``commit_request``,
         DECODE_MAX is kept in ``spu_regs`` without the     ``decode_wait``, ``decode_reset_pix``
         buffer wait; ``s_axis_tready``, the palette gate   and ``decode_reset_axil``;
