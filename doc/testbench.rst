@@ -30,7 +30,8 @@ Test                  Scenario
 ``pingpong``          Ping-pong refills of the object buffers from a slow stream
 ``palette``           Palette and coefficient writes during video
 ``phase``             Video and pixel resets on each phase of ``clk_axil``
-``reset_fab``         Fabric resets in mid-object and around commit points
+``reset_fab``         Fabric resets in mid-object, around commit points, and with the next
+                      object waiting in the object buffers
 ``reset_pix``         Pixel resets in mid-object, between objects, during palette writes
 ``reset_axil``        Register resets with transfers outstanding and in handshake
 ``reset_min``         Minimum-length resets, alone and together, from random states
@@ -39,7 +40,7 @@ Test                  Scenario
                       their frame's object, so every visible frame shows its own
 ``late_objects``      The objects of two frames in a row arrive late, so both are discarded and
                       the next frame shows its own object
-``commit_request``    CTRL.COMMIT written 3 and 5 ``clk_pix`` cycles after the commit point that
+``commit_request``    CTRL.COMMIT written 1, 3 and 5 ``clk_pix`` cycles after the commit point that
                       takes the previous request reads 1 and is taken at the next commit point
 ``decode_wait``       DECODE_MAX reads 1,920 after lines of 3,840 one-pixel codes whose fourth
                       waits for a free line buffer
@@ -139,45 +140,47 @@ used to take their object under the old settings, and the next frame then found 
 
 The test ``reset_fab`` moves a fabric reset in single ``clk_pix`` steps from 3 cycles before to 3 cycles after a commit
 point. The parser is in mid-line and the object's last beat is held back, so either the reset or the commit point ends
-the object early, and OBJ_ERROR must be raised in every step.
+the object early, and OBJ_ERROR must be raised in every step. Before that, fabric resets are held across a commit point
+after the parser has taken the last beat of its frame's object. In the last of them the next object has already been
+accepted and waits in the object buffers, so the reset discards it, and the next frame must show the object sent after
+the reset.
 
 Mutants without a port test
 ===========================
 
-Three mutants of the sign-off run are told apart from the design at no port, for the reasons given below. Each is also
-checked for a hazard that a simulation without delays can't show: a register that samples an asynchronous edge, a
-partial reset, a write to a memory that is being read, or a glitch on a clock or a reset.
+Two mutants of the sign-off run, 16 and 91, are told apart from the design at no port, for the reasons given below, and
+so is a mutant of the expander that the current draw does not contain. Each is also checked for a hazard that a
+simulation without delays can't show: a register that samples an asynchronous edge, a partial reset, a write to a
+memory that is being read, or a glitch on a clock or a reset.
 
-Mutant 15 removes the asynchronous clear of ``u_fab_reset_pix.stage2``, and no port test shows the hazard that this
+Mutant 16 removes the asynchronous clear of ``u_fab_reset_pix.stage2``, and no port test shows the hazard that this
 creates. The first stage still clears when ``rst_fab_n`` falls, but the second stage then takes that 0 at the next
 ``clk_pix`` edge, so it samples an asynchronous edge and can go metastable. Its output is the pixel side's view of the
-fabric reset (``fab_rst_pix_n``), which drives the object buffers' flush, their abort detector (``fab_reset_seen`` and
-``object_abort``) and the reset of the stream FIFO's read side, with no further stage. A late-resolving second stage
-can reach only part of these loads at that edge. For example, ``fab_reset_seen`` can take the reset while
-``object_abort`` does not, and the parser's abort is then lost.
+fabric reset (``fab_rst_pix_n``), which resets the fill, read and output registers of the object buffers and the
+stream FIFO's read side, and sets ``flush_sampled``, with no further stage. A late-resolving second stage can reach
+only part of these loads at that edge, and the others then run for one more cycle on a partly reset state.
 
-Release 1.0 keeps mutant 15 as a survivor, with this hazard stated. Release 1.1 adds the assertion ``reset_asserts``
-to ``spu_reset_sync``, which requires the output to be low at every clock edge at which the reset input is low, so
-that the pixel side's view of a fabric reset asserts with ``rst_fab_n``, before the next ``clk_pix`` edge. In a copy
-of the RTL with that assertion, the eleven runs pass on the design. On the mutant the assertion fails in each of the
-six runs that apply a fabric reset, counting the reset between two tests. The mutant check simulates the RTL without
-its assertions, so mutant 15 still survives there.
+The assertion ``reset_asserts`` of ``spu_reset_sync`` requires the output to be low at every clock edge at which the
+reset input is low, so that the pixel side's view of a fabric reset asserts with ``rst_fab_n``, before the next
+``clk_pix`` edge. In a copy of the RTL in which ``u_fab_reset_pix`` alone has the mutant's second stage, the twelve
+runs with assertions fail it at the first ``clk_pix`` edge, since the unreset stage starts high from the random start
+state of the sign-off. From a start of zeros, nine runs fail it at their first fabric reset after time zero, counting
+the reset between two tests, and ``workload``, ``pingpong`` and ``palette``, which apply none, pass. The mutant check
+simulates the RTL without its assertions, so mutant 16 still survives there.
 
 In a simulation without delays the mutant only makes the pixel side's view of a fabric reset start at the first
 ``clk_pix`` edge after ``rst_fab_n`` falls instead of at the fall, and its release is unchanged. That delays by one
-cycle the flush of the object buffers, the reset of the stream FIFO's read side and the parser's abort. Everything in
-``clk_fab`` is unchanged, ``s_axis_tready`` and STATUS.FAB_RESET included. The parser may then take up to two more
-codes of the object that the reset cuts, and a commit point that meets the reset sees it one cycle later. The
-interface specification fixes neither the cycle in which a code is taken nor the order of a fabric reset and a commit
-point within the block's own latency, so both outcomes are correct at the ports. The sweep of ``reset_fab`` separated
-them only while the parser lost the abort's error in the cycle of a commit point, where the mutant failed one step
-earlier than the design. With that fault mended (see section Faults found), both raise OBJ_ERROR in every step.
+cycle the flush of the object buffers, the reset of the stream FIFO's read side and ``flush_sampled``, and with it the
+parser's abort. Everything in ``clk_fab`` is unchanged, ``s_axis_tready`` and STATUS.FAB_RESET included. The parser
+may then take one more word and decode up to two more codes of the object that the reset cuts, and a commit point
+that meets the reset sees it one cycle later. The interface specification fixes neither the cycle in which a code is
+taken nor the order of a fabric reset and a commit point within the block's own latency, so both outcomes are correct
+at the ports. In the sweep of ``reset_fab`` across a commit point, both raise OBJ_ERROR in every step.
 
 Note that in the design, too, the loads of ``fab_rst_pix_n`` take its asynchronous fall at their next ``clk_pix``
-edge. The synchronous resets among them settle by the second edge, since every reset lasts at least four ``clk_pix``
-cycles. The abort detector, however, forms its one-cycle pulse from two flip-flops that sample the same fall, so the
-abort can be lost in the design as well if the two resolve apart. The assertion of release 1.1 does not cover that
-case.
+edge. Each of them is reset by it and settles by the second edge, since every reset lasts at least four ``clk_pix``
+cycles. The abort detector and the gates of both object buffer SRAMs take the fall through the one register
+``flush_sampled``, so the abort can't be lost and no SRAM input changes between clock edges.
 
 Mutant 91 holds the condition ``line_number == skip_line`` of the sequencer's SKIP state at 1. A skip starts only at
 an abandon, and its target is at most one line past the current line, because every ``vid_in_eol`` inside a frame and
@@ -196,31 +199,33 @@ that line, already shows it in the mutant's first CHECK cycle, so no slot is rea
 them the enables of the scaler's clock gates, start one cycle earlier, which is an ordinary synchronous change of an
 enable.
 
-Mutant 111 holds ``crossing || spill`` at 1, so the expander also writes a line buffer word when a line ends on a
-16-pixel boundary with no pixel in that cycle (an end-of-line code, or a run of length 0, right after a full word).
-The word goes to the address of the line length divided by 16 in the slot being filled, and the recorded length is the
-same. Every pixel of that word is past the line's last decoded pixel, which the scaler reads as transparent as
+The expander mutant holds ``crossing || spill`` at 1, so the expander also writes a line buffer word when a line ends
+on a 16-pixel boundary with no pixel in that cycle (an end-of-line code, or a run of length 0, right after a full
+word). The word goes to the address of the line length divided by 16 in the slot being filled, and the recorded length
+is the same. Every pixel of that word is past the line's last decoded pixel, which the scaler reads as transparent as
 the specification requires. Each slot is its own SRAM and a slot is never read while it fills, so no other line is
 touched and no output can change.
 
-Mutant 111 has no hazard of the kinds above either. The extra write goes to the SRAM of the slot being filled, in the
-cycle of ``line_done``, as does the design's own second write for a line that ends just past a word boundary. That
-slot is not yet full in that cycle, and the scaler reads only full slots, which ``lines_ready`` shows one cycle after
-they become full, so the write never meets a read of the same SRAM. The word lies past the line's last word, so no
-written pixel is overwritten, and only the pins of that SRAM change. No register, reset or clock gate outside the
+The expander mutant has no hazard of the kinds above either. The extra write goes to the SRAM of the slot being filled,
+in the cycle of ``line_done``, as does the design's own second write for a line that ends just past a word boundary.
+That slot is not yet full in that cycle, and the scaler reads only full slots, which ``lines_ready`` shows one cycle
+after they become full, so the write never meets a read of the same SRAM. The word lies past the line's last word, so
+no written pixel is overwritten, and only the pins of that SRAM change. No register, reset or clock gate outside the
 SRAM sees the change.
 
 A probe of the line buffers, outside the bench, counted the SRAM reads of a slot that was not full and the cycles in
-which one SRAM was both written and read. Both counts were zero in the eleven runs of the table, on the design and on
-each of mutants 91 and 111, as the following table shows.
+which one SRAM was both written and read. It covered the eleven runs of an earlier bench, which lacked the tests
+``hidden_window``, ``late_objects``, ``commit_request``, ``decode_wait``, ``decode_reset_pix``, ``decode_reset_axil``
+and ``underflow_pos``. The line buffers, the expander and the scaler's sequencer have not changed since. Both counts
+were zero on the design and on each of the two mutants, as the following table shows.
 
-========== ========== =========== ======================== =====================
-RTL        SRAM reads SRAM writes Reads of a slot not full Reads meeting a write
-========== ========== =========== ======================== =====================
-Design     48,250     23,874      0                        0
-Mutant 91  47,921     23,738      0                        0
-Mutant 111 48,250     24,159      0                        0
-========== ========== =========== ======================== =====================
+=============== ========== =========== ======================== =====================
+RTL             SRAM reads SRAM writes Reads of a slot not full Reads meeting a write
+=============== ========== =========== ======================== =====================
+Design          48,250     23,874      0                        0
+Mutant 91       47,921     23,738      0                        0
+Expander mutant 48,250     24,159      0                        0
+=============== ========== =========== ======================== =====================
 
 Underflow position (release 1.1)
 ================================

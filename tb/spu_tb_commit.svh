@@ -216,7 +216,7 @@
         s = settings_1x(5, 1, 20, 2);
         measure_latency();
         palette_write(1, solid_colour(1));
-        repeat (4)
+        repeat (5)
             void'(queue_object(solid_object(20, 2, 1)));
         program_settings(s);
         start_video(f);
@@ -229,9 +229,9 @@
         reg_write(REG_CTRL, 3);
         x0 = 5;
 
-        // A request accepted 3, and then 5, clk_pix cycles after the commit
+        // A request accepted 1, 3 and then 5 clk_pix cycles after the commit
         // point that takes the one before it, and the other X0 written after it
-        for (int d = 3; d <= 5; d += 2) begin
+        for (int d = 1; d <= 5; d += 2) begin
             next_commit = commit_cycle + frame_length(f);
             target      = axil_edge_of(next_commit + d);
             wait_axil_edge(target - write_latency);

@@ -1022,12 +1022,16 @@
 
         // A fabric reset held across a commit point, after the last beat of
         // the frame's object: the next frame shows the first object to arrive
-        // after the reset, and no object was cut
+        // after the reset, and no object was cut. In the last step the object
+        // after it already waits in the object buffers, and the reset empties
+        // them.
         while (block_objects.size() > 0)
             wait_commit();
-        for (int i = 0; i < 3; i++) begin
+        for (int i = 0; i < 4; i++) begin
             show(s, random_object(128, 16, 0));
             irq_clear(IRQ_OBJ_ERROR);
+            if (i == 3)
+                wait_delivered(queue_object(random_object(128, 16, 0)));
             wait_sof();
             wait_line(f.height - 1);
             wait_pix(f.hblank + f.width - 12 - 2 * i);
