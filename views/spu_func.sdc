@@ -1,6 +1,6 @@
 # spu_func.sdc  written by flow/write_constraints.tcl from constraints/spu_func.sdc
-# and constraints/spu.sdc on the final layout of design commit 7916e60; times in ps, loads in fF
-# derates on library cells in name order, by eco/sort_derates.py
+# and constraints/spu.sdc on the final layout of design commit 4c28759; times in ps, loads in fF
+# derates on library cells in name order, by scripts/sort_derates.py
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
@@ -36,694 +36,694 @@ set_clock_uncertainty -fall_from [get_clocks {clk_axil}] -rise_to [get_clocks {c
 set_clock_uncertainty -fall_from [get_clocks {clk_axil}] -rise_to [get_clocks {clk_pix}]  -setup 47.90
 set_clock_uncertainty -fall_from [get_clocks {clk_axil}] -fall_to [get_clocks {clk_pix}]  -hold 28.00
 set_clock_uncertainty -fall_from [get_clocks {clk_axil}] -fall_to [get_clocks {clk_pix}]  -setup 47.90
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[0]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[10]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[10]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[11]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[11]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[1]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[2]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[3]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[3]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[4]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[4]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[5]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[5]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[6]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[6]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[7]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[7]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[8]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[8]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[9]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_araddr[9]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_arprot[0]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_arprot[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_arprot[1]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_arprot[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_arprot[2]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_arprot[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_arvalid}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_arvalid}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[0]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[10]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[10]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[11]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[11]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[1]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[2]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[3]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[3]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[4]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[4]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[5]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[5]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[6]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[6]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[7]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[7]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[8]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[8]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[9]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awaddr[9]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awprot[0]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awprot[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awprot[1]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awprot[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awprot[2]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awprot[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awvalid}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awvalid}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_bready}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_bready}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rready}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rready}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[0]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[10]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[10]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[11]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[11]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[12]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[12]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[13]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[13]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[14]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[14]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[15]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[15]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[16]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[16]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[17]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[17]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[18]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[18]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[19]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[19]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[1]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[20]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[20]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[21]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[21]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[22]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[22]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[23]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[23]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[24]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[24]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[25]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[25]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[26]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[26]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[27]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[27]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[28]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[28]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[29]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[29]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[2]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[30]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[30]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[31]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[31]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[3]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[3]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[4]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[4]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[5]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[5]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[6]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[6]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[7]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[7]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[8]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[8]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[9]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wdata[9]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wstrb[0]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wstrb[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wstrb[1]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wstrb[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wstrb[2]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wstrb[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wstrb[3]}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wstrb[3]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wvalid}]
-set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wvalid}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[100]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[100]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[101]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[101]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[102]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[102]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[103]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[103]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[104]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[104]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[105]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[105]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[106]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[106]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[107]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[107]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[108]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[108]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[109]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[109]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[110]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[110]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[111]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[111]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[112]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[112]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[113]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[113]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[114]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[114]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[115]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[115]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[116]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[116]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[117]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[117]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[118]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[118]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[119]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[119]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[120]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[120]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[121]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[121]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[122]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[122]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[123]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[123]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[124]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[124]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[125]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[125]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[126]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[126]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[127]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[127]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[32]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[32]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[33]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[33]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[34]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[34]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[35]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[35]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[36]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[36]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[37]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[37]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[38]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[38]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[39]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[39]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[40]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[40]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[41]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[41]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[42]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[42]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[43]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[43]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[44]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[44]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[45]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[45]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[46]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[46]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[47]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[47]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[48]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[48]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[49]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[49]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[50]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[50]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[51]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[51]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[52]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[52]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[53]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[53]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[54]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[54]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[55]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[55]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[56]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[56]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[57]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[57]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[58]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[58]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[59]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[59]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[60]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[60]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[61]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[61]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[62]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[62]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[63]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[63]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[64]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[64]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[65]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[65]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[66]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[66]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[67]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[67]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[68]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[68]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[69]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[69]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[70]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[70]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[71]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[71]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[72]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[72]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[73]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[73]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[74]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[74]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[75]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[75]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[76]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[76]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[77]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[77]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[78]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[78]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[79]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[79]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[80]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[80]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[81]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[81]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[82]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[82]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[83]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[83]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[84]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[84]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[85]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[85]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[86]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[86]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[87]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[87]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[88]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[88]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[89]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[89]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[90]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[90]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[91]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[91]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[92]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[92]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[93]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[93]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[94]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[94]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[95]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[95]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[96]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[96]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[97]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[97]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[98]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[98]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[99]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[99]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 420.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 420.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 420.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 420.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 420.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 420.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {test_mode}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {test_mode}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[0]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[1]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[2]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[3]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[3]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[4]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[4]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[5]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[5]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[6]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[6]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[7]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[7]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[8]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[8]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[9]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cb[9]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[0]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[1]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[2]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[3]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[3]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[4]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[4]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[5]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[5]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[6]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[6]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[7]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[7]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[8]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[8]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[9]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_cr[9]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_eol}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_eol}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_sof}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_sof}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_valid}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_valid}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[0]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[1]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[2]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[3]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[3]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[4]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[4]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[5]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[5]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[6]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[6]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[7]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[7]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[8]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[8]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[9]}]
-set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_in_y[9]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {irq}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {irq}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_arready}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_arready}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awready}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_awready}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_bresp[0]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_bresp[0]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_bresp[1]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_bresp[1]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_bvalid}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_bvalid}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[0]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[0]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[10]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[10]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[11]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[11]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[12]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[12]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[13]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[13]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[14]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[14]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[15]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[15]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[16]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[16]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[17]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[17]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[18]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[18]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[19]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[19]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[1]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[1]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[20]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[20]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[21]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[21]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[22]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[22]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[23]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[23]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[24]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[24]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[25]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[25]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[26]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[26]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[27]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[27]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[28]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[28]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[29]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[29]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[2]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[2]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[30]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[30]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[31]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[31]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[3]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[3]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[4]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[4]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[5]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[5]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[6]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[6]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[7]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[7]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[8]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[8]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[9]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rdata[9]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rresp[0]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rresp[0]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rresp[1]}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rresp[1]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rvalid}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_rvalid}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wready}]
-set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {s_axil_wready}]
-set_output_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 370.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 370.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 370.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_palette.entry[22]$_SDFF_PN0_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 370.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 370.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 370.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[0]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[0]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[1]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[1]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[2]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[2]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[3]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[3]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[4]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[4]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[5]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[5]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[6]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[6]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[7]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[7]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[8]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[8]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[9]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cb[9]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[0]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[0]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[1]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[1]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[2]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[2]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[3]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[3]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[4]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[4]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[5]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[5]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[6]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[6]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[7]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[7]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[8]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[8]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[9]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_cr[9]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_eol}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_eol}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_sof}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_sof}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_valid}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_valid}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[0]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[0]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[1]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[1]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[2]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[2]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[3]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[3]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[4]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[4]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[5]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[5]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[6]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[6]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[7]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[7]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[8]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[8]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[9]}]
-set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.window2[30]$_DFF_P_/CLK}] [get_ports {vid_out_y[9]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[0]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[10]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[10]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[11]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[11]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[1]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[2]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[3]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[3]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[4]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[4]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[5]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[5]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[6]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[6]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[7]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[7]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[8]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[8]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[9]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_araddr[9]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_arprot[0]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_arprot[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_arprot[1]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_arprot[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_arprot[2]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_arprot[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_arvalid}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_arvalid}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[0]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[10]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[10]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[11]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[11]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[1]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[2]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[3]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[3]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[4]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[4]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[5]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[5]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[6]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[6]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[7]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[7]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[8]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[8]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[9]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awaddr[9]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awprot[0]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awprot[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awprot[1]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awprot[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awprot[2]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awprot[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awvalid}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awvalid}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_bready}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_bready}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rready}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rready}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[0]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[10]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[10]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[11]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[11]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[12]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[12]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[13]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[13]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[14]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[14]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[15]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[15]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[16]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[16]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[17]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[17]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[18]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[18]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[19]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[19]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[1]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[20]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[20]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[21]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[21]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[22]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[22]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[23]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[23]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[24]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[24]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[25]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[25]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[26]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[26]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[27]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[27]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[28]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[28]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[29]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[29]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[2]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[30]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[30]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[31]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[31]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[3]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[3]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[4]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[4]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[5]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[5]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[6]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[6]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[7]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[7]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[8]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[8]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[9]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wdata[9]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wstrb[0]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wstrb[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wstrb[1]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wstrb[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wstrb[2]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wstrb[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wstrb[3]}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wstrb[3]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wvalid}]
+set_input_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wvalid}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[100]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[100]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[101]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[101]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[102]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[102]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[103]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[103]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[104]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[104]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[105]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[105]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[106]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[106]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[107]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[107]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[108]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[108]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[109]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[109]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[110]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[110]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[111]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[111]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[112]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[112]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[113]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[113]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[114]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[114]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[115]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[115]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[116]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[116]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[117]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[117]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[118]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[118]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[119]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[119]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[120]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[120]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[121]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[121]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[122]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[122]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[123]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[123]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[124]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[124]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[125]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[125]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[126]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[126]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[127]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[127]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[32]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[32]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[33]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[33]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[34]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[34]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[35]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[35]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[36]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[36]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[37]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[37]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[38]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[38]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[39]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[39]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[40]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[40]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[41]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[41]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[42]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[42]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[43]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[43]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[44]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[44]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[45]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[45]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[46]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[46]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[47]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[47]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[48]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[48]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[49]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[49]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[50]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[50]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[51]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[51]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[52]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[52]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[53]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[53]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[54]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[54]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[55]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[55]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[56]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[56]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[57]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[57]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[58]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[58]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[59]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[59]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[60]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[60]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[61]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[61]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[62]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[62]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[63]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[63]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[64]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[64]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[65]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[65]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[66]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[66]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[67]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[67]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[68]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[68]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[69]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[69]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[70]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[70]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[71]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[71]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[72]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[72]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[73]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[73]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[74]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[74]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[75]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[75]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[76]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[76]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[77]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[77]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[78]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[78]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[79]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[79]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[80]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[80]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[81]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[81]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[82]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[82]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[83]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[83]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[84]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[84]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[85]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[85]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[86]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[86]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[87]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[87]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[88]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[88]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[89]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[89]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[90]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[90]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[91]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[91]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[92]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[92]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[93]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[93]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[94]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[94]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[95]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[95]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[96]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[96]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[97]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[97]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[98]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[98]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[99]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[99]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 420.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 420.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 420.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 420.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 420.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 420.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {test_mode}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {test_mode}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[0]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[1]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[2]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[3]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[3]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[4]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[4]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[5]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[5]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[6]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[6]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[7]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[7]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[8]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[8]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[9]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cb[9]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[0]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[1]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[2]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[3]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[3]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[4]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[4]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[5]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[5]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[6]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[6]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[7]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[7]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[8]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[8]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[9]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_cr[9]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_eol}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_eol}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_sof}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_sof}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_valid}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_valid}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[0]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[1]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[2]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[3]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[3]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[4]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[4]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[5]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[5]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[6]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[6]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[7]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[7]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[8]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[8]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[9]}]
+set_input_delay 420.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_in_y[9]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {irq}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {irq}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_arready}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_arready}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awready}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_awready}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_bresp[0]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_bresp[0]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_bresp[1]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_bresp[1]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_bvalid}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_bvalid}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[0]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[0]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[10]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[10]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[11]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[11]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[12]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[12]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[13]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[13]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[14]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[14]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[15]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[15]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[16]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[16]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[17]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[17]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[18]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[18]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[19]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[19]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[1]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[1]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[20]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[20]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[21]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[21]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[22]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[22]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[23]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[23]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[24]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[24]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[25]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[25]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[26]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[26]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[27]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[27]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[28]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[28]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[29]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[29]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[2]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[2]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[30]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[30]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[31]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[31]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[3]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[3]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[4]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[4]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[5]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[5]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[6]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[6]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[7]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[7]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[8]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[8]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[9]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rdata[9]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rresp[0]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rresp[0]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rresp[1]}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rresp[1]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rvalid}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_rvalid}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wready}]
+set_output_delay 930.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {s_axil_wready}]
+set_output_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 625.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 370.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 370.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 370.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.w_data_q[14]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 370.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 370.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 370.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[0]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[0]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[1]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[1]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[2]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[2]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[3]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[3]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[4]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[4]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[5]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[5]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[6]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[6]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[7]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[7]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[8]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[8]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[9]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cb[9]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[0]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[0]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[1]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[1]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[2]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[2]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[3]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[3]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[4]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[4]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[5]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[5]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[6]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[6]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[7]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[7]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[8]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[8]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[9]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_cr[9]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_eol}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_eol}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_sof}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_sof}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_valid}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_valid}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[0]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[0]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[1]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[1]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[2]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[2]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[3]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[3]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[4]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[4]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[5]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[5]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[6]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[6]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[7]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[7]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[8]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[8]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[9]}]
+set_output_delay 370.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_blend.y_1[9]$_DFF_P_/CLK}] [get_ports {vid_out_y[9]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_stream_fifo.g_entry[0].entry_word[0]$_DFF_P_}]\
            [get_cells {u_stream_fifo.g_entry[0].entry_word[100]$_DFF_P_}]\
@@ -1890,9 +1890,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_axis_rx.beat_last$_DFF_P_}]\
            [get_cells {u_axis_rx.discard$_SDFFE_PN0P_}]\
            [get_cells {u_axis_rx.in_object$_SDFF_PN0_}]\
+           [get_cells {u_axis_rx.pix_in_reset$_DFF_P_}]\
            [get_cells {u_axis_rx.port_accepted$_SDFF_PN0_}]\
            [get_cells {u_axis_rx.port_valid$_SDFF_PN0_}]\
-           [get_cells {u_axis_rx.ready$_SDFF_PN0_}]\
+           [get_cells {u_axis_rx.ready$_SDFF_PP0_}]\
            [get_cells {u_fab_reset.stage1$_DFF_PN0_}]\
            [get_cells {u_fab_reset.stage2$_DFF_PN0_}]\
            [get_cells {u_pix_reset_fab.stage1$_DFF_PN0_}]\
@@ -2949,8 +2950,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_stream_fifo.u_write_gray_sync.stage1[2]$_SDFF_PN0_}]\
            [get_cells {u_stream_fifo.u_write_gray_sync.stage1[3]$_SDFF_PN0_}]] 930.00
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {_91809_}]\
-           [get_cells {_91810_}]\
+    -from [list [get_cells {_92579_}]\
+           [get_cells {_92580_}]\
            [get_cells {u_blend.cb_1[0]$_DFF_P_}]\
            [get_cells {u_blend.cb_1[1]$_DFF_P_}]\
            [get_cells {u_blend.cb_1[2]$_DFF_P_}]\
@@ -3207,6 +3208,18 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_blend.sof_4$_SDFF_PN0_}]\
            [get_cells {u_blend.sof_5$_SDFF_PN0_}]\
            [get_cells {u_blend.underflow$_SDFF_PN0_}]\
+           [get_cells {u_blend.underflow_line[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[9]$_SDFFE_PN0P_}]\
            [get_cells {u_blend.valid_1$_SDFF_PN0_}]\
            [get_cells {u_blend.valid_2$_SDFF_PN0_}]\
            [get_cells {u_blend.valid_3$_SDFF_PN0_}]\
@@ -6103,6 +6116,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_obj_buf.fill_address[6]$_SDFFE_PP0P_}]\
            [get_cells {u_obj_buf.fill_address[7]$_SDFFE_PP0P_}]\
            [get_cells {u_obj_buf.fill_select$_SDFFE_PP0P_}]\
+           [get_cells {u_obj_buf.flush_sampled$_SDFF_PN0_}]\
            [get_cells {u_obj_buf.object_abort$_SDFF_PN0_}]\
            [get_cells {u_obj_buf.pending_last$_DFFE_PP_}]\
            [get_cells {u_obj_buf.pending_select$_DFFE_PP_}]\
@@ -6380,9 +6394,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_obj_buf.word_valid$_SDFF_PP0_}]\
            [get_cells {u_palette.palette_ack$_SDFF_PN0_}]\
            [get_cells {u_palette.palette_written$_SDFF_PN0_}]\
+           [get_cells {u_palette.pix_running$_DFF_P_}]\
            [get_cells {u_palette.u_palette0.u_ram}]\
            [get_cells {u_palette.u_palette1.u_ram}]\
-           [get_cells {u_parser.clear_seen$_SDFF_PN0_}]\
+           [get_cells {u_parser.buffer_waiting$_SDFFE_PP0N_}]\
            [get_cells {u_parser.code_count[0]$_DFF_P_}]\
            [get_cells {u_parser.code_count[10]$_DFF_P_}]\
            [get_cells {u_parser.code_count[11]$_DFF_P_}]\
@@ -6426,39 +6441,31 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_parser.code_line_end$_SDFF_PP0_}]\
            [get_cells {u_parser.code_valid[0]$_SDFF_PP0_}]\
            [get_cells {u_parser.code_valid[1]$_SDFF_PP0_}]\
-           [get_cells {u_parser.decode_event$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_max[0]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[10]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[11]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[12]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[13]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[14]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[15]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[1]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[2]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[3]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[4]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[5]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[6]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[7]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[8]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[9]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_time[0]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[10]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[11]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[12]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[13]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[14]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[15]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[1]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[2]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[3]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[4]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[5]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[6]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[7]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[8]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[9]$_SDFF_PN0_}]\
+           [get_cells {u_parser.decode_time[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[12]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[13]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[14]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[15]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_toggle$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.discard_count[0]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[1]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[2]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[3]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[4]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[5]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[6]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[7]$_SDFF_PN0_}]\
            [get_cells {u_parser.drop_error_seen$_SDFFE_PP0P_}]\
            [get_cells {u_parser.fill_mode$_SDFF_PN0_}]\
            [get_cells {u_parser.final_line$_SDFFE_PN0P_}]\
@@ -6467,23 +6474,40 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_parser.last1$_SDFFE_PP0P_}]\
            [get_cells {u_parser.last2$_SDFFE_PP0P_}]\
            [get_cells {u_parser.last_taken$_SDFFE_PP0P_}]\
-           [get_cells {u_parser.line_cycles[0]$_SDFF_PP1_}]\
-           [get_cells {u_parser.line_cycles[10]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[11]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[12]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[13]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[14]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[15]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[1]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[2]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[3]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[4]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[5]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[6]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[7]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[8]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[9]$_SDFF_PP0_}]\
+           [get_cells {u_parser.line_cycles[0]$_SDFFE_PP1N_}]\
+           [get_cells {u_parser.line_cycles[10]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[11]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[12]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[13]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[14]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[15]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[1]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[2]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[3]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[4]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[5]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[6]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[7]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[8]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[9]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_event$_SDFF_PN0_}]\
            [get_cells {u_parser.line_overflowed$_SDFFE_PP0P_}]\
+           [get_cells {u_parser.line_time[0]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[10]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[11]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[12]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[13]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[14]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[15]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[1]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[2]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[3]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[4]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[5]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[6]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[7]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[8]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[9]$_SDFF_PN0_}]\
            [get_cells {u_parser.lines_remaining[0]$_SDFFE_PN0P_}]\
            [get_cells {u_parser.lines_remaining[10]$_SDFFE_PN0P_}]\
            [get_cells {u_parser.lines_remaining[11]$_SDFFE_PN0P_}]\
@@ -6525,6 +6549,24 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_parser.remaining[7]$_DFFE_PP_}]\
            [get_cells {u_parser.remaining[8]$_DFFE_PP_}]\
            [get_cells {u_parser.remaining[9]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_hold$_SDFF_PN0_}]\
+           [get_cells {u_parser.report_pending$_SDFF_PN0_}]\
+           [get_cells {u_parser.report_pending_time[0]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[10]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[11]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[12]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[13]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[14]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[15]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[1]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[2]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[3]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[4]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[5]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[6]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[7]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[8]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[9]$_DFFE_PP_}]\
            [get_cells {u_parser.stage_count0[0]$_SDFF_PP1_}]\
            [get_cells {u_parser.stage_count0[10]$_SDFF_PP0_}]\
            [get_cells {u_parser.stage_count0[11]$_SDFF_PP0_}]\
@@ -6573,7 +6615,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_parser.stage_take0$_SDFF_PP0_}]\
            [get_cells {u_parser.stage_take1$_SDFF_PP0_}]\
            [get_cells {u_parser.stage_valid$_SDFF_PP0_}]\
-           [get_cells {u_parser.state[0]$_DFF_P_}]\
            [get_cells {u_parser.state[1]$_DFF_P_}]\
            [get_cells {u_parser.state[2]$_DFF_P_}]\
            [get_cells {u_parser.state[3]$_DFF_P_}]\
@@ -7259,6 +7300,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_position.active_src_width[7]$_SDFF_PN0_}]\
            [get_cells {u_position.active_src_width[8]$_SDFF_PN0_}]\
            [get_cells {u_position.active_src_width[9]$_SDFF_PN0_}]\
+           [get_cells {u_position.active_take$_SDFF_PN0_}]\
            [get_cells {u_position.active_vphase[0]$_SDFF_PN0_}]\
            [get_cells {u_position.active_vphase[10]$_SDFF_PN0_}]\
            [get_cells {u_position.active_vphase[11]$_SDFF_PN0_}]\
@@ -7396,8 +7438,23 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_position.window_line[7]$_SDFF_PP0_}]\
            [get_cells {u_position.window_line[8]$_SDFF_PP0_}]\
            [get_cells {u_position.window_line[9]$_SDFF_PP0_}]\
+           [get_cells {u_position.window_output_line[0]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[10]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[11]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[1]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[2]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[3]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[4]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[5]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[6]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[7]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[8]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[9]$_SDFF_PN0_}]\
            [get_cells {u_position.window_parity$_SDFF_PN0_}]\
            [get_cells {u_position.window_pixel$_SDFF_PN0_}]\
+           [get_cells {u_regs.commit_sequence_pix$_DFF_P_}]\
+           [get_cells {u_regs.commit_taken$_DFFE_PP_}]\
+           [get_cells {u_regs.commit_toggle_pix$_SDFF_PN0_}]\
            [get_cells {u_scale_ctrl.credits[0]$_SDFF_PP0_}]\
            [get_cells {u_scale_ctrl.credits[1]$_SDFF_PP0_}]\
            [get_cells {u_scale_ctrl.credits[2]$_SDFF_PP0_}]\
@@ -9849,9 +9906,10 @@ set_false_path -hold\
            [get_cells {u_axis_rx.beat_last$_DFF_P_}]\
            [get_cells {u_axis_rx.discard$_SDFFE_PN0P_}]\
            [get_cells {u_axis_rx.in_object$_SDFF_PN0_}]\
+           [get_cells {u_axis_rx.pix_in_reset$_DFF_P_}]\
            [get_cells {u_axis_rx.port_accepted$_SDFF_PN0_}]\
            [get_cells {u_axis_rx.port_valid$_SDFF_PN0_}]\
-           [get_cells {u_axis_rx.ready$_SDFF_PN0_}]\
+           [get_cells {u_axis_rx.ready$_SDFF_PP0_}]\
            [get_cells {u_fab_reset.stage1$_DFF_PN0_}]\
            [get_cells {u_fab_reset.stage2$_DFF_PN0_}]\
            [get_cells {u_pix_reset_fab.stage1$_DFF_PN0_}]\
@@ -10908,8 +10966,8 @@ set_false_path -hold\
            [get_cells {u_stream_fifo.u_write_gray_sync.stage1[2]$_SDFF_PN0_}]\
            [get_cells {u_stream_fifo.u_write_gray_sync.stage1[3]$_SDFF_PN0_}]]
 set_false_path -hold\
-    -from [list [get_cells {_91809_}]\
-           [get_cells {_91810_}]\
+    -from [list [get_cells {_92579_}]\
+           [get_cells {_92580_}]\
            [get_cells {u_blend.cb_1[0]$_DFF_P_}]\
            [get_cells {u_blend.cb_1[1]$_DFF_P_}]\
            [get_cells {u_blend.cb_1[2]$_DFF_P_}]\
@@ -11166,6 +11224,18 @@ set_false_path -hold\
            [get_cells {u_blend.sof_4$_SDFF_PN0_}]\
            [get_cells {u_blend.sof_5$_SDFF_PN0_}]\
            [get_cells {u_blend.underflow$_SDFF_PN0_}]\
+           [get_cells {u_blend.underflow_line[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[9]$_SDFFE_PN0P_}]\
            [get_cells {u_blend.valid_1$_SDFF_PN0_}]\
            [get_cells {u_blend.valid_2$_SDFF_PN0_}]\
            [get_cells {u_blend.valid_3$_SDFF_PN0_}]\
@@ -14062,6 +14132,7 @@ set_false_path -hold\
            [get_cells {u_obj_buf.fill_address[6]$_SDFFE_PP0P_}]\
            [get_cells {u_obj_buf.fill_address[7]$_SDFFE_PP0P_}]\
            [get_cells {u_obj_buf.fill_select$_SDFFE_PP0P_}]\
+           [get_cells {u_obj_buf.flush_sampled$_SDFF_PN0_}]\
            [get_cells {u_obj_buf.object_abort$_SDFF_PN0_}]\
            [get_cells {u_obj_buf.pending_last$_DFFE_PP_}]\
            [get_cells {u_obj_buf.pending_select$_DFFE_PP_}]\
@@ -14339,9 +14410,10 @@ set_false_path -hold\
            [get_cells {u_obj_buf.word_valid$_SDFF_PP0_}]\
            [get_cells {u_palette.palette_ack$_SDFF_PN0_}]\
            [get_cells {u_palette.palette_written$_SDFF_PN0_}]\
+           [get_cells {u_palette.pix_running$_DFF_P_}]\
            [get_cells {u_palette.u_palette0.u_ram}]\
            [get_cells {u_palette.u_palette1.u_ram}]\
-           [get_cells {u_parser.clear_seen$_SDFF_PN0_}]\
+           [get_cells {u_parser.buffer_waiting$_SDFFE_PP0N_}]\
            [get_cells {u_parser.code_count[0]$_DFF_P_}]\
            [get_cells {u_parser.code_count[10]$_DFF_P_}]\
            [get_cells {u_parser.code_count[11]$_DFF_P_}]\
@@ -14385,39 +14457,31 @@ set_false_path -hold\
            [get_cells {u_parser.code_line_end$_SDFF_PP0_}]\
            [get_cells {u_parser.code_valid[0]$_SDFF_PP0_}]\
            [get_cells {u_parser.code_valid[1]$_SDFF_PP0_}]\
-           [get_cells {u_parser.decode_event$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_max[0]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[10]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[11]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[12]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[13]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[14]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[15]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[1]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[2]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[3]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[4]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[5]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[6]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[7]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[8]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[9]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_time[0]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[10]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[11]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[12]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[13]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[14]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[15]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[1]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[2]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[3]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[4]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[5]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[6]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[7]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[8]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[9]$_SDFF_PN0_}]\
+           [get_cells {u_parser.decode_time[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[12]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[13]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[14]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[15]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_toggle$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.discard_count[0]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[1]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[2]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[3]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[4]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[5]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[6]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[7]$_SDFF_PN0_}]\
            [get_cells {u_parser.drop_error_seen$_SDFFE_PP0P_}]\
            [get_cells {u_parser.fill_mode$_SDFF_PN0_}]\
            [get_cells {u_parser.final_line$_SDFFE_PN0P_}]\
@@ -14426,23 +14490,40 @@ set_false_path -hold\
            [get_cells {u_parser.last1$_SDFFE_PP0P_}]\
            [get_cells {u_parser.last2$_SDFFE_PP0P_}]\
            [get_cells {u_parser.last_taken$_SDFFE_PP0P_}]\
-           [get_cells {u_parser.line_cycles[0]$_SDFF_PP1_}]\
-           [get_cells {u_parser.line_cycles[10]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[11]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[12]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[13]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[14]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[15]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[1]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[2]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[3]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[4]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[5]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[6]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[7]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[8]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[9]$_SDFF_PP0_}]\
+           [get_cells {u_parser.line_cycles[0]$_SDFFE_PP1N_}]\
+           [get_cells {u_parser.line_cycles[10]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[11]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[12]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[13]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[14]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[15]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[1]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[2]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[3]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[4]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[5]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[6]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[7]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[8]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[9]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_event$_SDFF_PN0_}]\
            [get_cells {u_parser.line_overflowed$_SDFFE_PP0P_}]\
+           [get_cells {u_parser.line_time[0]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[10]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[11]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[12]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[13]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[14]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[15]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[1]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[2]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[3]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[4]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[5]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[6]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[7]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[8]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[9]$_SDFF_PN0_}]\
            [get_cells {u_parser.lines_remaining[0]$_SDFFE_PN0P_}]\
            [get_cells {u_parser.lines_remaining[10]$_SDFFE_PN0P_}]\
            [get_cells {u_parser.lines_remaining[11]$_SDFFE_PN0P_}]\
@@ -14484,6 +14565,24 @@ set_false_path -hold\
            [get_cells {u_parser.remaining[7]$_DFFE_PP_}]\
            [get_cells {u_parser.remaining[8]$_DFFE_PP_}]\
            [get_cells {u_parser.remaining[9]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_hold$_SDFF_PN0_}]\
+           [get_cells {u_parser.report_pending$_SDFF_PN0_}]\
+           [get_cells {u_parser.report_pending_time[0]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[10]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[11]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[12]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[13]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[14]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[15]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[1]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[2]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[3]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[4]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[5]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[6]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[7]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[8]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[9]$_DFFE_PP_}]\
            [get_cells {u_parser.stage_count0[0]$_SDFF_PP1_}]\
            [get_cells {u_parser.stage_count0[10]$_SDFF_PP0_}]\
            [get_cells {u_parser.stage_count0[11]$_SDFF_PP0_}]\
@@ -14532,7 +14631,6 @@ set_false_path -hold\
            [get_cells {u_parser.stage_take0$_SDFF_PP0_}]\
            [get_cells {u_parser.stage_take1$_SDFF_PP0_}]\
            [get_cells {u_parser.stage_valid$_SDFF_PP0_}]\
-           [get_cells {u_parser.state[0]$_DFF_P_}]\
            [get_cells {u_parser.state[1]$_DFF_P_}]\
            [get_cells {u_parser.state[2]$_DFF_P_}]\
            [get_cells {u_parser.state[3]$_DFF_P_}]\
@@ -15218,6 +15316,7 @@ set_false_path -hold\
            [get_cells {u_position.active_src_width[7]$_SDFF_PN0_}]\
            [get_cells {u_position.active_src_width[8]$_SDFF_PN0_}]\
            [get_cells {u_position.active_src_width[9]$_SDFF_PN0_}]\
+           [get_cells {u_position.active_take$_SDFF_PN0_}]\
            [get_cells {u_position.active_vphase[0]$_SDFF_PN0_}]\
            [get_cells {u_position.active_vphase[10]$_SDFF_PN0_}]\
            [get_cells {u_position.active_vphase[11]$_SDFF_PN0_}]\
@@ -15355,8 +15454,23 @@ set_false_path -hold\
            [get_cells {u_position.window_line[7]$_SDFF_PP0_}]\
            [get_cells {u_position.window_line[8]$_SDFF_PP0_}]\
            [get_cells {u_position.window_line[9]$_SDFF_PP0_}]\
+           [get_cells {u_position.window_output_line[0]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[10]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[11]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[1]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[2]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[3]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[4]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[5]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[6]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[7]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[8]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[9]$_SDFF_PN0_}]\
            [get_cells {u_position.window_parity$_SDFF_PN0_}]\
            [get_cells {u_position.window_pixel$_SDFF_PN0_}]\
+           [get_cells {u_regs.commit_sequence_pix$_DFF_P_}]\
+           [get_cells {u_regs.commit_taken$_DFFE_PP_}]\
+           [get_cells {u_regs.commit_toggle_pix$_SDFF_PN0_}]\
            [get_cells {u_scale_ctrl.credits[0]$_SDFF_PP0_}]\
            [get_cells {u_scale_ctrl.credits[1]$_SDFF_PP0_}]\
            [get_cells {u_scale_ctrl.credits[2]$_SDFF_PP0_}]\

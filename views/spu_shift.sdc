@@ -1,6 +1,6 @@
-# spu_shift.sdc  written by flow/write_constraints.tcl from constraints/spu_shift.sdc
-# and constraints/spu.sdc on the final layout of design commit 7916e60; times in ps, loads in fF
-# derates on library cells in name order, by eco/sort_derates.py
+# spu_shift.sdc  written by flow/write_constraints_shift.tcl from constraints/spu_shift.sdc
+# and constraints/spu.sdc on the final layout of design commit 4c28759; times in ps, loads in fF
+# derates on library cells in name order, by scripts/sort_derates.py
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
@@ -20,154 +20,154 @@ create_clock -name clk_fab -period 10000.00 [get_ports {clk_fab}]
 set_clock_uncertainty -setup 300.00 clk_fab
 set_clock_uncertainty -hold 8.00 clk_fab
 set_propagated_clock [get_clocks {clk_fab}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {rst_axil_n}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {rst_axil_n}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {rst_axil_n}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {rst_axil_n}]
 set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {rst_fab_n}]
 set_input_delay 3000.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {rst_fab_n}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {rst_pix_n}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {rst_pix_n}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[0]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[10]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[10]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[11]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[11]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[1]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[2]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[3]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[3]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[4]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[4]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[5]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[5]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[6]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[6]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[7]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[7]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[8]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[8]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[9]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_araddr[9]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_arprot[0]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_arprot[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_arprot[1]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_arprot[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_arprot[2]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_arprot[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_arvalid}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_arvalid}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[0]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[10]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[10]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[11]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[11]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[1]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[2]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[3]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[3]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[4]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[4]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[5]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[5]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[6]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[6]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[7]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[7]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[8]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[8]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[9]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awaddr[9]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awprot[0]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awprot[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awprot[1]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awprot[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awprot[2]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awprot[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awvalid}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awvalid}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_bready}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_bready}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rready}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rready}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[0]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[10]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[10]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[11]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[11]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[12]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[12]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[13]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[13]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[14]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[14]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[15]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[15]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[16]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[16]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[17]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[17]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[18]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[18]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[19]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[19]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[1]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[20]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[20]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[21]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[21]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[22]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[22]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[23]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[23]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[24]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[24]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[25]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[25]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[26]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[26]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[27]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[27]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[28]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[28]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[29]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[29]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[2]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[30]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[30]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[31]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[31]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[3]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[3]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[4]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[4]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[5]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[5]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[6]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[6]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[7]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[7]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[8]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[8]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[9]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wdata[9]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wstrb[0]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wstrb[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wstrb[1]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wstrb[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wstrb[2]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wstrb[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wstrb[3]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wstrb[3]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wvalid}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wvalid}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {rst_pix_n}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {rst_pix_n}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[0]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[10]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[10]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[11]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[11]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[1]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[2]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[3]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[3]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[4]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[4]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[5]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[5]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[6]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[6]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[7]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[7]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[8]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[8]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[9]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_araddr[9]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_arprot[0]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_arprot[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_arprot[1]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_arprot[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_arprot[2]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_arprot[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_arvalid}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_arvalid}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[0]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[10]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[10]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[11]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[11]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[1]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[2]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[3]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[3]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[4]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[4]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[5]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[5]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[6]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[6]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[7]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[7]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[8]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[8]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[9]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awaddr[9]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awprot[0]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awprot[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awprot[1]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awprot[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awprot[2]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awprot[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awvalid}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awvalid}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_bready}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_bready}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rready}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rready}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[0]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[10]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[10]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[11]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[11]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[12]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[12]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[13]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[13]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[14]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[14]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[15]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[15]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[16]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[16]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[17]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[17]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[18]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[18]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[19]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[19]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[1]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[20]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[20]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[21]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[21]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[22]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[22]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[23]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[23]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[24]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[24]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[25]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[25]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[26]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[26]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[27]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[27]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[28]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[28]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[29]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[29]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[2]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[30]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[30]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[31]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[31]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[3]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[3]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[4]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[4]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[5]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[5]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[6]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[6]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[7]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[7]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[8]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[8]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[9]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wdata[9]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wstrb[0]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wstrb[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wstrb[1]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wstrb[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wstrb[2]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wstrb[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wstrb[3]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wstrb[3]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wvalid}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wvalid}]
 set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {s_axis_tdata[0]}]
 set_input_delay 3000.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {s_axis_tdata[0]}]
 set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {s_axis_tdata[100]}]
@@ -428,292 +428,294 @@ set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pi
 set_input_delay 3000.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {s_axis_tlast}]
 set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {s_axis_tvalid}]
 set_input_delay 3000.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_en}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_en}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[12]}]
 set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {scan_in[13]}]
 set_input_delay 3000.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {scan_in[13]}]
 set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {scan_in[14]}]
 set_input_delay 3000.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {scan_in[14]}]
 set_input_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {scan_in[15]}]
 set_input_delay 3000.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {test_mode}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {test_mode}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[0]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[1]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[2]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[3]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[3]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[4]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[4]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[5]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[5]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[6]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[6]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[7]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[7]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[8]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[8]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[9]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[9]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[0]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[1]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[2]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[3]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[3]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[4]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[4]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[5]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[5]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[6]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[6]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[7]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[7]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[8]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[8]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[9]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[9]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_eol}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_eol}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_sof}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_sof}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_valid}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_valid}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[0]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[0]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[1]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[1]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[2]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[2]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[3]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[3]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[4]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[4]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[5]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[5]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[6]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[6]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[7]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[7]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[8]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[8]}]
-set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[9]}]
-set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[9]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {irq}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {irq}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_arready}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_arready}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awready}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_awready}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_bresp[0]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_bresp[0]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_bresp[1]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_bresp[1]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_bvalid}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_bvalid}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[0]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[0]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[10]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[10]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[11]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[11]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[12]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[12]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[13]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[13]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[14]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[14]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[15]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[15]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[16]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[16]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[17]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[17]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[18]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[18]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[19]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[19]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[1]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[1]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[20]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[20]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[21]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[21]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[22]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[22]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[23]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[23]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[24]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[24]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[25]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[25]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[26]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[26]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[27]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[27]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[28]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[28]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[29]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[29]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[2]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[2]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[30]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[30]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[31]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[31]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[3]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[3]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[4]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[4]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[5]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[5]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[6]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[6]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[7]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[7]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[8]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[8]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[9]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rdata[9]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rresp[0]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rresp[0]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rresp[1]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rresp[1]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rvalid}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_rvalid}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wready}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {s_axil_wready}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {test_mode}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {test_mode}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[0]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[1]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[2]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[3]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[3]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[4]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[4]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[5]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[5]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[6]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[6]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[7]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[7]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[8]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[8]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[9]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cb[9]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[0]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[1]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[2]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[3]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[3]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[4]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[4]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[5]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[5]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[6]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[6]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[7]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[7]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[8]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[8]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[9]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_cr[9]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_eol}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_eol}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_sof}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_sof}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_valid}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_valid}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[0]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[0]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[1]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[1]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[2]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[2]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[3]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[3]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[4]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[4]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[5]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[5]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[6]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[6]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[7]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[7]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[8]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[8]}]
+set_input_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[9]}]
+set_input_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_in_y[9]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {irq}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {irq}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_arready}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_arready}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awready}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_awready}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_bresp[0]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_bresp[0]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_bresp[1]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_bresp[1]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_bvalid}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_bvalid}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[0]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[0]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[10]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[10]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[11]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[11]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[12]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[12]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[13]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[13]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[14]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[14]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[15]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[15]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[16]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[16]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[17]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[17]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[18]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[18]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[19]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[19]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[1]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[1]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[20]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[20]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[21]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[21]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[22]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[22]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[23]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[23]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[24]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[24]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[25]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[25]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[26]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[26]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[27]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[27]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[28]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[28]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[29]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[29]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[2]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[2]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[30]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[30]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[31]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[31]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[3]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[3]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[4]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[4]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[5]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[5]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[6]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[6]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[7]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[7]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[8]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[8]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[9]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rdata[9]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rresp[0]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rresp[0]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rresp[1]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rresp[1]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rvalid}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_rvalid}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wready}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {s_axil_wready}]
 set_output_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {s_axis_tready}]
 set_output_delay 3000.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_fab_reset_axil.stage1$_DFF_PN0_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.00 -clock [get_clocks {clk_axil}] -min -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_axil}] -max -add_delay -reference_pin [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[12]}]
 set_output_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {scan_out[13]}]
 set_output_delay 3000.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {scan_out[13]}]
 set_output_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {scan_out[14]}]
 set_output_delay 3000.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {scan_out[14]}]
 set_output_delay 0.00 -clock [get_clocks {clk_fab}] -min -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {scan_out[15]}]
 set_output_delay 3000.00 -clock [get_clocks {clk_fab}] -max -add_delay -reference_pin [get_pins {u_fab_reset.stage1$_DFF_PN0_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[0]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[0]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[1]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[1]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[2]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[2]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[3]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[3]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[4]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[4]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[5]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[5]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[6]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[6]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[7]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[7]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[8]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[8]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[9]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[9]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[0]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[0]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[1]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[1]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[2]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[2]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[3]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[3]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[4]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[4]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[5]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[5]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[6]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[6]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[7]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[7]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[8]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[8]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[9]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[9]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_eol}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_eol}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_sof}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_sof}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_valid}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_valid}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[0]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[0]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[1]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[1]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[2]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[2]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[3]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[3]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[4]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[4]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[5]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[5]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[6]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[6]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[7]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[7]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[8]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[8]}]
-set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[9]}]
-set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[9]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[0]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[0]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[1]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[1]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[2]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[2]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[3]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[3]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[4]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[4]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[5]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[5]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[6]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[6]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[7]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[7]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[8]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[8]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[9]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cb[9]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[0]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[0]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[1]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[1]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[2]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[2]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[3]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[3]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[4]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[4]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[5]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[5]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[6]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[6]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[7]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[7]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[8]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[8]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[9]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_cr[9]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_eol}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_eol}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_sof}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_sof}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_valid}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_valid}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[0]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[0]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[1]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[1]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[2]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[2]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[3]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[3]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[4]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[4]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[5]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[5]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[6]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[6]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[7]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[7]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[8]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[8]}]
+set_output_delay 0.00 -clock [get_clocks {clk_pix}] -min -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[9]}]
+set_output_delay 3000.00 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/CLK}] [get_ports {vid_out_y[9]}]
+# The FIFO words are read in clk_pix only once the synchronized write pointer
+# shows them written. One pixel period bounds their skew.
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_stream_fifo.g_entry[0].entry_word[0]$_DFF_P_}]\
            [get_cells {u_stream_fifo.g_entry[0].entry_word[100]$_DFF_P_}]\
@@ -1748,6 +1750,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_stream_fifo.g_entry[7].entry_word[99]$_DFF_P_}]\
            [get_cells {u_stream_fifo.g_entry[7].entry_word[9]$_DFF_P_}]]\
     -to [get_clocks {clk_pix}] 930.00
+# The write pointer's Gray code reaches clk_pix asynchronously. One pixel
+# period bounds the skew between its bits.
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_axis_rx.beat_data[0]$_DFF_P_}]\
            [get_cells {u_axis_rx.beat_data[100]$_DFF_P_}]\
@@ -1880,9 +1884,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_axis_rx.beat_last$_DFF_P_}]\
            [get_cells {u_axis_rx.discard$_SDFFE_PN0P_}]\
            [get_cells {u_axis_rx.in_object$_SDFF_PN0_}]\
+           [get_cells {u_axis_rx.pix_in_reset$_DFF_P_}]\
            [get_cells {u_axis_rx.port_accepted$_SDFF_PN0_}]\
            [get_cells {u_axis_rx.port_valid$_SDFF_PN0_}]\
-           [get_cells {u_axis_rx.ready$_SDFF_PN0_}]\
+           [get_cells {u_axis_rx.ready$_SDFF_PP0_}]\
            [get_cells {u_fab_reset.stage1$_DFF_PN0_}]\
            [get_cells {u_fab_reset.stage2$_DFF_PN0_}]\
            [get_cells {u_pix_reset_fab.stage1$_DFF_PN0_}]\
@@ -2938,9 +2943,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_stream_fifo.u_write_gray_sync.stage1[1]$_SDFF_PN0_}]\
            [get_cells {u_stream_fifo.u_write_gray_sync.stage1[2]$_SDFF_PN0_}]\
            [get_cells {u_stream_fifo.u_write_gray_sync.stage1[3]$_SDFF_PN0_}]] 930.00
+# The read pointer's Gray code reaches clk_fab asynchronously. One pixel
+# period bounds the skew between its bits.
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {_91809_}]\
-           [get_cells {_91810_}]\
+    -from [list [get_cells {_92579_}]\
+           [get_cells {_92580_}]\
            [get_cells {u_blend.cb_1[0]$_DFF_P_}]\
            [get_cells {u_blend.cb_1[1]$_DFF_P_}]\
            [get_cells {u_blend.cb_1[2]$_DFF_P_}]\
@@ -3197,6 +3204,18 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_blend.sof_4$_SDFF_PN0_}]\
            [get_cells {u_blend.sof_5$_SDFF_PN0_}]\
            [get_cells {u_blend.underflow$_SDFF_PN0_}]\
+           [get_cells {u_blend.underflow_line[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[9]$_SDFFE_PN0P_}]\
            [get_cells {u_blend.valid_1$_SDFF_PN0_}]\
            [get_cells {u_blend.valid_2$_SDFF_PN0_}]\
            [get_cells {u_blend.valid_3$_SDFF_PN0_}]\
@@ -6093,6 +6112,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_obj_buf.fill_address[6]$_SDFFE_PP0P_}]\
            [get_cells {u_obj_buf.fill_address[7]$_SDFFE_PP0P_}]\
            [get_cells {u_obj_buf.fill_select$_SDFFE_PP0P_}]\
+           [get_cells {u_obj_buf.flush_sampled$_SDFF_PN0_}]\
            [get_cells {u_obj_buf.object_abort$_SDFF_PN0_}]\
            [get_cells {u_obj_buf.pending_last$_DFFE_PP_}]\
            [get_cells {u_obj_buf.pending_select$_DFFE_PP_}]\
@@ -6370,9 +6390,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_obj_buf.word_valid$_SDFF_PP0_}]\
            [get_cells {u_palette.palette_ack$_SDFF_PN0_}]\
            [get_cells {u_palette.palette_written$_SDFF_PN0_}]\
+           [get_cells {u_palette.pix_running$_DFF_P_}]\
            [get_cells {u_palette.u_palette0.u_ram}]\
            [get_cells {u_palette.u_palette1.u_ram}]\
-           [get_cells {u_parser.clear_seen$_SDFF_PN0_}]\
+           [get_cells {u_parser.buffer_waiting$_SDFFE_PP0N_}]\
            [get_cells {u_parser.code_count[0]$_DFF_P_}]\
            [get_cells {u_parser.code_count[10]$_DFF_P_}]\
            [get_cells {u_parser.code_count[11]$_DFF_P_}]\
@@ -6416,39 +6437,31 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_parser.code_line_end$_SDFF_PP0_}]\
            [get_cells {u_parser.code_valid[0]$_SDFF_PP0_}]\
            [get_cells {u_parser.code_valid[1]$_SDFF_PP0_}]\
-           [get_cells {u_parser.decode_event$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_max[0]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[10]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[11]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[12]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[13]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[14]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[15]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[1]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[2]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[3]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[4]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[5]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[6]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[7]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[8]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[9]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_time[0]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[10]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[11]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[12]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[13]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[14]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[15]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[1]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[2]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[3]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[4]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[5]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[6]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[7]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[8]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[9]$_SDFF_PN0_}]\
+           [get_cells {u_parser.decode_time[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[12]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[13]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[14]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[15]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_toggle$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.discard_count[0]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[1]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[2]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[3]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[4]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[5]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[6]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[7]$_SDFF_PN0_}]\
            [get_cells {u_parser.drop_error_seen$_SDFFE_PP0P_}]\
            [get_cells {u_parser.fill_mode$_SDFF_PN0_}]\
            [get_cells {u_parser.final_line$_SDFFE_PN0P_}]\
@@ -6457,23 +6470,40 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_parser.last1$_SDFFE_PP0P_}]\
            [get_cells {u_parser.last2$_SDFFE_PP0P_}]\
            [get_cells {u_parser.last_taken$_SDFFE_PP0P_}]\
-           [get_cells {u_parser.line_cycles[0]$_SDFF_PP1_}]\
-           [get_cells {u_parser.line_cycles[10]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[11]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[12]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[13]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[14]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[15]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[1]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[2]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[3]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[4]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[5]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[6]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[7]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[8]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[9]$_SDFF_PP0_}]\
+           [get_cells {u_parser.line_cycles[0]$_SDFFE_PP1N_}]\
+           [get_cells {u_parser.line_cycles[10]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[11]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[12]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[13]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[14]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[15]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[1]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[2]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[3]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[4]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[5]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[6]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[7]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[8]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[9]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_event$_SDFF_PN0_}]\
            [get_cells {u_parser.line_overflowed$_SDFFE_PP0P_}]\
+           [get_cells {u_parser.line_time[0]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[10]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[11]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[12]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[13]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[14]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[15]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[1]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[2]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[3]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[4]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[5]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[6]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[7]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[8]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[9]$_SDFF_PN0_}]\
            [get_cells {u_parser.lines_remaining[0]$_SDFFE_PN0P_}]\
            [get_cells {u_parser.lines_remaining[10]$_SDFFE_PN0P_}]\
            [get_cells {u_parser.lines_remaining[11]$_SDFFE_PN0P_}]\
@@ -6515,6 +6545,24 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_parser.remaining[7]$_DFFE_PP_}]\
            [get_cells {u_parser.remaining[8]$_DFFE_PP_}]\
            [get_cells {u_parser.remaining[9]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_hold$_SDFF_PN0_}]\
+           [get_cells {u_parser.report_pending$_SDFF_PN0_}]\
+           [get_cells {u_parser.report_pending_time[0]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[10]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[11]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[12]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[13]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[14]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[15]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[1]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[2]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[3]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[4]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[5]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[6]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[7]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[8]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[9]$_DFFE_PP_}]\
            [get_cells {u_parser.stage_count0[0]$_SDFF_PP1_}]\
            [get_cells {u_parser.stage_count0[10]$_SDFF_PP0_}]\
            [get_cells {u_parser.stage_count0[11]$_SDFF_PP0_}]\
@@ -6563,7 +6611,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_parser.stage_take0$_SDFF_PP0_}]\
            [get_cells {u_parser.stage_take1$_SDFF_PP0_}]\
            [get_cells {u_parser.stage_valid$_SDFF_PP0_}]\
-           [get_cells {u_parser.state[0]$_DFF_P_}]\
            [get_cells {u_parser.state[1]$_DFF_P_}]\
            [get_cells {u_parser.state[2]$_DFF_P_}]\
            [get_cells {u_parser.state[3]$_DFF_P_}]\
@@ -7249,6 +7296,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_position.active_src_width[7]$_SDFF_PN0_}]\
            [get_cells {u_position.active_src_width[8]$_SDFF_PN0_}]\
            [get_cells {u_position.active_src_width[9]$_SDFF_PN0_}]\
+           [get_cells {u_position.active_take$_SDFF_PN0_}]\
            [get_cells {u_position.active_vphase[0]$_SDFF_PN0_}]\
            [get_cells {u_position.active_vphase[10]$_SDFF_PN0_}]\
            [get_cells {u_position.active_vphase[11]$_SDFF_PN0_}]\
@@ -7386,8 +7434,23 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_position.window_line[7]$_SDFF_PP0_}]\
            [get_cells {u_position.window_line[8]$_SDFF_PP0_}]\
            [get_cells {u_position.window_line[9]$_SDFF_PP0_}]\
+           [get_cells {u_position.window_output_line[0]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[10]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[11]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[1]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[2]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[3]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[4]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[5]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[6]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[7]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[8]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[9]$_SDFF_PN0_}]\
            [get_cells {u_position.window_parity$_SDFF_PN0_}]\
            [get_cells {u_position.window_pixel$_SDFF_PN0_}]\
+           [get_cells {u_regs.commit_sequence_pix$_DFF_P_}]\
+           [get_cells {u_regs.commit_taken$_DFFE_PP_}]\
+           [get_cells {u_regs.commit_toggle_pix$_SDFF_PN0_}]\
            [get_cells {u_scale_ctrl.credits[0]$_SDFF_PP0_}]\
            [get_cells {u_scale_ctrl.credits[1]$_SDFF_PP0_}]\
            [get_cells {u_scale_ctrl.credits[2]$_SDFF_PP0_}]\
@@ -8669,6 +8732,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_stream_fifo.u_read_gray_sync.stage1[1]$_SDFF_PN0_}]\
            [get_cells {u_stream_fifo.u_read_gray_sync.stage1[2]$_SDFF_PN0_}]\
            [get_cells {u_stream_fifo.u_read_gray_sync.stage1[3]$_SDFF_PN0_}]] 930.00
+# A FIFO word is held stable while clk_pix reads it, so no hold check applies.
 set_false_path -hold\
     -from [list [get_cells {u_stream_fifo.g_entry[0].entry_word[0]$_DFF_P_}]\
            [get_cells {u_stream_fifo.g_entry[0].entry_word[100]$_DFF_P_}]\
@@ -9703,6 +9767,8 @@ set_false_path -hold\
            [get_cells {u_stream_fifo.g_entry[7].entry_word[99]$_DFF_P_}]\
            [get_cells {u_stream_fifo.g_entry[7].entry_word[9]$_DFF_P_}]]\
     -to [get_clocks {clk_pix}]
+# The write pointer's Gray code ends in a synchronizer, so no hold check
+# applies.
 set_false_path -hold\
     -from [list [get_cells {u_axis_rx.beat_data[0]$_DFF_P_}]\
            [get_cells {u_axis_rx.beat_data[100]$_DFF_P_}]\
@@ -9835,9 +9901,10 @@ set_false_path -hold\
            [get_cells {u_axis_rx.beat_last$_DFF_P_}]\
            [get_cells {u_axis_rx.discard$_SDFFE_PN0P_}]\
            [get_cells {u_axis_rx.in_object$_SDFF_PN0_}]\
+           [get_cells {u_axis_rx.pix_in_reset$_DFF_P_}]\
            [get_cells {u_axis_rx.port_accepted$_SDFF_PN0_}]\
            [get_cells {u_axis_rx.port_valid$_SDFF_PN0_}]\
-           [get_cells {u_axis_rx.ready$_SDFF_PN0_}]\
+           [get_cells {u_axis_rx.ready$_SDFF_PP0_}]\
            [get_cells {u_fab_reset.stage1$_DFF_PN0_}]\
            [get_cells {u_fab_reset.stage2$_DFF_PN0_}]\
            [get_cells {u_pix_reset_fab.stage1$_DFF_PN0_}]\
@@ -10893,9 +10960,11 @@ set_false_path -hold\
            [get_cells {u_stream_fifo.u_write_gray_sync.stage1[1]$_SDFF_PN0_}]\
            [get_cells {u_stream_fifo.u_write_gray_sync.stage1[2]$_SDFF_PN0_}]\
            [get_cells {u_stream_fifo.u_write_gray_sync.stage1[3]$_SDFF_PN0_}]]
+# The read pointer's Gray code ends in a synchronizer, so no hold check
+# applies.
 set_false_path -hold\
-    -from [list [get_cells {_91809_}]\
-           [get_cells {_91810_}]\
+    -from [list [get_cells {_92579_}]\
+           [get_cells {_92580_}]\
            [get_cells {u_blend.cb_1[0]$_DFF_P_}]\
            [get_cells {u_blend.cb_1[1]$_DFF_P_}]\
            [get_cells {u_blend.cb_1[2]$_DFF_P_}]\
@@ -11152,6 +11221,18 @@ set_false_path -hold\
            [get_cells {u_blend.sof_4$_SDFF_PN0_}]\
            [get_cells {u_blend.sof_5$_SDFF_PN0_}]\
            [get_cells {u_blend.underflow$_SDFF_PN0_}]\
+           [get_cells {u_blend.underflow_line[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_blend.underflow_line[9]$_SDFFE_PN0P_}]\
            [get_cells {u_blend.valid_1$_SDFF_PN0_}]\
            [get_cells {u_blend.valid_2$_SDFF_PN0_}]\
            [get_cells {u_blend.valid_3$_SDFF_PN0_}]\
@@ -14048,6 +14129,7 @@ set_false_path -hold\
            [get_cells {u_obj_buf.fill_address[6]$_SDFFE_PP0P_}]\
            [get_cells {u_obj_buf.fill_address[7]$_SDFFE_PP0P_}]\
            [get_cells {u_obj_buf.fill_select$_SDFFE_PP0P_}]\
+           [get_cells {u_obj_buf.flush_sampled$_SDFF_PN0_}]\
            [get_cells {u_obj_buf.object_abort$_SDFF_PN0_}]\
            [get_cells {u_obj_buf.pending_last$_DFFE_PP_}]\
            [get_cells {u_obj_buf.pending_select$_DFFE_PP_}]\
@@ -14325,9 +14407,10 @@ set_false_path -hold\
            [get_cells {u_obj_buf.word_valid$_SDFF_PP0_}]\
            [get_cells {u_palette.palette_ack$_SDFF_PN0_}]\
            [get_cells {u_palette.palette_written$_SDFF_PN0_}]\
+           [get_cells {u_palette.pix_running$_DFF_P_}]\
            [get_cells {u_palette.u_palette0.u_ram}]\
            [get_cells {u_palette.u_palette1.u_ram}]\
-           [get_cells {u_parser.clear_seen$_SDFF_PN0_}]\
+           [get_cells {u_parser.buffer_waiting$_SDFFE_PP0N_}]\
            [get_cells {u_parser.code_count[0]$_DFF_P_}]\
            [get_cells {u_parser.code_count[10]$_DFF_P_}]\
            [get_cells {u_parser.code_count[11]$_DFF_P_}]\
@@ -14371,39 +14454,31 @@ set_false_path -hold\
            [get_cells {u_parser.code_line_end$_SDFF_PP0_}]\
            [get_cells {u_parser.code_valid[0]$_SDFF_PP0_}]\
            [get_cells {u_parser.code_valid[1]$_SDFF_PP0_}]\
-           [get_cells {u_parser.decode_event$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_max[0]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[10]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[11]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[12]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[13]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[14]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[15]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[1]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[2]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[3]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[4]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[5]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[6]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[7]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[8]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_max[9]$_SDFFE_PN0P_}]\
-           [get_cells {u_parser.decode_time[0]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[10]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[11]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[12]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[13]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[14]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[15]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[1]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[2]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[3]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[4]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[5]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[6]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[7]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[8]$_SDFF_PN0_}]\
-           [get_cells {u_parser.decode_time[9]$_SDFF_PN0_}]\
+           [get_cells {u_parser.decode_time[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[10]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[11]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[12]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[13]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[14]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[15]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[4]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[5]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[8]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_time[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.decode_toggle$_SDFFE_PN0P_}]\
+           [get_cells {u_parser.discard_count[0]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[1]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[2]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[3]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[4]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[5]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[6]$_SDFF_PN0_}]\
+           [get_cells {u_parser.discard_count[7]$_SDFF_PN0_}]\
            [get_cells {u_parser.drop_error_seen$_SDFFE_PP0P_}]\
            [get_cells {u_parser.fill_mode$_SDFF_PN0_}]\
            [get_cells {u_parser.final_line$_SDFFE_PN0P_}]\
@@ -14412,23 +14487,40 @@ set_false_path -hold\
            [get_cells {u_parser.last1$_SDFFE_PP0P_}]\
            [get_cells {u_parser.last2$_SDFFE_PP0P_}]\
            [get_cells {u_parser.last_taken$_SDFFE_PP0P_}]\
-           [get_cells {u_parser.line_cycles[0]$_SDFF_PP1_}]\
-           [get_cells {u_parser.line_cycles[10]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[11]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[12]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[13]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[14]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[15]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[1]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[2]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[3]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[4]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[5]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[6]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[7]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[8]$_SDFF_PP0_}]\
-           [get_cells {u_parser.line_cycles[9]$_SDFF_PP0_}]\
+           [get_cells {u_parser.line_cycles[0]$_SDFFE_PP1N_}]\
+           [get_cells {u_parser.line_cycles[10]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[11]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[12]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[13]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[14]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[15]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[1]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[2]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[3]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[4]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[5]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[6]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[7]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[8]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_cycles[9]$_SDFFE_PP0N_}]\
+           [get_cells {u_parser.line_event$_SDFF_PN0_}]\
            [get_cells {u_parser.line_overflowed$_SDFFE_PP0P_}]\
+           [get_cells {u_parser.line_time[0]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[10]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[11]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[12]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[13]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[14]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[15]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[1]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[2]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[3]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[4]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[5]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[6]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[7]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[8]$_SDFF_PN0_}]\
+           [get_cells {u_parser.line_time[9]$_SDFF_PN0_}]\
            [get_cells {u_parser.lines_remaining[0]$_SDFFE_PN0P_}]\
            [get_cells {u_parser.lines_remaining[10]$_SDFFE_PN0P_}]\
            [get_cells {u_parser.lines_remaining[11]$_SDFFE_PN0P_}]\
@@ -14470,6 +14562,24 @@ set_false_path -hold\
            [get_cells {u_parser.remaining[7]$_DFFE_PP_}]\
            [get_cells {u_parser.remaining[8]$_DFFE_PP_}]\
            [get_cells {u_parser.remaining[9]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_hold$_SDFF_PN0_}]\
+           [get_cells {u_parser.report_pending$_SDFF_PN0_}]\
+           [get_cells {u_parser.report_pending_time[0]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[10]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[11]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[12]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[13]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[14]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[15]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[1]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[2]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[3]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[4]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[5]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[6]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[7]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[8]$_DFFE_PP_}]\
+           [get_cells {u_parser.report_pending_time[9]$_DFFE_PP_}]\
            [get_cells {u_parser.stage_count0[0]$_SDFF_PP1_}]\
            [get_cells {u_parser.stage_count0[10]$_SDFF_PP0_}]\
            [get_cells {u_parser.stage_count0[11]$_SDFF_PP0_}]\
@@ -14518,7 +14628,6 @@ set_false_path -hold\
            [get_cells {u_parser.stage_take0$_SDFF_PP0_}]\
            [get_cells {u_parser.stage_take1$_SDFF_PP0_}]\
            [get_cells {u_parser.stage_valid$_SDFF_PP0_}]\
-           [get_cells {u_parser.state[0]$_DFF_P_}]\
            [get_cells {u_parser.state[1]$_DFF_P_}]\
            [get_cells {u_parser.state[2]$_DFF_P_}]\
            [get_cells {u_parser.state[3]$_DFF_P_}]\
@@ -15204,6 +15313,7 @@ set_false_path -hold\
            [get_cells {u_position.active_src_width[7]$_SDFF_PN0_}]\
            [get_cells {u_position.active_src_width[8]$_SDFF_PN0_}]\
            [get_cells {u_position.active_src_width[9]$_SDFF_PN0_}]\
+           [get_cells {u_position.active_take$_SDFF_PN0_}]\
            [get_cells {u_position.active_vphase[0]$_SDFF_PN0_}]\
            [get_cells {u_position.active_vphase[10]$_SDFF_PN0_}]\
            [get_cells {u_position.active_vphase[11]$_SDFF_PN0_}]\
@@ -15341,8 +15451,23 @@ set_false_path -hold\
            [get_cells {u_position.window_line[7]$_SDFF_PP0_}]\
            [get_cells {u_position.window_line[8]$_SDFF_PP0_}]\
            [get_cells {u_position.window_line[9]$_SDFF_PP0_}]\
+           [get_cells {u_position.window_output_line[0]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[10]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[11]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[1]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[2]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[3]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[4]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[5]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[6]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[7]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[8]$_SDFF_PN0_}]\
+           [get_cells {u_position.window_output_line[9]$_SDFF_PN0_}]\
            [get_cells {u_position.window_parity$_SDFF_PN0_}]\
            [get_cells {u_position.window_pixel$_SDFF_PN0_}]\
+           [get_cells {u_regs.commit_sequence_pix$_DFF_P_}]\
+           [get_cells {u_regs.commit_taken$_DFFE_PP_}]\
+           [get_cells {u_regs.commit_toggle_pix$_SDFF_PN0_}]\
            [get_cells {u_scale_ctrl.credits[0]$_SDFF_PP0_}]\
            [get_cells {u_scale_ctrl.credits[1]$_SDFF_PP0_}]\
            [get_cells {u_scale_ctrl.credits[2]$_SDFF_PP0_}]\
@@ -16977,8 +17102,8367 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.00 -input_transition_fall 0.00 [get_ports {vid_in_y[2]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.00 -input_transition_fall 0.00 [get_ports {vid_in_y[1]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0.00 -input_transition_fall 0.00 [get_ports {vid_in_y[0]}]
-set_case_analysis 1 [get_ports {scan_en}]
+# Shift mode: the reset pins bypass the reset synchronizers.
 set_case_analysis 1 [get_ports {test_mode}]
+# Shift mode: every SDFH takes SI. scan_en is held at 1 on the scan flops' SE
+# pins and left free at the port and at the 186 ICG cells' SE pins. With SE a
+# constant 1, OpenSTA disables the gate's unconditional CLK to GCLK arc, the
+# only one that passes a rising edge, and every register behind the gate is
+# left without its clock. Each gate is open in shift all the same, and the
+# paths from scan_en to the gates' SE pins stay timed.
+set_case_analysis 1 [list [get_pins {_92579_/SE}]\
+           [get_pins {_92580_/SE}]\
+           [get_pins {u_axis_rx.beat_data[0]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[100]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[101]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[102]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[103]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[104]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[105]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[106]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[107]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[108]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[109]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[10]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[110]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[111]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[112]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[113]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[114]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[115]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[116]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[117]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[118]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[119]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[11]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[120]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[121]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[122]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[123]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[124]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[125]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[126]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[127]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[12]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[13]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[14]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[15]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[16]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[17]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[18]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[19]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[1]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[20]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[21]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[22]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[23]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[24]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[25]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[26]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[27]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[28]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[29]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[2]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[30]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[31]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[32]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[33]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[34]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[35]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[36]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[37]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[38]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[39]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[3]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[40]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[41]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[42]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[43]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[44]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[45]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[46]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[47]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[48]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[49]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[4]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[50]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[51]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[52]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[53]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[54]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[55]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[56]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[57]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[58]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[59]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[5]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[60]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[61]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[62]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[63]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[64]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[65]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[66]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[67]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[68]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[69]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[6]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[70]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[71]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[72]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[73]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[74]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[75]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[76]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[77]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[78]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[79]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[7]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[80]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[81]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[82]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[83]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[84]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[85]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[86]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[87]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[88]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[89]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[8]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[90]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[91]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[92]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[93]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[94]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[95]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[96]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[97]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[98]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[99]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_data[9]$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.beat_last$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.discard$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_axis_rx.in_object$_SDFF_PN0_/SE}]\
+           [get_pins {u_axis_rx.pix_in_reset$_DFF_P_/SE}]\
+           [get_pins {u_axis_rx.port_accepted$_SDFF_PN0_/SE}]\
+           [get_pins {u_axis_rx.port_valid$_SDFF_PN0_/SE}]\
+           [get_pins {u_axis_rx.ready$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.cb_1[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_1[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_1[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_1[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_1[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_1[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_1[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_1[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_1[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_1[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_2[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_2[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_2[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_2[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_2[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_2[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_2[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_2[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_2[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_2[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_3[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_3[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_3[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_3[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_3[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_3[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_3[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_3[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_3[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_3[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_4[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_4[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_4[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_4[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_4[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_4[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_4[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_4[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_4[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_4[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_high_5[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_high_5[10]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_high_5[11]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_high_5[12]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_high_5[13]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_high_5[14]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_high_5[15]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_high_5[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_high_5[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_high_5[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_high_5[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_high_5[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_high_5[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_high_5[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_high_5[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_high_5[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_low_5[10]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_low_5[11]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_low_5[12]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_low_5[13]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_low_5[14]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_low_5[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_low_5[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_low_5[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_low_5[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cb_low_5[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_1[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_1[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_1[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_1[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_1[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_1[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_1[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_1[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_1[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_1[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_2[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_2[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_2[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_2[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_2[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_2[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_2[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_2[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_2[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_2[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_3[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_3[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_3[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_3[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_3[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_3[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_3[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_3[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_3[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_3[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_4[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_4[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_4[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_4[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_4[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_4[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_4[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_4[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_4[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_4[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_high_5[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_high_5[10]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_high_5[11]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_high_5[12]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_high_5[13]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_high_5[14]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_high_5[15]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_high_5[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_high_5[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_high_5[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_high_5[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_high_5[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_high_5[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_high_5[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_high_5[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_high_5[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_low_5[10]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_low_5[11]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_low_5[12]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_low_5[13]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_low_5[14]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_low_5[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_low_5[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_low_5[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_low_5[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.cr_low_5[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.eol_1$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.eol_2$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.eol_3$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.eol_4$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.eol_5$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.ga_3[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.ga_3[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.ga_3[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.ga_3[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.ga_3[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.ga_3[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.ga_3[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.ga_3[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.ga_3[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.ga_3[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcb_3[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcb_3[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcb_3[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcb_3[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcb_3[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcb_3[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcb_3[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcb_3[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcb_3[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcb_3[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcb_4[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_4[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_4[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_4[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_4[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_4[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_4[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_4[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_4[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_4[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_5[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_5[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_5[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_5[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_5[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_5[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_5[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_5[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_5[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcb_5[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_3[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcr_3[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcr_3[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcr_3[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcr_3[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcr_3[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcr_3[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcr_3[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcr_3[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcr_3[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gcr_4[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_4[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_4[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_4[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_4[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_4[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_4[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_4[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_4[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_4[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_5[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_5[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_5[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_5[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_5[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_5[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_5[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_5[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_5[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gcr_5[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_3[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gy_3[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gy_3[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gy_3[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gy_3[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gy_3[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gy_3[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gy_3[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gy_3[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gy_3[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.gy_4[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_4[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_4[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_4[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_4[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_4[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_4[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_4[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_4[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_4[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_5[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_5[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_5[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_5[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_5[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_5[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_5[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_5[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_5[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.gy_5[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.k_4[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.k_4[10]$_DFF_P_/SE}]\
+           [get_pins {u_blend.k_4[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.k_4[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.k_4[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.k_4[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.k_4[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.k_4[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.k_4[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.k_4[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.k_4[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.line_failed$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_blend.line_showing$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_blend.sof_1$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.sof_2$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.sof_3$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.sof_4$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.sof_5$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.underflow$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.underflow_line[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_blend.underflow_line[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_blend.underflow_line[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_blend.underflow_line[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_blend.underflow_line[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_blend.underflow_line[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_blend.underflow_line[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_blend.underflow_line[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_blend.underflow_line[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_blend.underflow_line[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_blend.underflow_line[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_blend.underflow_line[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_blend.valid_1$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.valid_2$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.valid_3$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.valid_4$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.valid_5$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.vid_out_cb[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cb[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cb[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cb[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cb[4]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cb[5]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cb[6]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cb[7]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cb[8]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cb[9]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cr[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cr[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cr[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cr[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cr[4]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cr[5]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cr[6]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cr[7]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cr[8]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_cr[9]$_SDFF_PP0_/SE}]\
+           [get_pins {u_blend.vid_out_eol$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.vid_out_sof$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.vid_out_valid$_SDFF_PN0_/SE}]\
+           [get_pins {u_blend.vid_out_y[0]$_SDFF_PN1_/SE}]\
+           [get_pins {u_blend.vid_out_y[1]$_SDFF_PN1_/SE}]\
+           [get_pins {u_blend.vid_out_y[2]$_SDFF_PN1_/SE}]\
+           [get_pins {u_blend.vid_out_y[3]$_SDFF_PN1_/SE}]\
+           [get_pins {u_blend.vid_out_y[4]$_SDFF_PN1_/SE}]\
+           [get_pins {u_blend.vid_out_y[5]$_SDFF_PN1_/SE}]\
+           [get_pins {u_blend.vid_out_y[6]$_SDFF_PN1_/SE}]\
+           [get_pins {u_blend.vid_out_y[7]$_SDFF_PN1_/SE}]\
+           [get_pins {u_blend.vid_out_y[8]$_SDFF_PN1_/SE}]\
+           [get_pins {u_blend.vid_out_y[9]$_SDFF_PN1_/SE}]\
+           [get_pins {u_blend.y_1[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_1[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_1[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_1[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_1[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_1[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_1[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_1[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_1[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_1[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_2[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_2[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_2[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_2[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_2[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_2[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_2[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_2[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_2[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_2[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_3[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_3[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_3[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_3[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_3[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_3[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_3[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_3[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_3[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_3[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_4[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_4[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_4[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_4[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_4[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_4[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_4[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_4[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_4[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_4[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_high_5[0]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_high_5[10]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_high_5[11]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_high_5[12]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_high_5[13]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_high_5[14]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_high_5[15]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_high_5[1]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_high_5[2]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_high_5[3]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_high_5[4]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_high_5[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_high_5[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_high_5[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_high_5[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_high_5[9]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_low_5[10]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_low_5[11]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_low_5[12]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_low_5[13]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_low_5[14]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_low_5[5]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_low_5[6]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_low_5[7]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_low_5[8]$_DFF_P_/SE}]\
+           [get_pins {u_blend.y_low_5[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[1].entry[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[1].entry[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[1].entry[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[1].entry[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[1].entry[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[1].entry[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[1].entry[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[1].entry[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[1].entry[8]$_SDFF_PN1_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[1].entry[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[0].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[10].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[11].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[12].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[13].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[14].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[15].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[16].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[17].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[18].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[19].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[1].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[20].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[21].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[22].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[23].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[24].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[25].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[26].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[27].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[28].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[29].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[2].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[30].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[31].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[3].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[4].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[5].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[6].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[7].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[8].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[0].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[0].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[0].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[0].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[0].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[0].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[0].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[0].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[0].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[0].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[1].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[1].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[1].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[1].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[1].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[1].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[1].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[1].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[1].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[1].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[2].entry[0]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[2].entry[1]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[2].entry[2]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[2].entry[3]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[2].entry[4]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[2].entry[5]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[2].entry[6]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[2].entry[7]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[2].entry[8]$_DFF_P_/SE}]\
+           [get_pins {u_coef.g_phase[9].g_tap[2].entry[9]$_DFF_P_/SE}]\
+           [get_pins {u_coef.lookup_coef[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_coef.lookup_coef[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_expander.assembly[0]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[100]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[101]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[102]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[103]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[104]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[105]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[106]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[107]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[108]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[109]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[10]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[110]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[111]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[112]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[113]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[114]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[115]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[116]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[117]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[118]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[119]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[11]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[120]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[121]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[122]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[123]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[124]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[125]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[126]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[127]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[12]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[13]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[14]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[15]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[16]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[17]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[18]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[19]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[1]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[20]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[21]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[22]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[23]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[24]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[25]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[26]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[27]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[28]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[29]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[2]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[30]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[31]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[32]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[33]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[34]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[35]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[36]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[37]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[38]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[39]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[3]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[40]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[41]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[42]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[43]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[44]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[45]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[46]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[47]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[48]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[49]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[4]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[50]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[51]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[52]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[53]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[54]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[55]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[56]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[57]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[58]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[59]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[5]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[60]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[61]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[62]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[63]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[64]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[65]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[66]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[67]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[68]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[69]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[6]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[70]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[71]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[72]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[73]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[74]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[75]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[76]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[77]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[78]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[79]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[7]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[80]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[81]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[82]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[83]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[84]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[85]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[86]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[87]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[88]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[89]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[8]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[90]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[91]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[92]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[93]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[94]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[95]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[96]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[97]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[98]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[99]$_DFF_P_/SE}]\
+           [get_pins {u_expander.assembly[9]$_DFF_P_/SE}]\
+           [get_pins {u_expander.expand_almost_full$_SDFF_PP0_/SE}]\
+           [get_pins {u_expander.fill_count[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_expander.fill_count[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_expander.fill_count[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_expander.fill_count[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_expander.finish$_DFF_P_/SE}]\
+           [get_pins {u_expander.flush_address[7]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.flush_length[0]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.flush_length[10]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.flush_length[1]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.flush_length[2]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.flush_length[3]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.flush_length[4]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.flush_length[5]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.flush_length[6]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.flush_length[7]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.flush_length[8]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.flush_length[9]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.flush_pending$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[0]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[10]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[11]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[12]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[13]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[14]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[15]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[16]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[17]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[18]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[19]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[1]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[20]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[21]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[22]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[23]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[24]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[25]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[26]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[27]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[28]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[29]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[2]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[30]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[31]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[32]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[33]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[34]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[35]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[36]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[37]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[38]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[39]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[3]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[40]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[4]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[5]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[6]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[7]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[8]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[0].entry_bundle[9]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[0]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[10]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[11]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[12]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[13]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[14]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[15]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[16]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[17]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[18]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[19]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[1]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[20]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[21]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[22]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[23]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[24]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[25]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[26]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[27]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[28]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[29]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[2]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[30]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[31]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[32]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[33]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[34]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[35]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[36]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[37]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[38]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[39]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[3]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[40]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[4]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[5]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[6]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[7]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[8]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[1].entry_bundle[9]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[0]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[10]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[11]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[12]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[13]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[14]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[15]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[16]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[17]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[18]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[19]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[1]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[20]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[21]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[22]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[23]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[24]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[25]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[26]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[27]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[28]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[29]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[2]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[30]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[31]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[32]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[33]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[34]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[35]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[36]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[37]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[38]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[39]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[3]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[40]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[4]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[5]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[6]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[7]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[8]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[2].entry_bundle[9]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[0]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[10]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[11]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[12]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[13]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[14]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[15]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[16]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[17]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[18]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[19]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[1]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[20]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[21]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[22]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[23]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[24]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[25]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[26]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[27]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[28]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[29]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[2]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[30]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[31]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[32]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[33]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[34]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[35]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[36]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[37]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[38]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[39]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[3]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[40]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[4]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[5]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[6]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[7]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[8]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[3].entry_bundle[9]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[0]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[10]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[11]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[12]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[13]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[14]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[15]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[16]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[17]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[18]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[19]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[1]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[20]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[21]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[22]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[23]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[24]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[25]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[26]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[27]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[28]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[29]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[2]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[30]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[31]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[32]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[33]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[34]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[35]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[36]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[37]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[38]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[39]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[3]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[40]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[4]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[5]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[6]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[7]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[8]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[4].entry_bundle[9]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[0]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[10]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[11]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[12]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[13]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[14]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[15]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[16]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[17]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[18]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[19]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[1]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[20]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[21]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[22]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[23]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[24]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[25]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[26]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[27]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[28]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[29]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[2]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[30]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[31]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[32]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[33]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[34]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[35]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[36]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[37]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[38]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[39]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[3]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[40]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[4]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[5]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[6]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[7]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[8]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[5].entry_bundle[9]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[0]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[10]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[11]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[12]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[13]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[14]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[15]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[16]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[17]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[18]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[19]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[1]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[20]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[21]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[22]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[23]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[24]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[25]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[26]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[27]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[28]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[29]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[2]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[30]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[31]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[32]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[33]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[34]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[35]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[36]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[37]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[38]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[39]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[3]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[40]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[4]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[5]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[6]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[7]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[8]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[6].entry_bundle[9]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[0]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[10]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[11]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[12]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[13]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[14]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[15]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[16]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[17]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[18]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[19]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[1]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[20]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[21]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[22]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[23]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[24]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[25]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[26]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[27]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[28]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[29]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[2]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[30]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[31]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[32]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[33]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[34]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[35]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[36]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[37]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[38]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[39]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[3]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[40]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[4]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[5]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[6]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[7]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[8]$_DFF_P_/SE}]\
+           [get_pins {u_expander.g_entry[7].entry_bundle[9]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count0[0]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count0[10]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count0[11]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count0[1]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count0[2]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count0[3]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count0[4]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count0[5]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count0[6]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count0[7]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count0[8]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count0[9]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count1[0]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count1[10]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count1[11]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count1[1]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count1[2]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count1[3]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count1[4]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count1[5]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count1[6]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count1[7]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count1[8]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_count1[9]$_DFF_P_/SE}]\
+           [get_pins {u_expander.head_index0[0]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.head_index0[1]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.head_index0[2]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.head_index0[3]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.head_index0[4]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.head_index0[5]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.head_index0[6]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.head_index0[7]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.head_index1[0]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.head_index1[1]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.head_index1[2]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.head_index1[3]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.head_index1[4]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.head_index1[5]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.head_index1[6]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.head_index1[7]$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.head_line_end$_DFFE_PP_/SE}]\
+           [get_pins {u_expander.head_valid$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.line_done$_SDFF_PP0_/SE}]\
+           [get_pins {u_expander.line_length[0]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_length[10]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_length[11]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_length[1]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_length[2]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_length[3]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_length[4]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_length[5]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_length[6]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_length[7]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_length[8]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_length[9]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write$_SDFF_PP0_/SE}]\
+           [get_pins {u_expander.line_write_address[0]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_address[1]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_address[2]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_address[3]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_address[4]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_address[5]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_address[6]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_address[7]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[0]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[100]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[101]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[102]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[103]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[104]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[105]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[106]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[107]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[108]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[109]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[10]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[110]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[111]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[112]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[113]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[114]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[115]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[116]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[117]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[118]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[119]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[11]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[120]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[121]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[122]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[123]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[124]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[125]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[126]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[127]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[12]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[13]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[14]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[15]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[16]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[17]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[18]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[19]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[1]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[20]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[21]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[22]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[23]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[24]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[25]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[26]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[27]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[28]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[29]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[2]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[30]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[31]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[32]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[33]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[34]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[35]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[36]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[37]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[38]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[39]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[3]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[40]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[41]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[42]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[43]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[44]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[45]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[46]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[47]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[48]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[49]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[4]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[50]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[51]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[52]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[53]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[54]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[55]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[56]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[57]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[58]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[59]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[5]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[60]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[61]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[62]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[63]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[64]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[65]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[66]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[67]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[68]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[69]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[6]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[70]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[71]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[72]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[73]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[74]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[75]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[76]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[77]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[78]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[79]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[7]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[80]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[81]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[82]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[83]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[84]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[85]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[86]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[87]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[88]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[89]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[8]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[90]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[91]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[92]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[93]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[94]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[95]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[96]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[97]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[98]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[99]$_DFF_P_/SE}]\
+           [get_pins {u_expander.line_write_data[9]$_DFF_P_/SE}]\
+           [get_pins {u_expander.pixel_position[0]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.pixel_position[10]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.pixel_position[11]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.pixel_position[1]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.pixel_position[2]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.pixel_position[3]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.pixel_position[4]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.pixel_position[5]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.pixel_position[6]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.pixel_position[7]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.pixel_position[8]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.pixel_position[9]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.read_select[0]$_SDFFE_PP1P_/SE}]\
+           [get_pins {u_expander.read_select[1]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.read_select[2]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.read_select[3]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.read_select[4]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.read_select[5]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.read_select[6]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.read_select[7]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_expander.take0[0]$_DFF_P_/SE}]\
+           [get_pins {u_expander.take0[1]$_DFF_P_/SE}]\
+           [get_pins {u_expander.take0[2]$_DFF_P_/SE}]\
+           [get_pins {u_expander.take0[3]$_DFF_P_/SE}]\
+           [get_pins {u_expander.take0[4]$_DFF_P_/SE}]\
+           [get_pins {u_expander.take1[0]$_DFF_P_/SE}]\
+           [get_pins {u_expander.take1[1]$_DFF_P_/SE}]\
+           [get_pins {u_expander.take1[2]$_DFF_P_/SE}]\
+           [get_pins {u_expander.take1[3]$_DFF_P_/SE}]\
+           [get_pins {u_expander.take1[4]$_DFF_P_/SE}]\
+           [get_pins {u_expander.total[0]$_DFF_P_/SE}]\
+           [get_pins {u_expander.total[1]$_DFF_P_/SE}]\
+           [get_pins {u_expander.total[2]$_DFF_P_/SE}]\
+           [get_pins {u_expander.total[3]$_DFF_P_/SE}]\
+           [get_pins {u_expander.total[4]$_DFF_P_/SE}]\
+           [get_pins {u_expander.write_pointer[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_expander.write_pointer[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_expander.write_pointer[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[0]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[10]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[11]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[12]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[13]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[14]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[15]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[16]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[17]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[18]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[19]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[1]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[20]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[21]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[22]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[23]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[24]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[25]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[26]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[27]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[28]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[29]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[2]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[30]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[31]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[32]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[33]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[34]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[35]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[36]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[37]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[38]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[39]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[3]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[40]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[41]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[42]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[43]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[44]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[45]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[46]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[47]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[48]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[49]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[4]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[50]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[51]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[52]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[53]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[5]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[6]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[7]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[8]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[0].word[9]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[0]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[10]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[11]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[12]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[13]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[14]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[15]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[16]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[17]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[18]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[19]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[1]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[20]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[21]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[22]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[23]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[24]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[25]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[26]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[27]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[28]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[29]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[2]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[30]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[31]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[32]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[33]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[34]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[35]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[36]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[37]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[38]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[39]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[3]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[40]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[41]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[42]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[43]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[44]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[45]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[46]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[47]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[48]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[49]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[4]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[50]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[51]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[52]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[53]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[5]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[6]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[7]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[8]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[10].word[9]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[0]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[10]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[11]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[12]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[13]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[14]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[15]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[16]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[17]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[18]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[19]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[1]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[20]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[21]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[22]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[23]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[24]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[25]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[26]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[27]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[28]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[29]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[2]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[30]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[31]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[32]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[33]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[34]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[35]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[36]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[37]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[38]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[39]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[3]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[40]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[41]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[42]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[43]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[44]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[45]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[46]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[47]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[48]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[49]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[4]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[50]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[51]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[52]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[53]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[5]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[6]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[7]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[8]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[11].word[9]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[0]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[10]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[11]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[12]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[13]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[14]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[15]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[16]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[17]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[18]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[19]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[1]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[20]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[21]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[22]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[23]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[24]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[25]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[26]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[27]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[28]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[29]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[2]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[30]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[31]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[32]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[33]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[34]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[35]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[36]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[37]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[38]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[39]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[3]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[40]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[41]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[42]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[43]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[44]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[45]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[46]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[47]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[48]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[49]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[4]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[50]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[51]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[52]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[53]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[5]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[6]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[7]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[8]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[12].word[9]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[0]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[10]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[11]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[12]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[13]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[14]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[15]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[16]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[17]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[18]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[19]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[1]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[20]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[21]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[22]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[23]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[24]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[25]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[26]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[27]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[28]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[29]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[2]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[30]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[31]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[32]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[33]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[34]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[35]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[36]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[37]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[38]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[39]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[3]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[40]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[41]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[42]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[43]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[44]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[45]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[46]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[47]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[48]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[49]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[4]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[50]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[51]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[52]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[53]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[5]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[6]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[7]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[8]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[13].word[9]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[0]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[10]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[11]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[12]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[13]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[14]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[15]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[16]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[17]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[18]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[19]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[1]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[20]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[21]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[22]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[23]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[24]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[25]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[26]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[27]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[28]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[29]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[2]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[30]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[31]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[32]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[33]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[34]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[35]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[36]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[37]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[38]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[39]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[3]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[40]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[41]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[42]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[43]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[44]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[45]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[46]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[47]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[48]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[49]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[4]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[50]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[51]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[52]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[53]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[5]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[6]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[7]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[8]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[14].word[9]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[0]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[10]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[11]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[12]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[13]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[14]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[15]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[16]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[17]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[18]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[19]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[1]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[20]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[21]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[22]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[23]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[24]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[25]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[26]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[27]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[28]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[29]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[2]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[30]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[31]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[32]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[33]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[34]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[35]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[36]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[37]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[38]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[39]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[3]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[40]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[41]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[42]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[43]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[44]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[45]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[46]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[47]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[48]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[49]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[4]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[50]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[51]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[52]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[53]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[5]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[6]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[7]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[8]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[15].word[9]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[0]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[10]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[11]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[12]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[13]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[14]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[15]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[16]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[17]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[18]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[19]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[1]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[20]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[21]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[22]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[23]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[24]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[25]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[26]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[27]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[28]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[29]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[2]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[30]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[31]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[32]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[33]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[34]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[35]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[36]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[37]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[38]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[39]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[3]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[40]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[41]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[42]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[43]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[44]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[45]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[46]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[47]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[48]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[49]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[4]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[50]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[51]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[52]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[53]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[5]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[6]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[7]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[8]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[1].word[9]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[0]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[10]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[11]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[12]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[13]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[14]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[15]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[16]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[17]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[18]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[19]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[1]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[20]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[21]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[22]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[23]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[24]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[25]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[26]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[27]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[28]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[29]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[2]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[30]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[31]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[32]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[33]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[34]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[35]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[36]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[37]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[38]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[39]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[3]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[40]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[41]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[42]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[43]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[44]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[45]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[46]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[47]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[48]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[49]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[4]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[50]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[51]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[52]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[53]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[5]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[6]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[7]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[8]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[2].word[9]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[0]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[10]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[11]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[12]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[13]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[14]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[15]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[16]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[17]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[18]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[19]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[1]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[20]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[21]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[22]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[23]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[24]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[25]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[26]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[27]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[28]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[29]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[2]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[30]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[31]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[32]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[33]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[34]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[35]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[36]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[37]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[38]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[39]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[3]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[40]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[41]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[42]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[43]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[44]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[45]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[46]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[47]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[48]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[49]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[4]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[50]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[51]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[52]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[53]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[5]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[6]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[7]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[8]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[3].word[9]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[0]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[10]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[11]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[12]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[13]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[14]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[15]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[16]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[17]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[18]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[19]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[1]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[20]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[21]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[22]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[23]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[24]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[25]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[26]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[27]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[28]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[29]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[2]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[30]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[31]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[32]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[33]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[34]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[35]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[36]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[37]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[38]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[39]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[3]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[40]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[41]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[42]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[43]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[44]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[45]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[46]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[47]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[48]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[49]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[4]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[50]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[51]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[52]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[53]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[5]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[6]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[7]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[8]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[4].word[9]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[0]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[10]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[11]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[12]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[13]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[14]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[15]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[16]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[17]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[18]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[19]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[1]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[20]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[21]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[22]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[23]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[24]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[25]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[26]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[27]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[28]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[29]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[2]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[30]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[31]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[32]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[33]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[34]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[35]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[36]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[37]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[38]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[39]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[3]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[40]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[41]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[42]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[43]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[44]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[45]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[46]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[47]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[48]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[49]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[4]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[50]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[51]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[52]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[53]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[5]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[6]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[7]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[8]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[5].word[9]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[0]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[10]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[11]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[12]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[13]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[14]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[15]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[16]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[17]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[18]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[19]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[1]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[20]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[21]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[22]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[23]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[24]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[25]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[26]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[27]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[28]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[29]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[2]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[30]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[31]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[32]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[33]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[34]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[35]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[36]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[37]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[38]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[39]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[3]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[40]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[41]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[42]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[43]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[44]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[45]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[46]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[47]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[48]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[49]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[4]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[50]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[51]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[52]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[53]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[5]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[6]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[7]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[8]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[6].word[9]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[0]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[10]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[11]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[12]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[13]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[14]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[15]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[16]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[17]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[18]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[19]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[1]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[20]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[21]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[22]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[23]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[24]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[25]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[26]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[27]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[28]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[29]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[2]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[30]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[31]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[32]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[33]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[34]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[35]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[36]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[37]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[38]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[39]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[3]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[40]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[41]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[42]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[43]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[44]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[45]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[46]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[47]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[48]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[49]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[4]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[50]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[51]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[52]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[53]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[5]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[6]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[7]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[8]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[7].word[9]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[0]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[10]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[11]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[12]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[13]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[14]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[15]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[16]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[17]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[18]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[19]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[1]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[20]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[21]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[22]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[23]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[24]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[25]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[26]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[27]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[28]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[29]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[2]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[30]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[31]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[32]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[33]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[34]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[35]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[36]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[37]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[38]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[39]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[3]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[40]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[41]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[42]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[43]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[44]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[45]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[46]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[47]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[48]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[49]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[4]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[50]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[51]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[52]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[53]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[5]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[6]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[7]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[8]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[8].word[9]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[0]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[10]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[11]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[12]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[13]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[14]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[15]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[16]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[17]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[18]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[19]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[1]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[20]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[21]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[22]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[23]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[24]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[25]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[26]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[27]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[28]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[29]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[2]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[30]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[31]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[32]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[33]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[34]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[35]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[36]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[37]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[38]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[39]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[3]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[40]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[41]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[42]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[43]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[44]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[45]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[46]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[47]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[48]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[49]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[4]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[50]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[51]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[52]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[53]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[5]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[6]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[7]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[8]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.g_entry[9].word[9]$_DFF_P_/SE}]\
+           [get_pins {u_gfx_fifo.read_pointer[0]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_gfx_fifo.read_pointer[1]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_gfx_fifo.read_pointer[2]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_gfx_fifo.read_pointer[3]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_gfx_fifo.read_pointer[4]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_gfx_fifo.sample_release$_SDFF_PN0_/SE}]\
+           [get_pins {u_gfx_fifo.write_pointer[0]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_gfx_fifo.write_pointer[1]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_gfx_fifo.write_pointer[2]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_gfx_fifo.write_pointer[3]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_gfx_fifo.write_pointer[4]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_hscale0.out_alpha[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_alpha[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_alpha[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_alpha[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_alpha[4]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_alpha[5]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_alpha[6]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_alpha[7]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_alpha[8]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_alpha[9]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cb[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cb[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cb[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cb[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cb[4]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cb[5]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cb[6]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cb[7]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cb[8]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cb[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.out_cr[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cr[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cr[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cr[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cr[4]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cr[5]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cr[6]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cr[7]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cr[8]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_cr[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.out_y[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_y[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_y[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_y[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_y[4]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_y[5]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_y[6]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_y[7]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_y[8]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.out_y[9]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale0.product[0][0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][30]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][31]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][32]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][33]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][34]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][35]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][36]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][37]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][38]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][39]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][40]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][41]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][42]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][43]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][44]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][45]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][46]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][47]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][48]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][49]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][50]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][51]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][52]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][53]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[0][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][30]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][31]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][32]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][33]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][34]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][35]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][36]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][37]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][38]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][39]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][40]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][41]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][42]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][43]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][44]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][45]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][46]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][47]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][48]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][49]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][50]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][51]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][52]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][53]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[1][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][30]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][31]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][32]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][33]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][34]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][35]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][36]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][37]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][38]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][39]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][40]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][41]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][42]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][43]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][44]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][45]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][46]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][47]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][48]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][49]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][50]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][51]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][52]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][53]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[2][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][30]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][31]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][32]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][33]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][34]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][35]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][36]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][37]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][38]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][39]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][40]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][41]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][42]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][43]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][44]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][45]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][46]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][47]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][48]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][49]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][50]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][51]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][52]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][53]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.product[3][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[0][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[0][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[0][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[0][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[0][14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[0][15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[0][16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[0][17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[0][18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[0][19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[0][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[0][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[0][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[0][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[1][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[1][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[1][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[1][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[1][14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[1][15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[1][16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[1][17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[1][18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[1][19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[1][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[1][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[1][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[1][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[2][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[2][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[2][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[2][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[2][14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[2][15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[2][16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[2][17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[2][18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[2][19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[2][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[2][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[2][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[2][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[3][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[3][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[3][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[3][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[3][14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[3][15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[3][16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[3][17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[3][18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[3][19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[3][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[3][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[3][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.sum[3][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.valid_product$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale0.valid_sum$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.out_alpha[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_alpha[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_alpha[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_alpha[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_alpha[4]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_alpha[5]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_alpha[6]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_alpha[7]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_alpha[8]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_alpha[9]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cb[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cb[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cb[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cb[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cb[4]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cb[5]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cb[6]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cb[7]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cb[8]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cb[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.out_cr[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cr[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cr[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cr[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cr[4]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cr[5]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cr[6]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cr[7]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cr[8]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_cr[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.out_y[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_y[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_y[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_y[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_y[4]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_y[5]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_y[6]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_y[7]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_y[8]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.out_y[9]$_SDFF_PP0_/SE}]\
+           [get_pins {u_hscale1.product[0][0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][30]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][31]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][32]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][33]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][34]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][35]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][36]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][37]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][38]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][39]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][40]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][41]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][42]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][43]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][44]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][45]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][46]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][47]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][48]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][49]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][50]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][51]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][52]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][53]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[0][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][30]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][31]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][32]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][33]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][34]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][35]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][36]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][37]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][38]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][39]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][40]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][41]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][42]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][43]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][44]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][45]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][46]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][47]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][48]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][49]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][50]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][51]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][52]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][53]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[1][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][30]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][31]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][32]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][33]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][34]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][35]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][36]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][37]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][38]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][39]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][40]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][41]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][42]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][43]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][44]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][45]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][46]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][47]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][48]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][49]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][50]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][51]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][52]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][53]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[2][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][30]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][31]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][32]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][33]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][34]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][35]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][36]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][37]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][38]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][39]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][40]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][41]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][42]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][43]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][44]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][45]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][46]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][47]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][48]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][49]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][50]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][51]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][52]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][53]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.product[3][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[0][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[0][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[0][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[0][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[0][14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[0][15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[0][16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[0][17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[0][18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[0][19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[0][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[0][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[0][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[0][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[1][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[1][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[1][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[1][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[1][14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[1][15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[1][16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[1][17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[1][18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[1][19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[1][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[1][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[1][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[1][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[2][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[2][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[2][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[2][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[2][14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[2][15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[2][16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[2][17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[2][18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[2][19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[2][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[2][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[2][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[2][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[3][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[3][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[3][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[3][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[3][14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[3][15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[3][16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[3][17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[3][18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[3][19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[3][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[3][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[3][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_hscale1.sum[3][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.data_slot0[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.data_slot0[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.data_slot1[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.data_slot1[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.fill_slot[0]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.fill_slot[1]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.fill_slot[2]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].length[0]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].length[10]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].length[11]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].length[1]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].length[2]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].length[3]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].length[4]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].length[5]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].length[6]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].length[7]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].length[8]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].length[9]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].line_number[0]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].line_number[10]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].line_number[11]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].line_number[1]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].line_number[2]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].line_number[3]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].line_number[4]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].line_number[5]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].line_number[6]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].line_number[7]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].line_number[8]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].line_number[9]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].state[0]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].state[1]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[0].state[2]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].length[0]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].length[10]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].length[11]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].length[1]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].length[2]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].length[3]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].length[4]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].length[5]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].length[6]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].length[7]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].length[8]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].length[9]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].line_number[0]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].line_number[10]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].line_number[11]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].line_number[1]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].line_number[2]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].line_number[3]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].line_number[4]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].line_number[5]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].line_number[6]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].line_number[7]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].line_number[8]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].line_number[9]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].state[0]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].state[1]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[1].state[2]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].length[0]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].length[10]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].length[11]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].length[1]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].length[2]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].length[3]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].length[4]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].length[5]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].length[6]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].length[7]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].length[8]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].length[9]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].line_number[0]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].line_number[10]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].line_number[11]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].line_number[1]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].line_number[2]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].line_number[3]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].line_number[4]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].line_number[5]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].line_number[6]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].line_number[7]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].line_number[8]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].line_number[9]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].state[0]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].state[1]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_slot[2].state[2]$_DFF_P_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[100]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[101]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[102]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[103]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[104]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[105]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[106]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[107]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[108]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[109]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[110]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[111]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[112]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[113]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[114]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[115]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[116]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[117]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[118]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[119]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[120]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[121]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[122]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[123]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[124]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[125]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[126]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[127]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[30]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[31]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[32]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[33]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[34]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[35]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[36]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[37]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[38]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[39]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[40]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[41]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[42]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[43]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[44]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[45]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[46]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[47]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[48]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[49]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[50]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[51]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[52]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[53]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[54]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[55]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[56]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[57]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[58]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[59]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[60]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[61]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[62]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[63]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[64]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[65]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[66]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[67]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[68]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[69]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[70]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[71]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[72]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[73]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[74]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[75]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[76]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[77]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[78]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[79]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[80]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[81]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[82]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[83]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[84]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[85]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[86]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[87]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[88]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[89]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[90]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[91]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[92]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[93]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[94]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[95]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[96]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[97]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[98]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[99]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].held_word[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[0].slot_read_done$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[100]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[101]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[102]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[103]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[104]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[105]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[106]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[107]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[108]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[109]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[110]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[111]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[112]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[113]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[114]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[115]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[116]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[117]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[118]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[119]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[120]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[121]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[122]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[123]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[124]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[125]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[126]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[127]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[30]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[31]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[32]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[33]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[34]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[35]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[36]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[37]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[38]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[39]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[40]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[41]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[42]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[43]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[44]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[45]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[46]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[47]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[48]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[49]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[50]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[51]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[52]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[53]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[54]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[55]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[56]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[57]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[58]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[59]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[60]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[61]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[62]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[63]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[64]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[65]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[66]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[67]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[68]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[69]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[70]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[71]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[72]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[73]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[74]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[75]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[76]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[77]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[78]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[79]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[80]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[81]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[82]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[83]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[84]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[85]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[86]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[87]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[88]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[89]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[90]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[91]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[92]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[93]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[94]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[95]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[96]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[97]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[98]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[99]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].held_word[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[1].slot_read_done$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[100]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[101]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[102]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[103]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[104]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[105]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[106]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[107]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[108]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[109]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[110]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[111]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[112]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[113]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[114]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[115]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[116]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[117]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[118]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[119]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[120]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[121]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[122]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[123]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[124]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[125]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[126]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[127]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[30]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[31]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[32]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[33]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[34]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[35]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[36]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[37]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[38]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[39]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[40]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[41]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[42]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[43]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[44]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[45]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[46]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[47]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[48]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[49]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[50]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[51]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[52]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[53]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[54]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[55]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[56]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[57]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[58]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[59]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[60]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[61]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[62]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[63]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[64]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[65]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[66]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[67]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[68]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[69]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[70]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[71]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[72]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[73]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[74]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[75]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[76]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[77]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[78]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[79]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[80]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[81]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[82]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[83]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[84]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[85]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[86]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[87]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[88]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[89]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[90]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[91]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[92]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[93]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[94]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[95]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[96]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[97]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[98]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[99]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].held_word[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.g_sram[2].slot_read_done$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.line_write_ready$_SDFF_PP0_/SE}]\
+           [get_pins {u_line_buf.lines_ready$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length0[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length0[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length0[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length0[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length0[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length0[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length0[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length0[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length0[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length0[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length0[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length0[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length1[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length1[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length1[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length1[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length1[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length1[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length1[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length1[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length1[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length1[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length1[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_length1[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_slot0[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_slot0[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_slot1[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.read_slot1[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.word_slot0[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.word_slot0[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.word_slot1[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.word_slot1[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_line_buf.write_line[0]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_line_buf.write_line[10]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_line_buf.write_line[11]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_line_buf.write_line[1]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_line_buf.write_line[2]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_line_buf.write_line[3]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_line_buf.write_line[4]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_line_buf.write_line[5]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_line_buf.write_line[6]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_line_buf.write_line[7]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_line_buf.write_line[8]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_line_buf.write_line[9]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.buffer_end0[0]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.buffer_end0[1]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.buffer_end0[2]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.buffer_end0[3]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.buffer_end0[4]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.buffer_end0[5]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.buffer_end0[6]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.buffer_end0[7]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.buffer_end1[0]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.buffer_end1[1]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.buffer_end1[2]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.buffer_end1[3]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.buffer_end1[4]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.buffer_end1[5]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.buffer_end1[6]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.buffer_end1[7]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.buffer_full[0]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.buffer_full[1]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.buffer_last[0]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.buffer_last[1]$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.fab_reset_seen$_SDFF_PN0_/SE}]\
+           [get_pins {u_obj_buf.fill_address[0]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.fill_address[1]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.fill_address[2]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.fill_address[3]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.fill_address[4]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.fill_address[5]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.fill_address[6]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.fill_address[7]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.fill_select$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.flush_sampled$_SDFF_PN0_/SE}]\
+           [get_pins {u_obj_buf.object_abort$_SDFF_PN0_/SE}]\
+           [get_pins {u_obj_buf.pending_last$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.pending_select$_DFFE_PP_/SE}]\
+           [get_pins {u_obj_buf.pending_valid$_SDFF_PP0_/SE}]\
+           [get_pins {u_obj_buf.read_address[0]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.read_address[1]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.read_address[2]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.read_address[3]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.read_address[4]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.read_address[5]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.read_address[6]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.read_address[7]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.read_select$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[0]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[100]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[101]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[102]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[103]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[104]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[105]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[106]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[107]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[108]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[109]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[10]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[110]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[111]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[112]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[113]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[114]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[115]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[116]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[117]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[118]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[119]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[11]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[120]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[121]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[122]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[123]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[124]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[125]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[126]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[127]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[12]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[13]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[14]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[15]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[16]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[17]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[18]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[19]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[1]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[20]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[21]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[22]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[23]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[24]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[25]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[26]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[27]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[28]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[29]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[2]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[30]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[31]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[32]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[33]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[34]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[35]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[36]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[37]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[38]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[39]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[3]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[40]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[41]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[42]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[43]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[44]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[45]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[46]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[47]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[48]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[49]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[4]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[50]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[51]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[52]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[53]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[54]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[55]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[56]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[57]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[58]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[59]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[5]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[60]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[61]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[62]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[63]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[64]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[65]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[66]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[67]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[68]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[69]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[6]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[70]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[71]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[72]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[73]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[74]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[75]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[76]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[77]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[78]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[79]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[7]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[80]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[81]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[82]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[83]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[84]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[85]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[86]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[87]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[88]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[89]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[8]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[90]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[91]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[92]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[93]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[94]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[95]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[96]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[97]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[98]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[99]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_data[9]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_last$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.skid_valid$_SDFF_PP0_/SE}]\
+           [get_pins {u_obj_buf.word_data[0]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[100]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[101]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[102]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[103]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[104]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[105]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[106]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[107]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[108]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[109]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[10]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[110]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[111]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[112]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[113]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[114]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[115]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[116]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[117]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[118]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[119]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[11]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[120]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[121]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[122]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[123]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[124]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[125]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[126]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[127]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[12]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[13]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[14]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[15]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[16]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[17]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[18]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[19]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[1]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[20]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[21]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[22]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[23]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[24]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[25]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[26]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[27]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[28]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[29]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[2]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[30]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[31]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[32]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[33]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[34]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[35]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[36]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[37]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[38]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[39]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[3]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[40]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[41]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[42]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[43]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[44]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[45]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[46]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[47]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[48]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[49]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[4]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[50]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[51]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[52]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[53]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[54]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[55]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[56]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[57]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[58]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[59]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[5]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[60]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[61]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[62]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[63]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[64]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[65]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[66]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[67]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[68]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[69]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[6]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[70]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[71]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[72]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[73]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[74]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[75]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[76]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[77]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[78]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[79]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[7]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[80]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[81]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[82]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[83]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[84]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[85]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[86]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[87]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[88]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[89]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[8]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[90]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[91]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[92]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[93]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[94]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[95]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[96]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[97]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[98]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[99]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_data[9]$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_last$_DFF_P_/SE}]\
+           [get_pins {u_obj_buf.word_valid$_SDFF_PP0_/SE}]\
+           [get_pins {u_palette.entry[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[30]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[31]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.entry_loaded$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.palette_ack$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.palette_written$_SDFF_PN0_/SE}]\
+           [get_pins {u_palette.pix_running$_DFF_P_/SE}]\
+           [get_pins {u_parser.buffer_waiting$_SDFFE_PP0N_/SE}]\
+           [get_pins {u_parser.code_count[0]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[10]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[11]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[12]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[13]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[14]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[15]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[16]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[17]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[18]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[19]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[1]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[20]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[21]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[22]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[23]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[2]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[3]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[4]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[5]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[6]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[7]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[8]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_count[9]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_index[0]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_index[10]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_index[11]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_index[12]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_index[13]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_index[14]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_index[15]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_index[1]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_index[2]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_index[3]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_index[4]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_index[5]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_index[6]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_index[7]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_index[8]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_index[9]$_DFF_P_/SE}]\
+           [get_pins {u_parser.code_line_end$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.code_valid[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.code_valid[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.decode_time[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.decode_time[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.decode_time[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.decode_time[12]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.decode_time[13]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.decode_time[14]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.decode_time[15]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.decode_time[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.decode_time[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.decode_time[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.decode_time[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.decode_time[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.decode_time[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.decode_time[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.decode_time[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.decode_time[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.decode_toggle$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.discard_count[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.discard_count[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.discard_count[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.discard_count[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.discard_count[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.discard_count[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.discard_count[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.discard_count[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.drop_error_seen$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.fill_mode$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.final_line$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.in_line$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.last0$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.last1$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.last2$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.last_taken$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.line_cycles[0]$_SDFFE_PP1N_/SE}]\
+           [get_pins {u_parser.line_cycles[10]$_SDFFE_PP0N_/SE}]\
+           [get_pins {u_parser.line_cycles[11]$_SDFFE_PP0N_/SE}]\
+           [get_pins {u_parser.line_cycles[12]$_SDFFE_PP0N_/SE}]\
+           [get_pins {u_parser.line_cycles[13]$_SDFFE_PP0N_/SE}]\
+           [get_pins {u_parser.line_cycles[14]$_SDFFE_PP0N_/SE}]\
+           [get_pins {u_parser.line_cycles[15]$_SDFFE_PP0N_/SE}]\
+           [get_pins {u_parser.line_cycles[1]$_SDFFE_PP0N_/SE}]\
+           [get_pins {u_parser.line_cycles[2]$_SDFFE_PP0N_/SE}]\
+           [get_pins {u_parser.line_cycles[3]$_SDFFE_PP0N_/SE}]\
+           [get_pins {u_parser.line_cycles[4]$_SDFFE_PP0N_/SE}]\
+           [get_pins {u_parser.line_cycles[5]$_SDFFE_PP0N_/SE}]\
+           [get_pins {u_parser.line_cycles[6]$_SDFFE_PP0N_/SE}]\
+           [get_pins {u_parser.line_cycles[7]$_SDFFE_PP0N_/SE}]\
+           [get_pins {u_parser.line_cycles[8]$_SDFFE_PP0N_/SE}]\
+           [get_pins {u_parser.line_cycles[9]$_SDFFE_PP0N_/SE}]\
+           [get_pins {u_parser.line_event$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.line_overflowed$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.line_time[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.line_time[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.line_time[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.line_time[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.line_time[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.line_time[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.line_time[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.line_time[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.line_time[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.line_time[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.line_time[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.line_time[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.line_time[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.line_time[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.line_time[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.line_time[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.lines_remaining[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.lines_remaining[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.lines_remaining[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.lines_remaining[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.lines_remaining[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.lines_remaining[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.lines_remaining[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.lines_remaining[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.lines_remaining[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.lines_remaining[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.lines_remaining[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.lines_remaining[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.object_error$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.position[0]$_SDFFE_PP1P_/SE}]\
+           [get_pins {u_parser.position[10]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.position[11]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.position[12]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.position[13]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.position[14]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.position[15]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.position[1]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.position[2]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.position[3]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.position[4]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.position[5]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.position[6]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.position[7]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.position[8]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.position[9]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.remaining[0]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.remaining[10]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.remaining[11]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.remaining[1]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.remaining[2]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.remaining[3]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.remaining[4]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.remaining[5]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.remaining[6]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.remaining[7]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.remaining[8]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.remaining[9]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.report_hold$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.report_pending$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.report_pending_time[0]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.report_pending_time[10]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.report_pending_time[11]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.report_pending_time[12]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.report_pending_time[13]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.report_pending_time[14]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.report_pending_time[15]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.report_pending_time[1]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.report_pending_time[2]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.report_pending_time[3]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.report_pending_time[4]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.report_pending_time[5]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.report_pending_time[6]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.report_pending_time[7]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.report_pending_time[8]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.report_pending_time[9]$_DFFE_PP_/SE}]\
+           [get_pins {u_parser.stage_count0[0]$_SDFF_PP1_/SE}]\
+           [get_pins {u_parser.stage_count0[10]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count0[11]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count0[12]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count0[13]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count0[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count0[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count0[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count0[4]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count0[5]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count0[6]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count0[7]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count0[8]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count0[9]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count1[0]$_SDFF_PP1_/SE}]\
+           [get_pins {u_parser.stage_count1[10]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count1[11]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count1[12]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count1[13]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count1[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count1[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count1[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count1[4]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count1[5]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count1[6]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count1[7]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count1[8]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_count1[9]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_index0[0]$_DFF_P_/SE}]\
+           [get_pins {u_parser.stage_index0[1]$_DFF_P_/SE}]\
+           [get_pins {u_parser.stage_index0[2]$_DFF_P_/SE}]\
+           [get_pins {u_parser.stage_index0[3]$_DFF_P_/SE}]\
+           [get_pins {u_parser.stage_index0[4]$_DFF_P_/SE}]\
+           [get_pins {u_parser.stage_index0[5]$_DFF_P_/SE}]\
+           [get_pins {u_parser.stage_index0[6]$_DFF_P_/SE}]\
+           [get_pins {u_parser.stage_index0[7]$_DFF_P_/SE}]\
+           [get_pins {u_parser.stage_index1[0]$_DFF_P_/SE}]\
+           [get_pins {u_parser.stage_index1[1]$_DFF_P_/SE}]\
+           [get_pins {u_parser.stage_index1[2]$_DFF_P_/SE}]\
+           [get_pins {u_parser.stage_index1[3]$_DFF_P_/SE}]\
+           [get_pins {u_parser.stage_index1[4]$_DFF_P_/SE}]\
+           [get_pins {u_parser.stage_index1[5]$_DFF_P_/SE}]\
+           [get_pins {u_parser.stage_index1[6]$_DFF_P_/SE}]\
+           [get_pins {u_parser.stage_index1[7]$_DFF_P_/SE}]\
+           [get_pins {u_parser.stage_line_end$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_take0$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_take1$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.stage_valid$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.state[1]$_DFF_P_/SE}]\
+           [get_pins {u_parser.state[2]$_DFF_P_/SE}]\
+           [get_pins {u_parser.state[3]$_DFF_P_/SE}]\
+           [get_pins {u_parser.state[4]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[0]$_SDFF_PP1_/SE}]\
+           [get_pins {u_parser.step_table[100]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[101]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[102]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[103]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[104]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[105]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[106]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[107]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[108]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[109]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[10]$_SDFF_PP1_/SE}]\
+           [get_pins {u_parser.step_table[110]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[111]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[112]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[113]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[114]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[115]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[116]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[117]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[118]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[119]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[11]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[120]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[121]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[122]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[123]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[124]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[125]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[126]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[127]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[128]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[129]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[12]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[130]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[131]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[132]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[133]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[134]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[135]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[136]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[137]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[138]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[139]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[13]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[140]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[141]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[142]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[143]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[144]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[145]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[146]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[147]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[148]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[149]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[14]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[150]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[151]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[152]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[153]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[154]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[155]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[156]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[157]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[158]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[159]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[15]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[16]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[17]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[18]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[19]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[20]$_SDFF_PP1_/SE}]\
+           [get_pins {u_parser.step_table[21]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[22]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[23]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[24]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[25]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[26]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[27]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[28]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[29]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[30]$_SDFF_PP1_/SE}]\
+           [get_pins {u_parser.step_table[31]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[32]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[33]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[34]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[35]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[36]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[37]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[38]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[39]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[3]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[40]$_SDFF_PP1_/SE}]\
+           [get_pins {u_parser.step_table[41]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[42]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[43]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[44]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[45]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[46]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[47]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[48]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[49]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[4]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[50]$_SDFF_PP1_/SE}]\
+           [get_pins {u_parser.step_table[51]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[52]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[53]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[54]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[55]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[56]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[57]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[58]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[59]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[5]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[60]$_SDFF_PP1_/SE}]\
+           [get_pins {u_parser.step_table[61]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[62]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[63]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[64]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[65]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[66]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[67]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[68]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[69]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[6]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[70]$_SDFF_PP1_/SE}]\
+           [get_pins {u_parser.step_table[71]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[72]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[73]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[74]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[75]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[76]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[77]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[78]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[79]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[7]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[80]$_SDFF_PP1_/SE}]\
+           [get_pins {u_parser.step_table[81]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[82]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[83]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[84]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[85]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[86]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[87]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[88]$_SDFF_PP1_/SE}]\
+           [get_pins {u_parser.step_table[89]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[8]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[90]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[91]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[92]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.step_table[93]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[94]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[95]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[96]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[97]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[98]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[99]$_DFF_P_/SE}]\
+           [get_pins {u_parser.step_table[9]$_SDFF_PP0_/SE}]\
+           [get_pins {u_parser.table_valid$_SDFF_PN0_/SE}]\
+           [get_pins {u_parser.take_next$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_parser.valid0$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.valid1$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.valid2$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_parser.window0[0]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[100]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[101]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[102]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[103]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[104]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[105]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[106]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[107]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[108]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[109]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[10]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[110]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[111]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[112]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[113]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[114]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[115]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[116]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[117]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[118]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[119]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[11]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[120]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[121]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[122]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[123]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[124]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[125]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[126]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[127]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[12]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[13]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[14]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[15]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[16]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[17]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[18]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[19]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[1]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[20]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[21]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[22]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[23]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[24]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[25]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[26]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[27]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[28]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[29]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[2]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[30]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[31]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[32]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[33]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[34]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[35]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[36]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[37]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[38]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[39]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[3]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[40]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[41]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[42]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[43]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[44]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[45]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[46]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[47]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[48]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[49]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[4]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[50]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[51]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[52]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[53]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[54]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[55]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[56]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[57]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[58]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[59]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[5]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[60]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[61]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[62]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[63]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[64]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[65]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[66]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[67]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[68]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[69]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[6]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[70]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[71]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[72]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[73]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[74]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[75]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[76]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[77]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[78]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[79]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[7]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[80]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[81]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[82]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[83]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[84]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[85]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[86]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[87]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[88]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[89]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[8]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[90]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[91]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[92]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[93]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[94]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[95]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[96]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[97]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[98]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[99]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window0[9]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[0]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[100]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[101]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[102]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[103]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[104]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[105]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[106]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[107]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[108]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[109]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[10]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[110]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[111]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[112]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[113]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[114]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[115]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[116]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[117]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[118]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[119]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[11]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[120]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[121]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[122]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[123]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[124]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[125]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[126]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[127]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[12]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[13]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[14]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[15]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[16]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[17]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[18]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[19]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[1]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[20]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[21]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[22]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[23]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[24]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[25]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[26]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[27]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[28]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[29]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[2]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[30]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[31]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[32]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[33]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[34]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[35]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[36]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[37]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[38]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[39]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[3]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[40]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[41]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[42]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[43]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[44]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[45]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[46]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[47]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[48]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[49]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[4]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[50]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[51]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[52]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[53]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[54]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[55]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[56]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[57]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[58]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[59]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[5]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[60]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[61]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[62]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[63]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[64]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[65]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[66]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[67]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[68]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[69]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[6]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[70]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[71]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[72]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[73]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[74]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[75]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[76]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[77]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[78]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[79]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[7]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[80]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[81]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[82]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[83]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[84]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[85]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[86]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[87]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[88]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[89]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[8]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[90]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[91]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[92]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[93]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[94]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[95]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[96]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[97]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[98]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[99]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window1[9]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[0]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[100]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[101]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[102]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[103]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[104]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[105]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[106]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[107]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[108]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[109]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[10]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[110]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[111]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[112]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[113]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[114]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[115]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[116]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[117]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[118]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[119]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[11]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[120]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[121]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[122]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[123]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[124]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[125]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[126]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[127]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[12]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[13]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[14]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[15]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[16]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[17]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[18]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[19]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[1]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[20]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[21]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[22]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[23]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[24]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[25]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[26]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[27]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[28]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[29]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[2]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[30]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[31]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[32]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[33]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[34]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[35]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[36]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[37]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[38]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[39]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[3]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[40]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[41]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[42]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[43]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[44]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[45]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[46]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[47]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[48]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[49]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[4]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[50]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[51]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[52]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[53]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[54]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[55]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[56]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[57]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[58]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[59]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[5]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[60]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[61]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[62]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[63]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[64]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[65]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[66]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[67]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[68]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[69]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[6]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[70]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[71]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[72]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[73]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[74]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[75]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[76]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[77]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[78]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[79]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[7]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[80]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[81]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[82]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[83]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[84]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[85]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[86]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[87]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[88]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[89]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[8]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[90]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[91]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[92]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[93]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[94]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[95]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[96]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[97]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[98]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[99]$_DFF_P_/SE}]\
+           [get_pins {u_parser.window2[9]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero0[0]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero0[10]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero0[11]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero0[12]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero0[13]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero0[14]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero0[15]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero0[1]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero0[2]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero0[3]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero0[4]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero0[5]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero0[6]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero0[7]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero0[8]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero0[9]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero1[0]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero1[10]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero1[11]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero1[12]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero1[13]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero1[14]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero1[15]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero1[1]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero1[2]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero1[3]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero1[4]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero1[5]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero1[6]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero1[7]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero1[8]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero1[9]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero2[0]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero2[10]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero2[11]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero2[12]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero2[13]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero2[14]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero2[15]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero2[1]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero2[2]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero2[3]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero2[4]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero2[5]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero2[6]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero2[7]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero2[8]$_DFF_P_/SE}]\
+           [get_pins {u_parser.zero2[9]$_DFF_P_/SE}]\
+           [get_pins {u_position.active_enable$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hphase[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hphase[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hphase[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hphase[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hphase[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hphase[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hphase[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hphase[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hphase[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hphase[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hphase[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hphase[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hphase[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hphase[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hphase[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hphase[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hstep[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_hstep[10]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_hstep[11]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_hstep[12]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_hstep[13]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_hstep[14]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_hstep[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_hstep[16]$_SDFF_PN1_/SE}]\
+           [get_pins {u_position.active_hstep[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_hstep[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_hstep[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_hstep[4]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_hstep[5]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_hstep[6]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_hstep[7]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_hstep[8]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_hstep[9]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_out_height[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_height[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_height[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_height[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_height[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_height[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_height[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_height[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_height[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_height[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_height[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_height[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_width[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_width[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_width[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_width[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_width[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_width[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_width[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_width[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_width[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_width[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_width[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_out_width[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_height[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_height[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_height[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_height[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_height[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_height[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_height[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_height[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_height[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_height[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_height[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_height[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_width[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_width[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_width[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_width[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_width[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_width[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_width[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_width[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_width[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_width[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_width[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_src_width[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_take$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vphase[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vphase[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vphase[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vphase[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vphase[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vphase[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vphase[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vphase[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vphase[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vphase[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vphase[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vphase[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vphase[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vphase[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vphase[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vphase[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vstep[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_vstep[10]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_vstep[11]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_vstep[12]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_vstep[13]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_vstep[14]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_vstep[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_vstep[16]$_SDFF_PN1_/SE}]\
+           [get_pins {u_position.active_vstep[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_vstep[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_vstep[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_vstep[4]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_vstep[5]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_vstep[6]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_vstep[7]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_vstep[8]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_vstep[9]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.active_x0[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x0[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x0[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x0[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x0[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x0[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x0[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x0[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x0[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x0[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x0[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x0[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x_end[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x_end[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x_end[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x_end[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x_end[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x_end[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x_end[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x_end[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x_end[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x_end[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x_end[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_x_end[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_y0[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_y0[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_y0[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_y0[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_y0[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_y0[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_y0[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_y0[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_y0[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_y0[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_y0[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.active_y0[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.column[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.column[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.column[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.column[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.column[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.column[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.column[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.column[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.column[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.column[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.column[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.column[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.event_hold[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.event_hold[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.event_hold[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.event_hold[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.event_pending[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.event_pending[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.event_pending[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.event_pending[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.event_toggle[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.event_toggle[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.event_toggle[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.event_toggle[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.frame_done$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.frame_parity$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.frame_start$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.known$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.line[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.line[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.line[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.line[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.line[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.line[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.line[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.line[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.line[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.line[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.line[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.line[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.realign$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.realign_line[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.realign_line[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.realign_line[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.realign_line[12]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.realign_line[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.realign_line[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.realign_line[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.realign_line[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.realign_line[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.realign_line[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.realign_line[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.realign_line[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.realign_line[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_position.reload$_SDFFE_PN1P_/SE}]\
+           [get_pins {u_position.window_first$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.window_line[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.window_line[10]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.window_line[11]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.window_line[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.window_line[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.window_line[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.window_line[4]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.window_line[5]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.window_line[6]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.window_line[7]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.window_line[8]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.window_line[9]$_SDFF_PP0_/SE}]\
+           [get_pins {u_position.window_output_line[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.window_output_line[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.window_output_line[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.window_output_line[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.window_output_line[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.window_output_line[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.window_output_line[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.window_output_line[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.window_output_line[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.window_output_line[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.window_output_line[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.window_output_line[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.window_parity$_SDFF_PN0_/SE}]\
+           [get_pins {u_position.window_pixel$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.active_sample$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.ar_address_q[10]$_DFF_P_/SE}]\
+           [get_pins {u_regs.ar_address_q[11]$_DFF_P_/SE}]\
+           [get_pins {u_regs.ar_address_q[2]$_DFF_P_/SE}]\
+           [get_pins {u_regs.ar_address_q[3]$_DFF_P_/SE}]\
+           [get_pins {u_regs.ar_address_q[4]$_DFF_P_/SE}]\
+           [get_pins {u_regs.ar_address_q[5]$_DFF_P_/SE}]\
+           [get_pins {u_regs.ar_address_q[6]$_DFF_P_/SE}]\
+           [get_pins {u_regs.ar_address_q[7]$_DFF_P_/SE}]\
+           [get_pins {u_regs.ar_address_q[8]$_DFF_P_/SE}]\
+           [get_pins {u_regs.ar_address_q[9]$_DFF_P_/SE}]\
+           [get_pins {u_regs.ar_valid_q$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.aw_address_q[10]$_DFF_P_/SE}]\
+           [get_pins {u_regs.aw_address_q[11]$_DFF_P_/SE}]\
+           [get_pins {u_regs.aw_address_q[2]$_DFF_P_/SE}]\
+           [get_pins {u_regs.aw_address_q[3]$_DFF_P_/SE}]\
+           [get_pins {u_regs.aw_address_q[4]$_DFF_P_/SE}]\
+           [get_pins {u_regs.aw_address_q[5]$_DFF_P_/SE}]\
+           [get_pins {u_regs.aw_address_q[6]$_DFF_P_/SE}]\
+           [get_pins {u_regs.aw_address_q[7]$_DFF_P_/SE}]\
+           [get_pins {u_regs.aw_address_q[8]$_DFF_P_/SE}]\
+           [get_pins {u_regs.aw_address_q[9]$_DFF_P_/SE}]\
+           [get_pins {u_regs.aw_valid_q$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.bresp_q[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.bvalid_q$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.coef_phase[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.coef_phase[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.coef_phase[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.coef_phase[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.coef_phase[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.coef_tap[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.coef_tap[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.coef_tap[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.coef_write$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.coef_write_data[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.coef_write_data[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.coef_write_data[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.coef_write_data[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.coef_write_data[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.coef_write_data[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.coef_write_data[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.coef_write_data[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.coef_write_data[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.coef_write_data[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.commit_sequence$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.commit_sequence_pix$_DFF_P_/SE}]\
+           [get_pins {u_regs.commit_taken$_DFFE_PP_/SE}]\
+           [get_pins {u_regs.commit_toggle_pix$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.ctrl_commit$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.ctrl_enable$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.decode_max[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.decode_max[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.decode_max[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.decode_max[12]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.decode_max[13]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.decode_max[14]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.decode_max[15]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.decode_max[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.decode_max[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.decode_max[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.decode_max[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.decode_max[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.decode_max[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.decode_max[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.decode_max[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.decode_max[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.decode_time_sample[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.decode_time_sample[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.decode_time_sample[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.decode_time_sample[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.decode_time_sample[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.decode_time_sample[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.decode_time_sample[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.decode_time_sample[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.decode_time_sample[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.decode_time_sample[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.decode_time_sample[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.decode_time_sample[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.decode_time_sample[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.decode_time_sample[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.decode_time_sample[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.decode_time_sample[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.event_sample[0]$_DFF_P_/SE}]\
+           [get_pins {u_regs.event_sample[1]$_DFF_P_/SE}]\
+           [get_pins {u_regs.event_sample[2]$_DFF_P_/SE}]\
+           [get_pins {u_regs.event_sample[3]$_DFF_P_/SE}]\
+           [get_pins {u_regs.event_sample[4]$_DFF_P_/SE}]\
+           [get_pins {u_regs.event_seen[0]$_DFF_P_/SE}]\
+           [get_pins {u_regs.event_seen[1]$_DFF_P_/SE}]\
+           [get_pins {u_regs.event_seen[2]$_DFF_P_/SE}]\
+           [get_pins {u_regs.event_seen[3]$_DFF_P_/SE}]\
+           [get_pins {u_regs.event_seen[4]$_DFF_P_/SE}]\
+           [get_pins {u_regs.fab_in_reset$_DFF_P_/SE}]\
+           [get_pins {u_regs.hphase[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hphase[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hphase[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hphase[12]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hphase[13]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hphase[14]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hphase[15]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hphase[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hphase[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hphase[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hphase[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hphase[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hphase[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hphase[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hphase[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hphase[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hstep[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hstep[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hstep[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hstep[12]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hstep[13]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hstep[14]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hstep[15]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hstep[16]$_SDFFE_PN1P_/SE}]\
+           [get_pins {u_regs.hstep[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hstep[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hstep[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hstep[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hstep[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hstep[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hstep[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hstep[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.hstep[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.irq$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.irq_enable[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.irq_enable[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.irq_enable[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.irq_enable[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.irq_status[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.irq_status[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.irq_status[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.irq_status[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.obj_out_height[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_height[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_height[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_height[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_height[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_height[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_height[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_height[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_height[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_height[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_height[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_height[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_width[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_width[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_width[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_width[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_width[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_width[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_width[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_width[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_width[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_width[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_width[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_out_width[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_height[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_height[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_height[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_height[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_height[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_height[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_height[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_height[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_height[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_height[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_height[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_height[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_width[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_width[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_width[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_width[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_width[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_width[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_width[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_width[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_width[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_width[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_width[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_src_width[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_x0[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_x0[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_x0[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_x0[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_x0[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_x0[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_x0[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_x0[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_x0[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_x0[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_x0[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_x0[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_y0[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_y0[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_y0[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_y0[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_y0[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_y0[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_y0[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_y0[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_y0[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_y0[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_y0[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.obj_y0[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.palette_data[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[30]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[31]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_data[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_index[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_index[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_index[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_index[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_index[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_index[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_index[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_index[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.palette_request$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.pix_in_reset$_DFF_P_/SE}]\
+           [get_pins {u_regs.rdata_q[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.rdata_q[10]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[11]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[12]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[13]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[14]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[15]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[16]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[17]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[18]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[19]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.rdata_q[20]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[21]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[22]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[23]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[24]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[25]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[26]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[27]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[28]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[29]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.rdata_q[30]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[31]$_SDFF_PP0_/SE}]\
+           [get_pins {u_regs.rdata_q[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.rdata_q[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.rdata_q[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.rdata_q[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.rdata_q[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.rdata_q[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.rdata_q[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.read_ready$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.read_state[0]$_DFF_P_/SE}]\
+           [get_pins {u_regs.read_state[1]$_DFF_P_/SE}]\
+           [get_pins {u_regs.read_state[2]$_DFF_P_/SE}]\
+           [get_pins {u_regs.rvalid_q$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.underflow_count[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.underflow_count[10]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_regs.underflow_count[11]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_regs.underflow_count[1]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_regs.underflow_count[2]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_regs.underflow_count[3]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_regs.underflow_count[4]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_regs.underflow_count[5]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_regs.underflow_count[6]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_regs.underflow_count[7]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_regs.underflow_count[8]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_regs.underflow_count[9]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_regs.underflow_first[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.underflow_first[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.underflow_first[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.underflow_first[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.underflow_first[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.underflow_first[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.underflow_first[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.underflow_first[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.underflow_first[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.underflow_first[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.underflow_first[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.underflow_first[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.underflow_valid$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.video_height[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.video_height[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.video_height[11]$_SDFFE_PN1P_/SE}]\
+           [get_pins {u_regs.video_height[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.video_height[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.video_height[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.video_height[4]$_SDFFE_PN1P_/SE}]\
+           [get_pins {u_regs.video_height[5]$_SDFFE_PN1P_/SE}]\
+           [get_pins {u_regs.video_height[6]$_SDFFE_PN1P_/SE}]\
+           [get_pins {u_regs.video_height[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.video_height[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.video_height[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.video_width[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.video_width[10]$_SDFFE_PN1P_/SE}]\
+           [get_pins {u_regs.video_width[11]$_SDFFE_PN1P_/SE}]\
+           [get_pins {u_regs.video_width[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.video_width[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.video_width[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.video_width[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.video_width[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.video_width[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.video_width[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.video_width[8]$_SDFFE_PN1P_/SE}]\
+           [get_pins {u_regs.video_width[9]$_SDFFE_PN1P_/SE}]\
+           [get_pins {u_regs.vphase[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vphase[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vphase[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vphase[12]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vphase[13]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vphase[14]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vphase[15]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vphase[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vphase[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vphase[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vphase[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vphase[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vphase[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vphase[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vphase[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vphase[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vstep[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vstep[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vstep[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vstep[12]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vstep[13]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vstep[14]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vstep[15]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vstep[16]$_SDFFE_PN1P_/SE}]\
+           [get_pins {u_regs.vstep[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vstep[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vstep[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vstep[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vstep[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vstep[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vstep[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vstep[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.vstep[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.w_data_q[0]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[10]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[11]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[12]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[13]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[14]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[15]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[16]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[17]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[18]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[19]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[1]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[20]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[21]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[22]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[23]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[24]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[25]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[26]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[27]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[28]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[29]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[2]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[30]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[31]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[3]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[4]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[5]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[6]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[7]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[8]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_data_q[9]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_strobe_q[0]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_strobe_q[1]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_strobe_q[2]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_strobe_q[3]$_DFF_P_/SE}]\
+           [get_pins {u_regs.w_valid_q$_SDFF_PN0_/SE}]\
+           [get_pins {u_regs.write_ready$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_regs.write_state[0]$_DFF_P_/SE}]\
+           [get_pins {u_regs.write_state[1]$_DFF_P_/SE}]\
+           [get_pins {u_regs.write_state[2]$_DFF_P_/SE}]\
+           [get_pins {u_regs.write_state[3]$_DFF_P_/SE}]\
+           [get_pins {u_scale_ctrl.credits[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_scale_ctrl.credits[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_scale_ctrl.credits[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_scale_ctrl.credits[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_scale_ctrl.credits[4]$_SDFF_PP1_/SE}]\
+           [get_pins {u_scale_ctrl.drain_count[0]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.drain_count[1]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.drain_count[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.drain_count[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.edge_fetches[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.edge_fetches[1]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.fetch_pixel[0]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.fetch_pixel[10]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.fetch_pixel[11]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.fetch_pixel[1]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.fetch_pixel[2]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.fetch_pixel[3]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.fetch_pixel[4]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.fetch_pixel[5]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.fetch_pixel[6]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.fetch_pixel[7]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.fetch_pixel[8]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.fetch_pixel[9]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.fetches_needed[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.fetches_needed[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.fetches_needed[2]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.first_sample$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].g_phase.stage_phase[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].g_phase.stage_phase[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].g_phase.stage_phase[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].g_phase.stage_phase[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].g_phase.stage_phase[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_token[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[1].stage_valid$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].g_phase.stage_phase[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].g_phase.stage_phase[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].g_phase.stage_phase[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].g_phase.stage_phase[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].g_phase.stage_phase[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_token[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[2].stage_valid$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].g_phase.stage_phase[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].g_phase.stage_phase[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].g_phase.stage_phase[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].g_phase.stage_phase[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].g_phase.stage_phase[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_token[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[3].stage_valid$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].g_phase.stage_phase[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].g_phase.stage_phase[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].g_phase.stage_phase[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].g_phase.stage_phase[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].g_phase.stage_phase[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_token[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[4].stage_valid$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].g_phase.stage_phase[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].g_phase.stage_phase[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].g_phase.stage_phase[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].g_phase.stage_phase[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].g_phase.stage_phase[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_token[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[5].stage_valid$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_token[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[6].stage_valid$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[7].stage_token[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[8].stage_token[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_token[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_emit_stage[9].stage_valid$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[1].g_read.stage_read$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[1].stage_offset[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[1].stage_offset[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[1].stage_offset[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[1].stage_offset[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[1].stage_transparent0$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[1].stage_transparent1$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[1].stage_valid$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[2].g_read.stage_read$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[2].stage_offset[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[2].stage_offset[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[2].stage_offset[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[2].stage_offset[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[2].stage_transparent0$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[2].stage_transparent1$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[2].stage_valid$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[3].stage_offset[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[3].stage_offset[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[3].stage_offset[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[3].stage_offset[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[3].stage_transparent0$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[3].stage_transparent1$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.g_fetch_stage[3].stage_valid$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.gfx_flush$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.keep_from[0]$_SDFF_PP0_/SE}]\
+           [get_pins {u_scale_ctrl.keep_from[10]$_SDFF_PP0_/SE}]\
+           [get_pins {u_scale_ctrl.keep_from[11]$_SDFF_PP0_/SE}]\
+           [get_pins {u_scale_ctrl.keep_from[1]$_SDFF_PP0_/SE}]\
+           [get_pins {u_scale_ctrl.keep_from[2]$_SDFF_PP0_/SE}]\
+           [get_pins {u_scale_ctrl.keep_from[3]$_SDFF_PP0_/SE}]\
+           [get_pins {u_scale_ctrl.keep_from[4]$_SDFF_PP0_/SE}]\
+           [get_pins {u_scale_ctrl.keep_from[5]$_SDFF_PP0_/SE}]\
+           [get_pins {u_scale_ctrl.keep_from[6]$_SDFF_PP0_/SE}]\
+           [get_pins {u_scale_ctrl.keep_from[7]$_SDFF_PP0_/SE}]\
+           [get_pins {u_scale_ctrl.keep_from[8]$_SDFF_PP0_/SE}]\
+           [get_pins {u_scale_ctrl.keep_from[9]$_SDFF_PP0_/SE}]\
+           [get_pins {u_scale_ctrl.line_number[0]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_number[10]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_number[11]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_number[1]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_number[2]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_number[3]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_number[4]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_number[5]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_number[6]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_number[7]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_number[8]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_number[9]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[12]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[13]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[14]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[15]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[16]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[17]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[18]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[19]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[20]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[21]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[22]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[23]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[24]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[25]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[26]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[27]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.line_position[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.old_entries[0]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.old_entries[1]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.old_entries[2]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.old_entries[3]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.old_entries[4]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_address[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.read_address[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.read_address[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.read_address[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.read_address[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.read_address[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.read_address[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.read_address[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.read_line0[0]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line0[10]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line0[11]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line0[1]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line0[2]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line0[3]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line0[4]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line0[5]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line0[6]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line0[7]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line0[8]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line0[9]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line1[0]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line1[10]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line1[11]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line1[1]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line1[2]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line1[3]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line1[4]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line1[5]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line1[6]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line1[7]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line1[8]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.read_line1[9]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.realign_seen$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.realign_target[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.realign_target[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.realign_target[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.realign_target[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.realign_target[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.realign_target[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.realign_target[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.realign_target[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.realign_target[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.realign_target[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.realign_target[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.realign_target[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.realign_target[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.release_hold[0]$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.release_hold[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.restart_pending$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_scale_ctrl.sample_position[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.sample_position[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.sample_position[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.sample_position[12]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.sample_position[13]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.sample_position[14]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.sample_position[15]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.sample_position[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.sample_position[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.sample_position[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.sample_position[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.sample_position[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.sample_position[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.sample_position[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.sample_position[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.sample_position[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.samples_left[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.samples_left[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.samples_left[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.samples_left[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.samples_left[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.samples_left[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.samples_left[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.samples_left[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.samples_left[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.samples_left[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.samples_left[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.samples_left[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.skip_line[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.skip_line[10]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.skip_line[11]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.skip_line[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.skip_line[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.skip_line[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.skip_line[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.skip_line[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.skip_line[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.skip_line[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.skip_line[8]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.skip_line[9]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.state[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.state[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.state[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.token_emit$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fetch$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_fields[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_offset[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_offset[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_offset[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_offset[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_phase[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_phase[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_phase[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_phase[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_phase[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_read$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_transparent0$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.token_transparent1$_SDFF_PN0_/SE}]\
+           [get_pins {u_scale_ctrl.window_open$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_scale_ctrl.word_held$_SDFFE_PP0P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[0]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[100]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[101]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[102]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[103]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[104]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[105]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[106]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[107]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[108]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[109]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[10]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[110]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[111]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[112]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[113]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[114]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[115]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[116]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[117]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[118]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[119]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[11]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[120]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[121]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[122]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[123]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[124]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[125]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[126]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[127]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[128]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[12]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[13]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[14]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[15]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[16]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[17]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[18]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[19]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[1]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[20]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[21]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[22]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[23]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[24]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[25]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[26]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[27]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[28]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[29]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[2]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[30]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[31]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[32]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[33]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[34]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[35]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[36]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[37]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[38]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[39]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[3]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[40]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[41]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[42]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[43]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[44]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[45]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[46]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[47]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[48]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[49]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[4]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[50]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[51]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[52]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[53]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[54]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[55]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[56]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[57]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[58]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[59]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[5]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[60]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[61]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[62]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[63]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[64]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[65]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[66]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[67]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[68]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[69]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[6]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[70]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[71]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[72]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[73]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[74]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[75]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[76]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[77]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[78]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[79]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[7]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[80]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[81]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[82]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[83]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[84]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[85]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[86]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[87]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[88]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[89]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[8]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[90]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[91]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[92]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[93]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[94]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[95]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[96]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[97]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[98]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[99]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_data[9]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.fifo_read_valid$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[0]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[100]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[101]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[102]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[103]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[104]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[105]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[106]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[107]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[108]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[109]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[10]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[110]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[111]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[112]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[113]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[114]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[115]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[116]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[117]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[118]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[119]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[11]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[120]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[121]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[122]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[123]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[124]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[125]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[126]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[127]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[128]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[12]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[13]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[14]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[15]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[16]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[17]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[18]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[19]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[1]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[20]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[21]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[22]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[23]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[24]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[25]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[26]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[27]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[28]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[29]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[2]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[30]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[31]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[32]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[33]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[34]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[35]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[36]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[37]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[38]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[39]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[3]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[40]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[41]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[42]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[43]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[44]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[45]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[46]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[47]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[48]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[49]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[4]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[50]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[51]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[52]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[53]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[54]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[55]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[56]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[57]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[58]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[59]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[5]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[60]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[61]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[62]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[63]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[64]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[65]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[66]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[67]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[68]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[69]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[6]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[70]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[71]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[72]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[73]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[74]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[75]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[76]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[77]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[78]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[79]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[7]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[80]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[81]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[82]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[83]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[84]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[85]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[86]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[87]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[88]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[89]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[8]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[90]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[91]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[92]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[93]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[94]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[95]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[96]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[97]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[98]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[99]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[0].entry_word[9]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[0]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[100]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[101]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[102]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[103]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[104]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[105]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[106]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[107]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[108]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[109]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[10]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[110]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[111]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[112]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[113]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[114]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[115]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[116]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[117]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[118]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[119]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[11]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[120]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[121]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[122]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[123]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[124]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[125]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[126]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[127]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[128]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[12]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[13]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[14]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[15]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[16]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[17]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[18]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[19]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[1]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[20]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[21]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[22]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[23]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[24]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[25]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[26]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[27]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[28]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[29]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[2]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[30]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[31]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[32]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[33]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[34]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[35]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[36]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[37]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[38]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[39]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[3]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[40]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[41]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[42]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[43]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[44]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[45]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[46]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[47]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[48]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[49]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[4]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[50]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[51]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[52]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[53]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[54]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[55]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[56]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[57]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[58]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[59]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[5]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[60]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[61]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[62]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[63]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[64]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[65]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[66]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[67]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[68]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[69]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[6]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[70]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[71]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[72]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[73]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[74]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[75]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[76]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[77]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[78]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[79]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[7]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[80]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[81]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[82]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[83]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[84]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[85]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[86]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[87]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[88]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[89]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[8]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[90]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[91]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[92]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[93]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[94]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[95]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[96]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[97]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[98]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[99]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[1].entry_word[9]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[0]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[100]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[101]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[102]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[103]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[104]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[105]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[106]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[107]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[108]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[109]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[10]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[110]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[111]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[112]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[113]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[114]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[115]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[116]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[117]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[118]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[119]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[11]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[120]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[121]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[122]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[123]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[124]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[125]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[126]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[127]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[128]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[12]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[13]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[14]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[15]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[16]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[17]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[18]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[19]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[1]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[20]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[21]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[22]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[23]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[24]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[25]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[26]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[27]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[28]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[29]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[2]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[30]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[31]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[32]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[33]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[34]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[35]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[36]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[37]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[38]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[39]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[3]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[40]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[41]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[42]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[43]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[44]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[45]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[46]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[47]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[48]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[49]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[4]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[50]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[51]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[52]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[53]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[54]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[55]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[56]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[57]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[58]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[59]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[5]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[60]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[61]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[62]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[63]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[64]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[65]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[66]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[67]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[68]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[69]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[6]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[70]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[71]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[72]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[73]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[74]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[75]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[76]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[77]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[78]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[79]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[7]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[80]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[81]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[82]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[83]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[84]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[85]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[86]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[87]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[88]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[89]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[8]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[90]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[91]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[92]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[93]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[94]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[95]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[96]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[97]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[98]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[99]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[2].entry_word[9]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[0]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[100]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[101]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[102]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[103]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[104]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[105]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[106]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[107]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[108]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[109]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[10]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[110]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[111]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[112]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[113]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[114]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[115]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[116]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[117]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[118]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[119]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[11]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[120]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[121]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[122]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[123]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[124]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[125]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[126]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[127]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[128]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[12]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[13]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[14]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[15]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[16]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[17]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[18]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[19]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[1]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[20]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[21]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[22]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[23]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[24]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[25]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[26]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[27]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[28]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[29]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[2]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[30]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[31]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[32]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[33]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[34]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[35]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[36]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[37]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[38]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[39]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[3]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[40]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[41]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[42]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[43]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[44]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[45]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[46]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[47]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[48]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[49]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[4]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[50]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[51]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[52]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[53]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[54]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[55]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[56]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[57]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[58]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[59]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[5]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[60]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[61]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[62]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[63]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[64]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[65]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[66]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[67]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[68]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[69]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[6]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[70]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[71]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[72]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[73]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[74]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[75]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[76]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[77]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[78]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[79]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[7]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[80]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[81]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[82]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[83]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[84]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[85]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[86]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[87]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[88]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[89]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[8]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[90]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[91]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[92]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[93]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[94]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[95]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[96]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[97]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[98]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[99]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[3].entry_word[9]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[0]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[100]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[101]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[102]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[103]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[104]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[105]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[106]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[107]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[108]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[109]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[10]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[110]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[111]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[112]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[113]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[114]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[115]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[116]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[117]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[118]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[119]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[11]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[120]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[121]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[122]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[123]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[124]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[125]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[126]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[127]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[128]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[12]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[13]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[14]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[15]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[16]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[17]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[18]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[19]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[1]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[20]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[21]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[22]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[23]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[24]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[25]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[26]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[27]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[28]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[29]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[2]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[30]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[31]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[32]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[33]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[34]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[35]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[36]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[37]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[38]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[39]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[3]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[40]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[41]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[42]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[43]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[44]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[45]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[46]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[47]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[48]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[49]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[4]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[50]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[51]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[52]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[53]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[54]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[55]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[56]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[57]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[58]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[59]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[5]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[60]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[61]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[62]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[63]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[64]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[65]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[66]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[67]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[68]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[69]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[6]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[70]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[71]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[72]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[73]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[74]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[75]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[76]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[77]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[78]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[79]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[7]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[80]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[81]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[82]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[83]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[84]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[85]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[86]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[87]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[88]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[89]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[8]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[90]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[91]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[92]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[93]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[94]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[95]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[96]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[97]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[98]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[99]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[4].entry_word[9]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[0]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[100]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[101]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[102]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[103]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[104]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[105]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[106]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[107]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[108]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[109]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[10]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[110]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[111]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[112]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[113]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[114]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[115]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[116]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[117]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[118]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[119]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[11]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[120]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[121]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[122]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[123]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[124]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[125]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[126]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[127]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[128]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[12]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[13]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[14]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[15]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[16]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[17]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[18]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[19]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[1]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[20]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[21]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[22]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[23]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[24]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[25]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[26]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[27]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[28]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[29]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[2]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[30]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[31]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[32]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[33]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[34]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[35]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[36]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[37]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[38]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[39]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[3]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[40]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[41]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[42]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[43]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[44]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[45]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[46]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[47]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[48]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[49]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[4]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[50]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[51]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[52]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[53]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[54]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[55]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[56]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[57]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[58]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[59]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[5]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[60]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[61]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[62]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[63]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[64]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[65]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[66]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[67]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[68]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[69]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[6]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[70]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[71]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[72]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[73]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[74]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[75]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[76]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[77]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[78]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[79]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[7]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[80]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[81]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[82]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[83]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[84]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[85]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[86]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[87]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[88]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[89]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[8]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[90]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[91]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[92]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[93]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[94]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[95]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[96]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[97]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[98]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[99]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[5].entry_word[9]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[0]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[100]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[101]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[102]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[103]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[104]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[105]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[106]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[107]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[108]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[109]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[10]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[110]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[111]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[112]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[113]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[114]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[115]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[116]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[117]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[118]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[119]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[11]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[120]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[121]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[122]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[123]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[124]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[125]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[126]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[127]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[128]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[12]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[13]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[14]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[15]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[16]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[17]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[18]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[19]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[1]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[20]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[21]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[22]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[23]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[24]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[25]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[26]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[27]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[28]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[29]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[2]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[30]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[31]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[32]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[33]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[34]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[35]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[36]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[37]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[38]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[39]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[3]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[40]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[41]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[42]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[43]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[44]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[45]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[46]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[47]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[48]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[49]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[4]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[50]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[51]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[52]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[53]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[54]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[55]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[56]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[57]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[58]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[59]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[5]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[60]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[61]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[62]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[63]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[64]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[65]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[66]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[67]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[68]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[69]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[6]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[70]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[71]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[72]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[73]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[74]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[75]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[76]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[77]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[78]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[79]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[7]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[80]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[81]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[82]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[83]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[84]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[85]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[86]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[87]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[88]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[89]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[8]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[90]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[91]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[92]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[93]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[94]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[95]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[96]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[97]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[98]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[99]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[6].entry_word[9]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[0]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[100]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[101]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[102]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[103]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[104]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[105]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[106]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[107]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[108]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[109]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[10]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[110]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[111]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[112]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[113]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[114]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[115]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[116]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[117]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[118]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[119]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[11]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[120]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[121]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[122]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[123]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[124]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[125]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[126]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[127]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[128]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[12]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[13]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[14]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[15]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[16]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[17]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[18]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[19]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[1]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[20]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[21]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[22]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[23]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[24]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[25]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[26]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[27]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[28]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[29]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[2]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[30]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[31]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[32]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[33]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[34]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[35]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[36]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[37]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[38]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[39]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[3]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[40]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[41]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[42]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[43]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[44]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[45]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[46]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[47]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[48]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[49]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[4]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[50]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[51]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[52]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[53]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[54]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[55]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[56]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[57]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[58]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[59]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[5]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[60]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[61]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[62]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[63]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[64]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[65]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[66]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[67]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[68]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[69]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[6]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[70]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[71]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[72]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[73]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[74]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[75]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[76]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[77]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[78]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[79]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[7]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[80]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[81]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[82]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[83]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[84]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[85]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[86]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[87]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[88]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[89]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[8]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[90]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[91]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[92]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[93]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[94]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[95]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[96]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[97]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[98]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[99]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.g_entry[7].entry_word[9]$_DFF_P_/SE}]\
+           [get_pins {u_stream_fifo.read_address[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.read_address[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.read_address[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.read_entry[0]$_SDFFE_PN1P_/SE}]\
+           [get_pins {u_stream_fifo.read_entry[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.read_entry[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.read_entry[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.read_entry[4]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.read_entry[5]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.read_entry[6]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.read_entry[7]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.read_gray[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.read_gray[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.read_gray[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.read_gray[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.u_read_gray_sync.stage1[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_stream_fifo.u_read_gray_sync.stage1[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_stream_fifo.u_read_gray_sync.stage1[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_stream_fifo.u_read_gray_sync.stage1[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_stream_fifo.u_read_gray_sync.stage2[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_stream_fifo.u_read_gray_sync.stage2[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_stream_fifo.u_read_gray_sync.stage2[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_stream_fifo.u_read_gray_sync.stage2[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_stream_fifo.u_write_gray_sync.stage1[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_stream_fifo.u_write_gray_sync.stage1[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_stream_fifo.u_write_gray_sync.stage1[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_stream_fifo.u_write_gray_sync.stage1[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_stream_fifo.u_write_gray_sync.stage2[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_stream_fifo.u_write_gray_sync.stage2[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_stream_fifo.u_write_gray_sync.stage2[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_stream_fifo.u_write_gray_sync.stage2[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_stream_fifo.write_address[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.write_address[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.write_address[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.write_gray[0]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.write_gray[1]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.write_gray[2]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_stream_fifo.write_gray[3]$_SDFFE_PN0P_/SE}]\
+           [get_pins {u_tap_window0.entry_opaque$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.palette_address[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.palette_address[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.palette_address[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.palette_address[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.palette_address[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.palette_address[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.palette_address[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.palette_address[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.palette_lookup$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[30]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[31]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[32]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[33]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[34]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[35]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[36]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[37]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[38]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[39]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[40]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[41]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[42]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[43]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[44]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[45]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[46]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[47]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[48]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[49]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[50]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[51]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[52]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[53]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[54]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[55]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[56]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[57]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[58]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[59]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[60]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[61]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[62]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[63]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[64]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[65]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[66]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[67]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[68]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[69]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[70]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[71]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[72]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[73]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[74]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[75]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[76]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[77]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[78]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[79]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[80]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[81]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[82]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[83]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[84]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[85]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[86]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[87]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[88]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[89]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[90]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[91]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[92]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[93]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[94]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[95]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.window[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[100]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[101]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[102]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[103]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[104]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[105]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[106]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[107]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[108]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[109]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[110]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[111]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[112]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[113]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[114]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[115]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[116]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[117]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[118]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[119]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[120]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[121]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[122]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[123]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[124]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[125]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[126]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[127]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[30]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[31]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[32]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[33]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[34]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[35]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[36]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[37]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[38]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[39]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[40]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[41]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[42]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[43]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[44]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[45]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[46]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[47]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[48]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[49]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[50]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[51]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[52]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[53]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[54]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[55]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[56]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[57]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[58]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[59]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[60]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[61]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[62]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[63]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[64]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[65]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[66]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[67]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[68]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[69]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[70]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[71]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[72]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[73]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[74]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[75]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[76]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[77]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[78]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[79]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[80]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[81]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[82]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[83]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[84]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[85]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[86]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[87]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[88]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[89]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[90]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[91]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[92]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[93]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[94]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[95]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[96]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[97]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[98]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[99]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window0.word[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.entry_fetch$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.entry_opaque$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.lookup_fetch$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.palette_address[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.palette_address[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.palette_address[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.palette_address[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.palette_address[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.palette_address[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.palette_address[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.palette_address[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.palette_lookup$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[30]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[31]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[32]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[33]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[34]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[35]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[36]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[37]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[38]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[39]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[40]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[41]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[42]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[43]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[44]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[45]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[46]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[47]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[48]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[49]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[50]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[51]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[52]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[53]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[54]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[55]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[56]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[57]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[58]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[59]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[60]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[61]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[62]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[63]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[64]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[65]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[66]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[67]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[68]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[69]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[70]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[71]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[72]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[73]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[74]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[75]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[76]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[77]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[78]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[79]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[80]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[81]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[82]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[83]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[84]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[85]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[86]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[87]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[88]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[89]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[90]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[91]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[92]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[93]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[94]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[95]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.window[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[100]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[101]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[102]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[103]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[104]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[105]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[106]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[107]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[108]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[109]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[110]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[111]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[112]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[113]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[114]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[115]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[116]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[117]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[118]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[119]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[120]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[121]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[122]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[123]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[124]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[125]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[126]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[127]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[14]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[15]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[16]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[17]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[18]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[19]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[20]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[21]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[22]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[23]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[24]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[25]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[26]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[27]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[28]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[29]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[30]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[31]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[32]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[33]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[34]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[35]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[36]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[37]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[38]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[39]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[40]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[41]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[42]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[43]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[44]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[45]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[46]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[47]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[48]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[49]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[50]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[51]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[52]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[53]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[54]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[55]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[56]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[57]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[58]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[59]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[60]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[61]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[62]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[63]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[64]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[65]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[66]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[67]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[68]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[69]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[70]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[71]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[72]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[73]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[74]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[75]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[76]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[77]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[78]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[79]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[80]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[81]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[82]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[83]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[84]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[85]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[86]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[87]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[88]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[89]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[90]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[91]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[92]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[93]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[94]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[95]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[96]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[97]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[98]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[99]$_SDFF_PN0_/SE}]\
+           [get_pins {u_tap_window1.word[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[0][0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[0][1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[0][2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[0][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[0][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[0][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[0][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[0][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[0][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[0][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[1][0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[1][1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[1][2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[1][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[1][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[1][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[1][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[1][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[1][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[1][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[2][0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[2][1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[2][2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[2][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[2][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[2][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[2][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[2][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[2][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[2][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[3][0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[3][1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[3][2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[3][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[3][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[3][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[3][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[3][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[3][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_base[3][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_first$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[0][0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[0][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[0][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[0][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[0][1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[0][2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[0][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[0][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[0][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[0][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[0][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[0][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[0][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[1][0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[1][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[1][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[1][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[1][1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[1][2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[1][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[1][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[1][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[1][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[1][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[1][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[1][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[2][0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[2][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[2][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[2][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[2][1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[2][2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[2][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[2][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[2][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[2][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[2][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[2][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[2][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[3][0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[3][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[3][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[3][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[3][1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[3][2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[3][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[3][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[3][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[3][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[3][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[3][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_high[3][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_line[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_line[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_line[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_line[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_line[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_line[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_line[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_line[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_line[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_line[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_line[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_line[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[0][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[0][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[0][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[0][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[0][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[0][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[0][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[0][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[0][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[0][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[0][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[1][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[1][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[1][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[1][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[1][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[1][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[1][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[1][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[1][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[1][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[1][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[2][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[2][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[2][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[2][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[2][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[2][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[2][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[2][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[2][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[2][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[2][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[3][10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[3][11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[3][12]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[3][13]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[3][3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[3][4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[3][5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[3][6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[3][7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[3][8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_low[3][9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_parity$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.product_valid$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_alpha[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_alpha[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_alpha[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_alpha[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_alpha[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_alpha[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_alpha[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_alpha[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_alpha[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_alpha[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cb[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cb[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cb[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cb[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cb[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cb[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cb[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cb[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cb[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cb[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cr[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cr[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cr[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cr[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cr[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cr[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cr[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cr[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cr[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_cr[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_first$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_line[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_line[10]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_line[11]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_line[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_line[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_line[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_line[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_line[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_line[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_line[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_line[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_line[9]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_parity$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_valid$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_y[0]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_y[1]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_y[2]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_y[3]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_y[4]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_y[5]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_y[6]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_y[7]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_y[8]$_SDFF_PN0_/SE}]\
+           [get_pins {u_vscale.sample_y[9]$_SDFF_PN0_/SE}]]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
