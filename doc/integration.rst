@@ -48,10 +48,10 @@ Power
 
 The block has one supply, VDD, and one ground, VSS, at 0.7 V nominal. The SoC must land each rail on the block's M7
 straps at points 50 um apart in both directions, or closer, and nowhere in the notch. These points are the sources of
-the block's IR-drop analysis, which gives 15.5 mV on VDD and 14.8 mV on VSS on the final layout of run 014. A sparser
-feed does not keep the block within 3%. On the same layout, points 100 um apart give up to 30.6 mV, and a feed at the
-bottom edge, the left edge and the top of the long arm alone gives up to 24.7 mV (Semmering-SPU Specification, section
-Power grid).
+the block's IR-drop analysis, which gives 15.5 mV on VDD and 14.8 mV on VSS on the final layout of run 026. A sparser
+feed does not keep the block within 3%. On the final layout of run 014, points 100 um apart gave up to 30.6 mV, and a
+feed at the bottom edge, the left edge and the top of the long arm alone up to 24.7 mV (Semmering-SPU Specification,
+section Power grid).
 
 The drops of the block and of the SoC's grid up to the landing points add, so the specification's limit of 3% per
 rail is shared between the two levels. The block's share, and what it leaves for the SoC's grid, are given in the
@@ -135,71 +135,68 @@ resolved to delays against a register of the built clock tree, so they stand wit
 final netlist is committed compressed (``gzip -n``, 0.8 MB); the GDS and the parasitics are built from the repository
 but not committed, and the release record gives their sizes and checksums.
 
-Changes of release 1.1
+Changes of release 1.2
 ----------------------
 
-Release 1.1 is functional ECO 1 on release 1.0's layout (Specification, Functional ECO 1). What it changes for
-integration is given in the following table, from the views in views/eco1, which run 017 wrote from ECO 1's closed
-layout (record 017). Run 023, the one-commit run that signed release 1.1 off from an empty build folder, wrote the
-views of both releases byte for byte as committed (record 020-024). A build whose global-route repair takes
-``rebuffer4892``, a ``BUFx6f``, to SLVT writes netlists that differ from the committed ones in that cell alone, with
-the same LEF, Liberty and SDC views (run 019, record 019); the committed netlists hold the LVT cell.
+Release 1.2 is a new layout of the repaired RTL (Specification, section RTL freeze). Run 026 built it at design
+commit 4c28759 and wrote the committed views. Release 1.1's views are in ``views/eco1`` at commit b7efc0f. What
+changes for integration against them is given in the following table.
 
 =============== ==================================================================================================
-View            Release 1.1 against release 1.0
+View            Release 1.2 against release 1.1
 =============== ==================================================================================================
 LEF             Unchanged apart from its header: same outline, pins, layers and obstructions
-Netlist         Changed: 476 cells added (49 scan flip-flops and one hold buffer among them) and 190 removed, in
-                the register block, the blender and the position unit; the new flip-flops lengthen chains 3, 4,
-                5, 6 and 12 (section Test)
-Liberty         Changed: the cell area (15,788 to 15,825 um2) and arc values, by up to 12.1 ps at SS in ``func``
-                and 52.6 ps in ``shift`` (the setup of ``rst_fab_n`` against ``clk_axil``); same pins, arcs and
-                limits
-SDC, ``func``   Changed in form: the new flip-flops join the expanded cell lists of the crossing exceptions, and
-                the ``clk_axil`` port budgets name ``u_coef.g_phase[19].g_tap[0].entry[4]`` as their reference
-                register in place of ``u_palette.entry[22]``, with the same delay values
-SDC, ``shift``  Changed: ``scan_en`` is held on the scan flip-flops' SE pins (below), and the changes of the
-                ``func`` file
+Netlist         Changed: 57,004 cells against 57,146, the seven SRAMs included, with 8,353 scan flip-flops
+                against 8,302 (section Test)
+Liberty         Changed: the cell area (15,825 to 15,836 um2), the pin capacitances (by up to 5.4 fF, on the
+                video pins), the clock insertion delays and the arc values, by up to 179.0 ps at SS in ``func``
+                (the clock-to-output of ``s_axis_tready``) and 297.5 ps in ``shift`` (the setup of ``rst_fab_n``
+                against ``clk_pix``). The ``shift`` models no longer have the arc from ``rst_pix_n`` to
+                ``s_axis_tready`` (section Resets). No other arc appears or vanishes, the pins are the same, and
+                neither release's models hold limits
+SDC, ``func``   Changed in form: the expanded cell lists of the exceptions into the stream FIFO's two pointer
+                synchronizers follow the repaired registers (1,186 and 5,782 cells against 1,185 and 5,750),
+                and the port budgets name ``u_blend.y_1[9]``, ``u_regs.w_data_q[14]`` and
+                ``u_stream_fifo.g_entry[5].entry_word[29]`` as their reference registers, with the same delay
+                values
+SDC, ``shift``  Changed in form as the ``func`` file, with other reference registers for ``clk_pix`` and
+                ``clk_axil`` and the same delay values, and ``scan_en`` is held on the SE pins of the 8,353 scan
+                flip-flops
 Ports, clocks   Unchanged
 =============== ==================================================================================================
 
-Shift constraints of release 1.1
---------------------------------
+Shift constraints
+-----------------
 
-Release 1.0's ``spu_shift.sdc`` holds ``scan_en`` at 1 at its port by case analysis. The constant reaches the SE pin of
-each of the 186 clock gates, and OpenSTA then disables the gate's unconditional CLK to GCLK arc, which is the only arc of
-the ASAP7 ICG cell that passes a rising edge. Timed flat with that file, every register behind a clock gate is left
-without its clock, and no check ends or starts at it. The 1,032 word registers of the stream FIFO are among them, and
-their scan links hold the worst shift hold path, which was therefore never reported.
+``spu_shift.sdc`` holds ``scan_en`` at 1 on the SE pins of the 8,353 scan flip-flops and leaves it free at the port
+and at the 186 clock gates, as the shift timing models are written. Held at the port by case analysis, the constant
+would reach the SE pin of each clock gate, and OpenSTA then disables the gate's unconditional CLK to GCLK arc, which
+is the only arc of the ASAP7 ICG cell that passes a rising edge. Every register behind a clock gate would be left
+without its clock, and no check would end or start at it, the 1,032 word registers of the stream FIFO among them.
+Each gate is open in shift all the same, and the paths from ``scan_en`` into the gates' SE pins stay timed.
+``test_mode`` is held at 1 at its port, and each crossing exception carries its reason in a comment above it.
+``flow/write_constraints_shift.tcl`` writes the file and refuses to write one in which an exception has no reason or
+the case analysis holds any pin other than these. An SoC-level shift constraint that holds the scan enable by case
+analysis at the SoC's own pin stops the block's clock gates in OpenSTA in the same way, so it must hold the scan
+enable on the scan flip-flops' SE pins as the block's file does.
 
-Release 1.1's ``spu_shift.sdc`` holds ``scan_en`` at 1 on the SE pins of the 8,253 scan flip-flops instead, and leaves
-it free at the port and at the clock gates, as the shift timing models are written. Each gate is open in shift all the
-same, and the paths from ``scan_en`` into the gates' SE pins stay timed. ``test_mode`` is held at 1 at its port as
-before. The clocks, port budgets and crossing exceptions are those of release 1.0's file, and each exception carries
-its reason in a comment above it. ``eco/write_constraints_shift.tcl`` writes the file and refuses to write one in which
-an exception has no reason or the case analysis holds any pin other than these. An SoC-level shift constraint that
-holds the scan enable by case analysis at the SoC's own pin stops the block's clock gates in OpenSTA in the same way,
-so it must hold the scan enable on the scan flip-flops' SE pins as the block's file does.
-
-``make check-shift-view`` times the delivered netlist flat in OpenSTA with the parasitics and a shift constraints file,
-at SS and at FF in a session each. It counts the registers at whose clock pin the clock edge of their timing checks
+``make check-shift-view`` times the delivered netlist flat in OpenSTA with the parasitics and ``spu_shift.sdc``, at
+SS and at FF in a session each. It counts the registers at whose clock pin the clock edge of their timing checks
 does not arrive, and the scan inputs that have no setup or no hold check, and it fails unless both counts are zero.
-The results of both files on the final layout of run 015, which is release 1.0's layout, are given in the following
-table, out of 8,274 registers (scan flip-flops, reset synchronizer stages and SRAMs) and 8,253 scan inputs. The counts
-are the same at SS and FF.
+Its results on the final layout of run 026 are given in the following table, out of 8,374 registers (scan
+flip-flops, reset synchronizer stages and SRAMs) and 8,353 scan inputs.
 
-=================== =================== ===================== ================= =================
-Constraints         Unclocked registers Untimed scan inputs   Worst setup, SS   Worst hold, FF
-=================== =================== ===================== ================= =================
-Release 1.0         7,134               7,196                 Not meaningful    Not meaningful
-Release 1.1         0                   0                     +698.54 ps        +7.43 ps
-=================== =================== ===================== ================= =================
+====== =================== ===================== ================= =================
+Corner Unclocked registers Untimed scan inputs   Worst setup       Worst hold
+====== =================== ===================== ================= =================
+SS     0                   0                     +697.51 ps        +12.93 ps
+FF     0                   0                     +811.67 ps        +9.73 ps
+====== =================== ===================== ================= =================
 
-With release 1.1's file, the worst shift setup slack is on the bound of one pixel period from a stream FIFO word into
-``u_stream_fifo.fifo_read_data[29]``, and the worst shift hold slack is at the scan input of
-``u_stream_fifo.g_entry[5].entry_word[15]``, a link of a ``clk_fab`` chain. At SS the worst hold slack is +9.01 ps, at
-a scan input in the coefficient table (``u_coef``), and at FF the worst setup slack is +813.41 ps. Release 1.0's figures leave out
-every register behind a clock gate, so they are not given.
+The worst shift setup slack is on the bound of one pixel period from a stream FIFO word into
+``u_stream_fifo.fifo_read_data[120]``. The worst shift hold slack is at the scan input of
+``u_scale_ctrl.g_emit_stage[7].stage_token[19]`` at FF and of ``u_parser.window1[121]`` at SS, both links of
+``clk_pix`` chains.
 
 Parasitics
 ==========
@@ -259,10 +256,10 @@ Scan                ``scan_in[0]``, ``scan_in[15]``, ``scan_out[0]``, ``scan_out
 
 Setup and hold must agree with flat timing within 6 ps, and clock-to-output within 2 ps. A model written from the
 layout at the pins' own slews and loads reproduces flat timing up to the interpolation of its tables, which gave at
-most 0.001 ps on the views of runs 012 and 014 (the committed views are run 014's). The tolerances are far above that and far below the errors that the check must
-catch: a model with one setup arc scaled by 1.1 misses by 18 ps, which ``make view-selftests`` shows, and one written
-with the driving cell's delay inside its arcs missed by 27 ps at SS in run 011. The check does not tell the two modes
-apart, since their arcs at these ports are equal.
+most 0.001 ps in both modes at SS, TT and FF on the committed views of run 026. The tolerances are far above that and
+far below the errors that the check must catch: a model with one setup arc scaled by 1.1 misses by 24 ps,
+which ``make view-selftests`` shows, and one written with the driving cell's delay inside its arcs missed by 27 ps at
+SS in run 011. The check does not tell the two modes apart, since their arcs at these ports are equal.
 
 A top-level timer adds what no Liberty model can hold. It computes its own driver's delay into an input pin from the
 pin's capacitance as one lumped load, while flat timing sees the wire inside the block as a resistive net, which
@@ -277,29 +274,28 @@ Test
 In the ``func`` mode ``test_mode`` and ``scan_en`` are held at 0. In the ``shift`` mode both are held at 1 and every
 clock runs at 100 MHz. Each scan chain lies within one clock domain, and the chain list is given with the netlist.
 
-The block has 16 chains between ``scan_in[N]`` and ``scan_out[N]``, given in the following table. The SDFH scan
-flip-flop has only an inverted output, so a chain inverts at every stage, and a pattern comes out inverted when the
-chain's length is odd. ``make check-scan`` shifts a pattern through every chain of the final netlist in Icarus, 1,160
-shift cycles in all on run 014.
+The block has 16 chains between ``scan_in[N]`` and ``scan_out[N]``, given in the following table with their lengths
+in the netlist of run 026. The SDFH scan flip-flop has only an inverted output, so a chain inverts at every stage, and
+a pattern comes out inverted when the chain's length is odd. ``make check-scan`` shifts a pattern through every chain
+of the final netlist in Icarus, 1,172 shift cycles in all on run 026, twice the longest chain (578) and 16
+cycles more.
 
-========== ========== ========================= ==============================================
-Chains     Clock      Flip-flops, release 1.0   Flip-flops, release 1.1 (run 017)
-========== ========== ========================= ==============================================
-0 to 9     clk_pix    571 or 572                571 or 572, but chain 3: 578, chain 4: 583,
-                                                chain 5: 574, chain 6: 575
-10 to 12   clk_axil   452 or 453                452, but chain 12: 478
-13 to 15   clk_fab    393 or 394                393 or 394
-========== ========== ========================= ==============================================
-
-In release 1.1 each new flip-flop sits in a chain between two flip-flops of its own clock leaf, and the longest chain
-(583) sets the shift length; ``make check-scan`` shifted 1,182 cycles in all through the 16 chains of run 017.
+========== ========== ========================================
+Chains     Clock      Flip-flops
+========== ========== ========================================
+0 to 9     clk_pix    577, but chain 9: 578
+10 to 12   clk_axil   467, but chain 10: 466
+13 to 15   clk_fab    394
+========== ========== ========================================
 
 Estimates and open items
 ========================
 
 The SRAM views are typical only, and the block's constraints derate them by 10% on each side, so every timing figure
-through an SRAM and the SRAMs' share of the power (32.8 of 42.4 mW in run 014) are estimates. The three SPEF files are
-one extraction. The block's own make signoff at one commit (run 014, commit f7165b4) ended SIGNOFF PASS with every own
-check passing, and the committed views are that run's. The block's limiting setup paths are the pixel reset's fan-out
-into the line buffer (+8.6 ps at SS), and its closest clock-path slew is 78.1 ps against the 80 ps limit, on the gated
-tree ``u_position.active_clk``.
+through an SRAM and the SRAMs' share of the power (32.8 of 42.2 mW in run 026) are estimates. The three SPEF files are
+one extraction. The block's limiting setup paths are the pixel reset's fan-out into the tap windows (+16.7 ps at SS),
+and its closest clock-path slew is 73.3 ps against the 80 ps limit, on the gated tree ``u_expander.output_clk``.
+
+Release 1.2 is not signed off. Run 026's ``make signoff`` at commit f1d243d (design commit 4c28759) passed 27 sign-off
+checks and failed ``rebuilt`` alone, because that commit held an earlier layout's views. The committed views are byte
+for byte those that it built, and every own check of its layout passed.
