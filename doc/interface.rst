@@ -218,10 +218,10 @@ DECODE_MAX    15:0    CYCLES        Longest line decode time since the last writ
                                     (section 4.4). Any write clears it, whatever its byte strobes. Saturates
                                     at 0xFFFF.
 UNDERFLOW_POS 11:0    LINE          Output line (section 5.1) of the first window line that underflowed since
-                                    IRQ_STATUS.UNDERFLOW was last cleared. Release 1.1 only.
-UNDERFLOW_POS 27:16   COUNT         Window lines that underflowed since then. Saturates at 4095. Release 1.1
-                                    only.
-UNDERFLOW_POS 31      VALID         Set with the first such line. Release 1.1 only.
+                                    IRQ_STATUS.UNDERFLOW was last cleared. From release 1.1 on.
+UNDERFLOW_POS 27:16   COUNT         Window lines that underflowed since then. Saturates at 4095. From release
+                                    1.1 on.
+UNDERFLOW_POS 31      VALID         Set with the first such line. From release 1.1 on.
 ============= ======= ============= ==========================================================================
 
 IRQ_STATUS bits are set by their events and cleared by writing 1. An event in the same cycle as the clearing write sets
