@@ -183,7 +183,7 @@ The fields are given in the following table. Bits not listed read as zero and ig
 ============= ======= ============= ==========================================================================
 Register      Bits    Field         Description
 ============= ======= ============= ==========================================================================
-ID            7:0     REVISION      0x01 in release 1.0, 0x02 in release 1.1
+ID            7:0     REVISION      0x01 in release 1.0, 0x02 in releases 1.1 and 1.2
 ID            31:8    BLOCK         0x53_5055
 CTRL          0       ENABLE        Show the object (staged). 0 shows video alone and consumes no object.
 CTRL          1       COMMIT        Write 1 to request a commit. Reads 1 until the commit point takes the
