@@ -296,6 +296,7 @@ through an SRAM and the SRAMs' share of the power (32.8 of 42.2 mW in run 026) a
 one extraction. The block's limiting setup paths are the pixel reset's fan-out into the tap windows (+16.7 ps at SS),
 and its closest clock-path slew is 73.3 ps against the 80 ps limit, on the gated tree ``u_expander.output_clk``.
 
-Release 1.2 is not signed off. Run 026's ``make signoff`` at commit f1d243d (design commit 4c28759) passed 27 sign-off
-checks and failed ``rebuilt`` alone, because that commit held an earlier layout's views. The committed views are byte
-for byte those that it built, and every own check of its layout passed.
+The committed views are byte for byte those of runs 026 and 027, both from empty build folders on the design sources of
+commit 4c28759. Run 027's sign-off ended SIGNOFF PASS, and every own check of its layout passed. Its ``make signoff``
+was stopped when its self-tests began, and they passed one by one on the same build, so the one-commit procedure of
+the release is still open (README, section Releases).

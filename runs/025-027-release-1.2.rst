@@ -13,7 +13,7 @@ Run   Commit    Cores  Started  Outcome
 025   2c37c79   8-14   13:42    release 1.1's RTL, flat; stopped in detailed routing at 14:50
 026   0a90aa4   0-6    14:15    floorplan stopped on the frozen width
 026   4c28759   0-6    14:27    sign-off: every check passed but ``rebuilt``; every own check passed
-027   4c28759   8-14   16:00    views equal to run 026s; sign-off running at 19:30
+027   4c28759   8-14   16:00    sign-off PASS; stopped at the self-tests, which passed one by one
 ===== ========= ====== ======== ====================================================================================
 
 Run 025
@@ -101,4 +101,30 @@ Run 027 went from an empty build folder in a fresh clone of f1d243d, which holds
 cores 8 to 14. Its clone was moved to 34d9a25 (run 026's views) during detailed routing and to 49ef0f9 (run 026's
 sign-off figures and layout picture) during the ECO stage, both before its sign-off run; neither changes a design
 source. Its clock-tree and routed databases and its ECO stage's lines equal run 026's, its global-route database
-differs from run 026's in bytes with equal logs, and its sixteen views equal the committed ones byte for byte. Its sign-off run was still running when this record was written.
+differs from run 026's in bytes with equal logs, and its sixteen views equal the committed ones byte for byte. The sign-off run of its ``make signoff`` ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      16 of 16 items passed, 4 s
+    SIGNOFF PASS spu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures equal run 026's in every entry (runs/027-signoff-excerpt.txt), and the figures that it wrote to
+runs/signoff.csv left the committed file unchanged. Its final database equals run 026's byte for byte; the GDS files
+differ in their header's date alone. Every layout check passed with run 026's figures (STACK, CLOCKS, VT, UTIL,
+SCAN, XCHECK, GRID, HOLD 1,711, PATHS, ABSTRACT, MODEL, SHIFT VIEW).
+
+``make signoff`` was stopped at 20:23, when the first self-test began, by a watcher script outside the repository,
+so that the shift-view self-test's inner make would not rebuild the flow as it did in run 026; the technology files
+and flow databases kept their times. The self-tests then ran on the same build: ``make -k view-selftests
+check-stack-selftest check-floorplan-selftest check-reset-crossings-selftest layout-selftests`` (exit 0, every
+self-test failed on its bad input, as it must), the shift-view self-test's commands with ``make check-shift-view``
+on the bad view without ``-o``::
+
+    SHIFT VIEW FAIL: 7135 of 8374 registers have no clock at their clock pin; 7198 of 8353 scan inputs have no setup or hold check
+
+which rebuilt nothing, and ``make check-reset-crossings`` (RESET CROSSINGS PASS). ``make signoff`` had run for 263
+minutes when it was stopped.
+
+``signoff run signoff/spu.toml --release`` on the build started at 19:39 on cores 0 to 6, beside the layout checks,
+and had passed 25 checks, ``lock`` and ``rebuilt`` among them, when the watcher script that stopped ``make signoff``
+ended it too at 20:23, since it matched every process in the clone. It was started again at 20:46 on all fifteen
+cores, and had not ended when this record was written.

@@ -31,6 +31,7 @@ Run   Commit    Stage         WNS       TNS        Hold      Overflow  DRC     A
 023   b7efc0f   release 1.1   +3.5      0          +3.8      0         0       n/a       57,137   020-024-release-1.1.rst
 025   2c37c79   global route  +6.8      0.0        +8.2      0         n/a     n/a       n/a      025-027-release-1.2.rst
 026   4c28759   sign-off      +16.7     n/a        +7.8      0         0       8,269     56,995   025-027-release-1.2.rst
+027   4c28759   release 1.2   +16.7     n/a        +7.8      0         0       8,269     56,995   025-027-release-1.2.rst
 ===== ========= ============= ========= ========== ========= ========= ======= ========= ======== =========================
 
 Run 005 started from a placement of the working tree after commit 0207585, before the sequencer's underflow change,
@@ -93,7 +94,6 @@ release 1.1 off: both sign-offs of ``make signoff`` and both ``--release`` runs 
 Runs 025 to 027 built release 1.2, a new layout from the repaired RTL, each from an empty build folder in a fresh clone
 (record 025-027). Run 025 built release 1.1's RTL as a new layout and was stopped in detailed routing; its figures are
 its global route's. Run 026 ended its sign-off with every check passing but ``rebuilt``, since its checkout held
-release 1.1's views; its views are the committed ones. Run 027 is the repeat that is to sign release 1.2 off. The design sources
+release 1.1's views; its views are the committed ones. Run 027 repeated it byte for byte, and its sign-off ended SIGNOFF PASS. The design sources
 of runs 026 and 027 are those of commit 4c28759; their checkouts were moved on during the runs to commits that change
-only the testbench, the documents, the views and the records (record 025-027).
-
+only the testbench, the documents, the views and the records (record 025-027). Run 027's ``make signoff`` was stopped when its self-tests began, and they ran one by one on its build.

@@ -12,14 +12,17 @@ in grey on the left of the long arm, standard cells in blue by density, keep-out
 
 ## Releases
 
-**Release 1.2 is built and its sign-off passes, but it is not yet signed off by the one-commit procedure.** Its layout
-comes from the design sources of commit 4c28759. Run 027 went from an empty build folder in a fresh clone through
-every stage and wrote views byte for byte equal to the committed ones (run 026's); its sign-off run ended
-was still running when this was written (lock and `rebuilt` 16 of 16 passed, and every check that had ended passed), and `signoff run signoff/spu.toml --release` on its build ended had not been run (record 025-027). Two steps
-of the procedure are not met: the run's checkout was moved during the run from f1d243d to 49ef0f9, commits that
-change only the testbench, documents, views and records, and `make signoff` was stopped when its self-tests began,
-because the shift-view self-test's inner make rebuilds every flow stage (open items); the self-tests ran one by one
-on the same build, and those self-tests are still to be run. A one-commit run with the self-test rule mended is the next step.
+**Release 1.2 passes sign-off, and its one-commit procedure is open in two steps.** Its layout comes from the design
+sources of commit 4c28759. Run 027 went from an empty build folder in a fresh clone through every stage and wrote
+views byte for byte equal to the committed ones (run 026's); the sign-off run of its `make signoff` ended **SIGNOFF
+PASS** (29 passed; frozen, antenna, levels, faults and record not applicable), and `signoff run signoff/spu.toml
+--release` on its build was started again at 20:46 and had not ended when this was written (record 025-027). Every own check of its layout passed, and every self-test
+failed on its bad input, as it must. Two steps of the procedure are not met: the run's checkout was moved during the
+run from f1d243d to 34d9a25 and 49ef0f9, commits that change only the testbench, documents, views and records, and
+`make signoff` was stopped when its self-tests began, because the shift-view self-test's inner make rebuilds every
+flow stage (open items); the self-tests and the reset-crossing check then ran one by one on the same build, the
+shift-view self-test without the rule's `-o` flags. No release tag is set for it yet. The next step is a one-commit
+run with that rule mended.
 
 Release 1.2 mends release 1.1's RTL where it broke the Semmering-SPU Interface, and is a new layout of the mended RTL
 on the frozen outline and pins, with every limit of release 1.0:
@@ -52,7 +55,7 @@ the rules of its SDC views and its shift-view check moved into the flow (flow/ba
 ### Targets
 
 Every figure comes from run 026, the layout of release 1.2 (design commit 4c28759): its whole sign-off run and the
-project's own checks, unless the row names another source. Run 027's views and routed database equal run 026's byte for byte. Release 1.1's figures are those of run 023
+project's own checks, unless the row names another source. Run 027's final database and views equal run 026's byte for byte, and its sign-off figures equal run 026's in every entry (runs/027-signoff-excerpt.txt). Release 1.1's figures are those of run 023
 at commit b7efc0f.
 
 | Target | Specification | Release 1.2 (run 026) | Release 1.1 (run 023) | State |
@@ -77,7 +80,7 @@ at commit b7efc0f.
 | Reset crossings (own check) | every synchronizer output enters running logic through one register, or has a written reason | RESET CROSSINGS PASS: 7 accepted with reasons (five AXI4-Lite readies and valids, `s_axis_tready` with `rst_fab_n`, `u_parser.remaining`); 41 findings on release 1.1's RTL | 41 findings | met |
 | Shift view clocks every register | every register clocked | 0 of 8,374 unclocked, 8,353 scan inputs timed, at SS and FF | 0 of 8,323 | met |
 | Power | reported | 42.19 mW at TT on the bench workload | 42.50 mW | estimate |
-| One-commit `make signoff` from an empty folder, `--release` run | SIGNOFF PASS | run 027 in progress: every stage from an empty folder, views equal to the committed ones, sign-off running; `make signoff` to be stopped at its self-tests (open items) | PASS (run 023) | open |
+| One-commit `make signoff` from an empty folder, `--release` run | SIGNOFF PASS | run 027: `make signoff`'s sign-off SIGNOFF PASS (29 passed), `--release` not ended when this was written; checkout moved to later commits that change no design source, and `make signoff` stopped at its self-tests, which passed one by one | PASS (run 023) | sign-off met; procedure open |
 
 The SRAMs have typical timing views only, so paths through them and their power are estimates. The kit has one set of
 extraction rules, so the SPEF of every corner is one extraction; the slow and fast corners take their RC from it with
@@ -101,12 +104,13 @@ self-test.
 
 ## Open items
 
-- Release 1.2 is not yet signed off by the one-commit procedure (section Releases). `make signoff` does not end in
-  useful time: the shift-view self-test (`check-shift-view-selftest` in flow/shift_view.mk) calls `make
-  check-shift-view` with `-o` for the final database and the synthesized netlist, and with GNU Make 4.4.1 that inner
-  make wrote the view netlist and the technology files again and then rebuilt every flow stage from the netlist on
-  (run 026, stopped in the clock tree; why the technology files were written was not traced). ECO 1's runs lost about 20 minutes to the same rule (record 017). The rule
-  needs no `-o` on a finished build; taking it out changes the views' design commit, so it goes in with the next
+- Release 1.2's one-commit procedure is open (section Releases). `make signoff` does not end in useful time: the
+  shift-view self-test (`check-shift-view-selftest` in flow/shift_view.mk) calls `make check-shift-view` with `-o`
+  for the final database and the synthesized netlist, and with GNU Make 4.4.1 that inner make wrote the view netlist
+  and the technology files again and then rebuilt every flow stage from the netlist on (run 026, stopped in the clock
+  tree; why the technology files were written was not traced). ECO 1's runs lost about 20 minutes to the same rule
+  (record 017). Run 027 ran the same check without `-o` on its finished build, and it failed on the bad view as it
+  must and rebuilt nothing. Taking `-o` out of the rule changes the views' design commit, so it goes in with the next
   one-commit run.
 - Hold buffers: 1,711 against the aim of half of run 011's 3,318 (1,659); the largest classes are scan links (550)
   and `clk_pix` into `clk_axil` (520).
