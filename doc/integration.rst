@@ -297,6 +297,6 @@ one extraction. The block's limiting setup paths are the pixel reset's fan-out i
 and its closest clock-path slew is 73.3 ps against the 80 ps limit, on the gated tree ``u_expander.output_clk``.
 
 The committed views are byte for byte those of runs 026 and 027, both from empty build folders on the design sources of
-commit 4c28759. Run 027's sign-off ended SIGNOFF PASS, and every own check of its layout passed. Its ``make signoff``
+commit 4c28759. Run 027's sign-off and the ``--release`` run on its build ended SIGNOFF PASS, and every own check of its layout passed. Its ``make signoff``
 was stopped when its self-tests began, and they passed one by one on the same build, so the one-commit procedure of
 the release is still open (README, section Releases).

@@ -127,4 +127,10 @@ minutes when it was stopped.
 ``signoff run signoff/spu.toml --release`` on the build started at 19:39 on cores 0 to 6, beside the layout checks,
 and had passed 25 checks, ``lock`` and ``rebuilt`` among them, when the watcher script that stopped ``make signoff``
 ended it too at 20:23, since it matched every process in the clone. It was started again at 20:46 on all fifteen
-cores, and had not ended when this record was written.
+cores, and ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      16 of 16 items passed, 4 s
+    SIGNOFF PASS spu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+in 33 minutes (runs/027-release-excerpt.txt), with ``record`` comparing the figures against runs/signoff.csv.

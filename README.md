@@ -16,7 +16,7 @@ in grey on the left of the long arm, standard cells in blue by density, keep-out
 sources of commit 4c28759. Run 027 went from an empty build folder in a fresh clone through every stage and wrote
 views byte for byte equal to the committed ones (run 026's); the sign-off run of its `make signoff` ended **SIGNOFF
 PASS** (29 passed; frozen, antenna, levels, faults and record not applicable), and `signoff run signoff/spu.toml
---release` on its build was started again at 20:46 and had not ended when this was written (record 025-027). Every own check of its layout passed, and every self-test
+--release` on its build ended **SIGNOFF PASS** (30 passed; frozen, antenna, levels and faults not applicable; record 025-027). Every own check of its layout passed, and every self-test
 failed on its bad input, as it must. Two steps of the procedure are not met: the run's checkout was moved during the
 run from f1d243d to 34d9a25 and 49ef0f9, commits that change only the testbench, documents, views and records, and
 `make signoff` was stopped when its self-tests began, because the shift-view self-test's inner make rebuilds every
@@ -80,7 +80,7 @@ at commit b7efc0f.
 | Reset crossings (own check) | every synchronizer output enters running logic through one register, or has a written reason | RESET CROSSINGS PASS: 7 accepted with reasons (five AXI4-Lite readies and valids, `s_axis_tready` with `rst_fab_n`, `u_parser.remaining`); 41 findings on release 1.1's RTL | 41 findings | met |
 | Shift view clocks every register | every register clocked | 0 of 8,374 unclocked, 8,353 scan inputs timed, at SS and FF | 0 of 8,323 | met |
 | Power | reported | 42.19 mW at TT on the bench workload | 42.50 mW | estimate |
-| One-commit `make signoff` from an empty folder, `--release` run | SIGNOFF PASS | run 027: `make signoff`'s sign-off SIGNOFF PASS (29 passed), `--release` not ended when this was written; checkout moved to later commits that change no design source, and `make signoff` stopped at its self-tests, which passed one by one | PASS (run 023) | sign-off met; procedure open |
+| One-commit `make signoff` from an empty folder, `--release` run | SIGNOFF PASS | run 027: `make signoff`'s sign-off SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS (30 passed); checkout moved to later commits that change no design source, and `make signoff` stopped at its self-tests, which passed one by one | PASS (run 023) | sign-off met; procedure open |
 
 The SRAMs have typical timing views only, so paths through them and their power are estimates. The kit has one set of
 extraction rules, so the SPEF of every corner is one extraction; the slow and fast corners take their RC from it with
