@@ -411,6 +411,7 @@ A commit point is the end of the last active line of a frame, that is the valid 
 HEIGHT - 1. At a commit point the block takes the staged fields if CTRL.COMMIT is set, clears CTRL.COMMIT and raises
 COMMIT_DONE. It raises FRAME at every commit point. The settings in force from a commit point are called the active
 settings, and they apply to the frame that follows. The graphics of that frame are built from the commit point on.
+Commit points must be at least 8 ``clk_pix`` cycles apart. The outcome of closer ones is not defined.
 
 If ``vid_in_sof`` arrives with the position known and no commit point since the previous ``vid_in_sof`` (a frame shorter
 than HEIGHT lines), the block makes a commit point at that ``vid_in_sof``. Its first window lines can then show video
@@ -522,10 +523,9 @@ rst_pix_n        The video path, the object buffers, the parser, the line buffer
                  next beat starts a new object. A waiting palette write stays waiting (section 3.4). The register
                  domain keeps its contents and its active transfers, UNDERFLOW_POS and DECODE_MAX included, and
                  counts no underflow during the reset. An underflow whose first late pixel was sampled fewer than 5
-                 ``clk_pix`` cycles before the reset is asserted may be lost, and one sampled fewer than 6 cycles
-                 before may be counted with LINE 0. A line whose end-of-line code is taken fewer than 3 ``clk_pix``
-                 cycles before the reset is asserted (4 if it was taken in the cycle after the previous line's) may
-                 be missing from DECODE_MAX.
+                 ``clk_pix`` cycles before the reset is asserted may be lost. A line whose end-of-line code is taken
+                 fewer than 3 ``clk_pix`` cycles before the reset is asserted (4 if it was taken in the cycle after
+                 the previous line's) may be missing from DECODE_MAX.
 rst_axil_n       The registers, the coefficients and the interrupt return to their reset values, UNDERFLOW_POS to zero,
                  and a waiting palette write is cancelled. The AXI4-Lite slave holds every ready and valid low during the reset. The active
                  settings in the pixel domain are kept. The new coefficients take effect at once.
