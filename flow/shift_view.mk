@@ -32,10 +32,10 @@ check-shift-view: $(SHIFT_VIEW_SDC) $(SHIFT_VIEW_NETLIST) \
 	    fi; \
 	done; exit $$failed
 
-# Release 1.0's fault put back into a copy of the view: scan_en held at 1
-# at its port too, so that every clock gate's SE pin is a constant again.
-# The inner make takes the layout as it is.
+# A copy of the view that also holds scan_en at 1 at its port, so that every
+# clock gate's SE pin is a constant and the check must fail. The inner make
+# takes the layout and its netlist as they are.
 check-shift-view-selftest: $(SHIFT_VIEW_SDC)
 	@mkdir -p $(SELFTEST_DIR)
 	@{ cat $<; echo; echo "set_case_analysis 1 [get_ports {scan_en}]"; } > $(SELFTEST_DIR)/bad_shift_view.sdc
-	$(call expect_failure,check-shift-view -o $(FINAL_ODB) -o $(FLOW_BUILD)/synth.v SHIFT_VIEW_SDC=$(SELFTEST_DIR)/bad_shift_view.sdc SHIFT_VIEW_CORNERS=SS,check-shift-view,SHIFT VIEW FAIL|unclocked)
+	$(call expect_failure,check-shift-view SHIFT_VIEW_SDC=$(SELFTEST_DIR)/bad_shift_view.sdc SHIFT_VIEW_CORNERS=SS,check-shift-view,SHIFT VIEW FAIL|unclocked)
