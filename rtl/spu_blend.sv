@@ -169,11 +169,10 @@ module spu_blend (
     end
 
     // Held until the next underflow, so that the register domain reads it
-    // with the event that follows
+    // with the event that follows. The pixel reset leaves it, since an event
+    // already on its way is still counted.
     always_ff @(posedge clk_pix) begin
-        if (!pix_rst_n) begin
-            underflow_line <= '0;
-        end else if (line_fail) begin
+        if (line_fail) begin
             underflow_line <= window_output_line;
         end
     end

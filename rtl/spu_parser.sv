@@ -728,7 +728,8 @@ module spu_parser (
     assign drop_nonzero   = (state == STATE_DROP) && (window_nonzero || (accept && !(&word_zero)));
 
     assign short_error    = in_parse && (object_abort || (!frame_start && shift && last0 && !final_eol));
-    assign commit_error   = frame_start && (in_parse || (state == STATE_DROP)) && !object_done;
+    assign commit_error   = (frame_start && (in_parse || (state == STATE_DROP)) && !object_done)
+                         || (late_again && (state == STATE_DISCARD));
     assign drop_error     = drop_nonzero && !drop_error_seen;
     assign overflow_error = stage_valid && overflow && !line_overflowed;
 

@@ -104,14 +104,11 @@ self-test.
 
 ## Open items
 
-- Release 1.2's one-commit procedure is open (section Releases). `make signoff` does not end in useful time: the
-  shift-view self-test (`check-shift-view-selftest` in flow/shift_view.mk) calls `make check-shift-view` with `-o`
-  for the final database and the synthesized netlist, and with GNU Make 4.4.1 that inner make wrote the view netlist
-  and the technology files again and then rebuilt every flow stage from the netlist on (run 026, stopped in the clock
-  tree; why the technology files were written was not traced). ECO 1's runs lost about 20 minutes to the same rule
-  (record 017). Run 027 ran the same check without `-o` on its finished build, and it failed on the bad view as it
-  must and rebuilt nothing. Taking `-o` out of the rule changes the views' design commit, so it goes in with the next
-  one-commit run.
+- Release 1.2's one-commit procedure is open (section Releases). The shift-view self-test's inner make, which
+  with `-o` for the final database and the synthesized netlist rebuilt every flow stage under GNU Make 4.4.1 (run
+  026), now runs without `-o`, as run 027 ran it by hand. That change and the repairs of OBJ_ERROR after late frames
+  and of UNDERFLOW_POS.LINE through a pixel reset need a new layout, so the figures below are from run 026 and are
+  not yet those of the RTL at the head.
 - Hold buffers: 1,711 against the aim of half of run 011's 3,318 (1,659); the largest classes are scan links (550)
   and `clk_pix` into `clk_axil` (520).
 - Mutants 16 and 91 survive: the testbench document gives what no port can tell apart, and for mutant 16 the hazard of
@@ -119,8 +116,6 @@ self-test.
   simulations with assertions.
 - No bench run accepts an object's first or last beat at the `clk_fab` edge where `s_axis_tready` falls after a pixel
   reset; the one beat accepted there in the bench is inside an object.
-- An underflow whose first late pixel is sampled 5 or 6 `clk_pix` cycles before `rst_pix_n` falls is counted with
-  LINE 0 in UNDERFLOW_POS (Semmering-SPU Interface, Resets); one sampled fewer than 5 cycles before may be lost.
 - ID.REVISION stays 0x02, as in release 1.1, so software cannot tell the two releases apart by it.
 - The bench's runs take 42 to 52 s together, over the sign-off's 40 s guide, which makes gate-level simulation (40
   minutes in run 026) and mutants slow.
