@@ -47,11 +47,16 @@ Test                  Scenario
 ``decode_reset_pix``  DECODE_MAX keeps its value through a pixel reset alone
 ``decode_reset_axil`` DECODE_MAX reads 0 after a register reset alone, with zero, one or two
                       writes to it before
+``late_errors``       Runs of two and of three late frames each read OBJ_ERROR after every late
+                      frame, and the frame after each run shows its own object
+``underflow_reset``   A pixel reset alone 3.2 to 6.8 ``clk_pix`` cycles after an underflow leaves
+                      UNDERFLOW_POS with the underflow's own line, or with nothing counted
 ===================== ==========================================================================
 
 One run can hold several tests, named in order and separated by commas (``+test=reset_axil,phase``). The runs that
 sign-off executes are listed in ``design.json`` and given in the following table. The shorter tests share runs, so
-that the bench stays within the sign-off limit of twelve runs.
+that the bench stays within the sign-off limit of twelve runs. The bench also runs ``late_errors`` after
+``late_objects`` and ``underflow_reset`` after ``underflow_pos`` wherever these are named.
 
 =============================================================================== ==========================================
 Plusargs                                                                        Tests
@@ -59,8 +64,8 @@ Plusargs                                                                        
 ``+test=workload``                                                              ``workload``
 ``+test=mixed,hidden_window``                                                   ``mixed``, then ``hidden_window``
 ``+test=malformed,realign,registers,late_objects,commit_request,decode_wait``   ``malformed``, ``realign``, ``registers``,
-                                                                                ``late_objects``, ``commit_request``, then
-                                                                                ``decode_wait``
+                                                                                ``late_objects``, ``late_errors``,
+                                                                                ``commit_request``, then ``decode_wait``
 ``+test=pingpong``                                                              ``pingpong``
 ``+test=palette``                                                               ``palette``
 ``+test=reset_axil,phase,decode_reset_axil``                                    ``reset_axil``, ``phase``, then
@@ -71,8 +76,8 @@ Plusargs                                                                        
                                                                                 repeated at seeds 3 and 18
 ``+test=reset_min +seed=3``                                                     ``reset_min`` at seed 3
 ``+test=reset_min +seed=18``                                                    ``reset_min`` at seed 18
-``+test=underflow_pos``                                                         ``underflow_pos`` (section Underflow
-                                                                                position)
+``+test=underflow_pos``                                                         ``underflow_pos``, then ``underflow_reset``
+                                                                                (section Underflow position)
 =============================================================================== ==========================================
 
 The test ``reset_min`` draws eight random trials, each a reset of one domain or of all three at the minimum length
@@ -286,6 +291,14 @@ after it is offered as on an idle port. ID must read 0x5350_5502.
 * The first fabric reset falls while an object is in progress.
 * The register resets clear UNDERFLOW_POS and UNDERFLOW.
 
+The test ``underflow_reset`` sends no object, so every window line of a 32 x 6 frame with lines of 72 ``clk_pix``
+cycles underflows at its first pixel (window 16 x 4 at X0 4, Y0 1). UNDERFLOW is cleared between window lines 1 and 2,
+and ``rst_pix_n`` alone then falls 3.2 to 6.8 cycles after the edge that samples line 2's first window pixel, in twelve
+steps, with that edge once on a ``clk_axil`` edge and once between two. UNDERFLOW_POS must read 0x8001_0002 (LINE 2,
+COUNT 1) after each reset. Nothing counted is allowed as well where the reset falls fewer than 5 cycles after the
+sample, since the interface specification lets such an underflow be lost. With the RTL of release 1.2, zero is read from 3.2 to
+3.8 cycles with the edge on a ``clk_axil`` edge and from 3.2 to 4.8 between, and LINE 2 at every later step.
+
 Count
 -----
 
@@ -310,3 +323,13 @@ line within the window (0 for the first window line, whatever Y0 was), where the
 output line of section Position (Y0 for the first window line). The position unit now passes the output line of each
 pixel to the blender beside its window line, and the run passes. On release 1.0's RTL the run fails from its first
 read (ID reads 0x5350_5501), and every UNDERFLOW_POS read returns zero.
+
+The test ``late_errors`` failed on release 1.2's first RTL after the second late frame of each run (``IRQ_STATUS
+0x00000007 lacks 0x00000008``, three errors). The commit point of a late frame that finds the parser still discarding
+the previous late object raised no error. The parser now raises it at every commit point that takes a late object,
+and the test passes.
+
+The test ``underflow_reset`` failed on the same RTL at six steps, with the reset 4.2 to 4.8 cycles after the sample on
+a ``clk_axil`` edge and 5.2 to 5.8 cycles after it between edges (``UNDERFLOW_POS reads LINE 0 COUNT 1 VALID 1``). The
+pixel reset cleared the blender's underflow line while the event was still on its way to the register domain. The line
+now has no reset, and the test passes.

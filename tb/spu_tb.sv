@@ -325,6 +325,21 @@ module spu_tb;
             end
     endfunction
 
+    // Tests that run after another in its run, so that the runs stay at
+    // twelve
+    function automatic void add_followers(ref string items[$]);
+        string followers[string];
+        string listed[$];
+        followers["late_objects"]  = "late_errors";
+        followers["underflow_pos"] = "underflow_reset";
+        foreach (items[i]) begin
+            listed.push_back(items[i]);
+            if (followers.exists(items[i]))
+                listed.push_back(followers[items[i]]);
+        end
+        items = listed;
+    endfunction
+
     // Bench state at the start of every test
     function automatic void test_state_to_zero();
         random_seed(seed);
@@ -345,6 +360,7 @@ module spu_tb;
         if (!$value$plusargs("test=%s", test_list))
             test_list = "workload";
         split_list(test_list, tests);
+        add_followers(tests);
         test_name = tests[0];
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
@@ -2329,7 +2345,8 @@ module spu_tb;
             if (!(test_name inside {"workload", "mixed", "malformed", "realign", "pingpong", "palette", "phase",
                                     "reset_fab", "reset_pix", "reset_axil", "reset_min", "registers",
                                     "underflow_pos", "hidden_window", "late_objects", "commit_request",
-                                    "decode_wait", "decode_reset_pix", "decode_reset_axil"}))
+                                    "decode_wait", "decode_reset_pix", "decode_reset_axil", "late_errors",
+                                    "underflow_reset"}))
                 fail($sformatf("unknown test %s", test_name));
             if (errors != 0) begin
                 test_summary();
@@ -2367,5 +2384,7 @@ module spu_tb;
     initial forever begin @(started); if (test_name == "decode_wait") begin run_decode_wait(); finish_run(); end end
     initial forever begin @(started); if (test_name == "decode_reset_pix") begin run_decode_reset_pix(); finish_run(); end end
     initial forever begin @(started); if (test_name == "decode_reset_axil") begin run_decode_reset_axil(); finish_run(); end end
+    initial forever begin @(started); if (test_name == "late_errors") begin run_late_errors(); finish_run(); end end
+    initial forever begin @(started); if (test_name == "underflow_reset") begin run_underflow_reset(); finish_run(); end end
 
 endmodule

@@ -354,3 +354,53 @@
                                cycles, writes));
         end
     endtask
+
+    // ========================================================================
+    // Run 20: OBJ_ERROR after each late frame
+    // ========================================================================
+
+    // Starts after the commit point that takes the current frame's object.
+    // The objects of the next late frames are held past the commit points
+    // that end those frames, each of which ends a late object.
+    task automatic late_frames(input video_format_t f, input spu_settings_t s, input int late, input int entry);
+        stream_item held;
+        int         sof_mark;
+        held            = queue_object(solid_object(16, 4, entry));
+        held.start_time = 1.0e12;
+        for (int k = 1; k < late; k++)
+            void'(queue_object(solid_object(16, 4, entry + k)));
+        wait_commit();
+        for (int k = 0; k < late; k++) begin
+            next_lenient_until = pix_cycle + 2 * frame_length(f);
+            if (k == late - 1)
+                void'(queue_object(solid_object(16, 4, entry + late)));
+            wait_line(f.height / 2);
+            irq_clear(IRQ_OBJ_ERROR);
+            wait_commit();
+            while (pix_cycle < commit_cycle + 40)
+                @(posedge clk_pix);
+            irq_expect(IRQ_OBJ_ERROR, 0, $sformatf("late frame %0d of %0d in a row", k + 1, late));
+        end
+        sof_mark        = sof_count;
+        held.start_time = 0;
+
+        // Released with the object of the frame after the late ones
+        expect_object(sof_mark, s, entry + late - 1);
+    endtask
+
+    task automatic run_late_errors();
+        video_format_t f;
+        spu_settings_t s;
+        set_watchdog(100000.0);
+        f = make_format(64, 8, 16, 4);
+        s = settings_1x(4, 1, 16, 4);
+        for (int i = 1; i <= 8; i++)
+            palette_write(i, solid_colour(i));
+        start_video(f);
+        void'(queue_object(solid_object(16, 4, 1)));
+        program_settings(s);
+        wait_commit();
+        late_frames(f, s, 2, 2);
+        late_frames(f, s, 3, 5);
+        end_frames();
+    endtask

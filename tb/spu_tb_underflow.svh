@@ -9,6 +9,7 @@
     localparam int UNDERFLOW_VALID = 32'h8000_0000;
     localparam int SWEEP_STEPS     = 10;
     localparam int NO_EVENT        = -1000;
+    localparam int RESET_STEPS     = 12;
 
     // Read value after a number of events since the last clear
     function automatic int underflow_pos(int line, int count);
@@ -515,4 +516,77 @@
         tall_frame(tall, t1, t2, 0, 1, underflow_pos(t1.y0, t1.out_height), "first tall frame");
         tall_frame(tall, t2, t3, 0, 0, underflow_pos(t2.y0, t2.out_height), "second tall frame");
         tall_frame(tall, t3, t3, 1, 0, underflow_pos(t2.y0, t2.out_height + t3.out_height), "third tall frame");
+    endtask
+
+    // ========================================================================
+    // Run 21: UNDERFLOW_POS across a pixel reset
+    // ========================================================================
+
+    // No object reaches the block, so every window line underflows from its
+    // first pixel. UNDERFLOW is cleared between output lines 1 and 2, and
+    // rst_pix_n falls 3.2 to 6.8 clk_pix cycles after the edge that samples
+    // line 2's first window pixel, with that edge on either clk_axil phase.
+    // An underflow sampled 5 or more cycles before the reset is counted with
+    // its own line, and one sampled fewer than 5 cycles before may be lost.
+    task automatic run_underflow_reset();
+        video_format_t f;
+        spu_settings_t s;
+        stream_item    item;
+        stream_item    held;
+        longint        first_pixel;
+        real           offset;
+        int            value;
+        string         where;
+        string         phase;
+        string         expected_text;
+        set_watchdog(60000.0);
+        f    = make_format(32, 6, 40, 2);
+        s    = settings_1x(4, 1, 16, 4);
+        held = null;
+        for (int i = 1; i <= 4; i++)
+            palette_write(i, opaque_colour());
+        program_settings(s);
+        for (int parity = 0; parity < 2; parity++) begin
+            video_stop();
+            start_video(f, parity);
+            for (int i = 0; i < RESET_STEPS; i++) begin
+                item = queue_object(colours_object(16, 4, 1, 4));
+                if (held == null) begin
+                    held            = item;
+                    held.start_time = 1.0e12;
+                end
+                wait_commit();
+                next_lenient_until = pix_cycle + 2 * frame_length(f);
+                wait_sof();
+                first_pixel = sof_cycle + s.y0 * line_period + s.x0;
+                while (pix_cycle < first_pixel + 20)
+                    @(posedge clk_pix);
+                irq_clear(IRQ_UNDERFLOW);
+                while (pix_cycle < first_pixel + line_period)
+                    @(posedge clk_pix);
+                if (pix_cycle != first_pixel + line_period)
+                    fail("bench: clearing write ends after line 2's first window pixel");
+
+                // Pixel reset alone at the minimum length
+                offset = 3.2 + i / 3 + 0.3 * (i % 3);
+                #(offset * period_ns);
+                assert_resets(1, 0, 0);
+                #(minimum_reset_ns());
+                release_resets(1, 0, 0);
+                repeat (4)
+                    @(posedge clk_axil);
+                reg_read(REG_UNDERFLOW_POS, value);
+                phase = ((first_pixel + line_period) % 2 == 1) ? "on a clk_axil edge" : "between clk_axil edges";
+                where = $sformatf("pixel reset %0.1f clk_pix cycles after line %0d's first window pixel %s",
+                                  offset, s.y0 + 1, phase);
+                expected_text = underflow_text(underflow_pos(s.y0 + 1, 1));
+                if (offset < 5.0)
+                    expected_text = {expected_text, " or zero"};
+                $display("INFO %s: %s", where, underflow_text(value));
+                if (value != underflow_pos(s.y0 + 1, 1) && !(value == 0 && offset < 5.0))
+                    fail($sformatf("%s: UNDERFLOW_POS reads %s, expected %s", where, underflow_text(value),
+                                   expected_text));
+            end
+        end
+        end_frames();
     endtask
