@@ -1,19 +1,19 @@
 name,figure,value
 spu,bench_decode_line_cycles,1920
 spu,bench_video_latency_cycles,6
-spu,cell_area_um2,8269.27
+spu,cell_area_um2,8250.4
 spu,core_area_um2,37922
 spu,die_area_um2,38820.1
 spu,excepted_endpoints,582
 spu,exceptions,12
-spu,hold_slack_ns,0.007786
+spu,hold_slack_ns,0.009847
 spu,max_delays_ns,0.93
 spu,period_ns,0.93
-spu,power_mw,42.1882
-spu,setup_slack_ns,0.016729
-spu,synth_cells,51571
+spu,power_mw,42.1994
+spu,setup_slack_ns,0.009954
+spu,synth_cells,51226
 spu,timed_endpoints,35539
-spu,wire_length_um,387085
+spu,wire_length_um,383101
 spu_eco1,bench_decode_line_cycles,1920
 spu_eco1,bench_video_latency_cycles,6
 spu_eco1,cell_area_um2,8258.39
