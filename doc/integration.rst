@@ -48,7 +48,7 @@ Power
 
 The block has one supply, VDD, and one ground, VSS, at 0.7 V nominal. The SoC must land each rail on the block's M7
 straps at points 50 um apart in both directions, or closer, and nowhere in the notch. These points are the sources of
-the block's IR-drop analysis, which gives 15.5 mV on VDD and 14.8 mV on VSS on the final layout of run 026. A sparser
+the block's IR-drop analysis, which gives 15.5 mV on VDD and 14.8 mV on VSS on the final layout of run 028. A sparser
 feed does not keep the block within 3%. On the final layout of run 014, points 100 um apart gave up to 30.6 mV, and a
 feed at the bottom edge, the left edge and the top of the long arm alone up to 24.7 mV (Semmering-SPU Specification,
 section Power grid).
@@ -138,32 +138,38 @@ but not committed, and the release record gives their sizes and checksums.
 Changes of release 1.2
 ----------------------
 
-Release 1.2 is a new layout of the repaired RTL (Specification, section RTL freeze). Run 026 built it at design
-commit 4c28759 and wrote the committed views. Release 1.1's views are in ``views/eco1`` at commit b7efc0f. What
+Release 1.2 is a new layout of the repaired RTL (Specification, section RTL freeze). Run 028 built it at design
+commit 5586ffc and wrote the committed views. Release 1.1's views are in ``views/eco1`` at commit b7efc0f. What
 changes for integration against them is given in the following table.
 
 =============== ==================================================================================================
 View            Release 1.2 against release 1.1
 =============== ==================================================================================================
 LEF             Unchanged apart from its header: same outline, pins, layers and obstructions
-Netlist         Changed: 57,004 cells against 57,146, the seven SRAMs included, with 8,353 scan flip-flops
+Netlist         Changed: 56,755 cells against 57,146, the seven SRAMs included, with 8,353 scan flip-flops
                 against 8,302 (section Test)
-Liberty         Changed: the cell area (15,825 to 15,836 um2), the pin capacitances (by up to 5.4 fF, on the
-                video pins), the clock insertion delays and the arc values, by up to 179.0 ps at SS in ``func``
-                (the clock-to-output of ``s_axis_tready``) and 297.5 ps in ``shift`` (the setup of ``rst_fab_n``
+Liberty         Changed: the cell area (15,825 to 15,817 um2), the pin capacitances (by up to 6.1 fF, on the
+                video pins), the clock insertion delays and the arc values, by up to 180.1 ps at SS in ``func``
+                (the clock-to-output of ``s_axis_tready``) and 299.0 ps in ``shift`` (the setup of ``rst_fab_n``
                 against ``clk_pix``). The ``shift`` models no longer have the arc from ``rst_pix_n`` to
                 ``s_axis_tready`` (section Resets). No other arc appears or vanishes, the pins are the same, and
                 neither release's models hold limits
 SDC, ``func``   Changed in form: the expanded cell lists of the exceptions into the stream FIFO's two pointer
                 synchronizers follow the repaired registers (1,186 and 5,782 cells against 1,185 and 5,750),
-                and the port budgets name ``u_blend.y_1[9]``, ``u_regs.w_data_q[14]`` and
-                ``u_stream_fifo.g_entry[5].entry_word[29]`` as their reference registers, with the same delay
+                and the port budgets name ``u_hscale1.product[2][26]``, ``u_coef.g_phase[2].g_tap[2].entry[1]``
+                and ``u_stream_fifo.g_entry[2].entry_word[57]`` as their reference registers, with the same delay
                 values
-SDC, ``shift``  Changed in form as the ``func`` file, with other reference registers for ``clk_pix`` and
-                ``clk_axil`` and the same delay values, and ``scan_en`` is held on the SE pins of the 8,353 scan
-                flip-flops
+SDC, ``shift``  Changed in form as the ``func`` file, with other reference registers for ``clk_pix``,
+                ``clk_axil`` and ``clk_fab`` and the same delay values, and ``scan_en`` is held on the SE pins of
+                the 8,353 scan flip-flops
 Ports, clocks   Unchanged
 =============== ==================================================================================================
+
+Two register behaviours change for software and are given in the Semmering-SPU Interface. OBJ_ERROR is raised at
+every commit point that ends a late object, so each frame of a run of late frames raises it, where release 1.1
+raised it for the first frame alone. UNDERFLOW_POS.LINE keeps the line of an underflow that is counted just before a
+pixel reset, where release 1.1 could give LINE 0. Commit points must be at least 8 ``clk_pix`` cycles apart
+(Interface, Commit point), a bound that every video format meets by far.
 
 Shift constraints
 -----------------
@@ -183,20 +189,20 @@ enable on the scan flip-flops' SE pins as the block's file does.
 ``make check-shift-view`` times the delivered netlist flat in OpenSTA with the parasitics and ``spu_shift.sdc``, at
 SS and at FF in a session each. It counts the registers at whose clock pin the clock edge of their timing checks
 does not arrive, and the scan inputs that have no setup or no hold check, and it fails unless both counts are zero.
-Its results on the final layout of run 026 are given in the following table, out of 8,374 registers (scan
+Its results on the final layout of run 028 are given in the following table, out of 8,374 registers (scan
 flip-flops, reset synchronizer stages and SRAMs) and 8,353 scan inputs.
 
 ====== =================== ===================== ================= =================
 Corner Unclocked registers Untimed scan inputs   Worst setup       Worst hold
 ====== =================== ===================== ================= =================
-SS     0                   0                     +697.51 ps        +12.93 ps
-FF     0                   0                     +811.67 ps        +9.73 ps
+SS     0                   0                     +692.98 ps        +14.19 ps
+FF     0                   0                     +810.62 ps        +9.54 ps
 ====== =================== ===================== ================= =================
 
 The worst shift setup slack is on the bound of one pixel period from a stream FIFO word into
-``u_stream_fifo.fifo_read_data[120]``. The worst shift hold slack is at the scan input of
-``u_scale_ctrl.g_emit_stage[7].stage_token[19]`` at FF and of ``u_parser.window1[121]`` at SS, both links of
-``clk_pix`` chains.
+``u_stream_fifo.fifo_read_data[127]``. The worst shift hold slack is at the data input of ``u_blend.y_1[6]`` at FF
+and at the scan input of ``u_obj_buf.skid_data[23]`` at SS, a link of a ``clk_pix`` chain, whose worst hold at FF is
++9.85 ps.
 
 Parasitics
 ==========
@@ -256,7 +262,7 @@ Scan                ``scan_in[0]``, ``scan_in[15]``, ``scan_out[0]``, ``scan_out
 
 Setup and hold must agree with flat timing within 6 ps, and clock-to-output within 2 ps. A model written from the
 layout at the pins' own slews and loads reproduces flat timing up to the interpolation of its tables, which gave at
-most 0.001 ps in both modes at SS, TT and FF on the committed views of run 026. The tolerances are far above that and
+most 0.001 ps in both modes at SS, TT and FF on the committed views of run 028. The tolerances are far above that and
 far below the errors that the check must catch: a model with one setup arc scaled by 1.1 misses by 24 ps,
 which ``make view-selftests`` shows, and one written with the driving cell's delay inside its arcs missed by 27 ps at
 SS in run 011. The check does not tell the two modes apart, since their arcs at these ports are equal.
@@ -275,9 +281,9 @@ In the ``func`` mode ``test_mode`` and ``scan_en`` are held at 0. In the ``shift
 clock runs at 100 MHz. Each scan chain lies within one clock domain, and the chain list is given with the netlist.
 
 The block has 16 chains between ``scan_in[N]`` and ``scan_out[N]``, given in the following table with their lengths
-in the netlist of run 026. The SDFH scan flip-flop has only an inverted output, so a chain inverts at every stage, and
+in the netlist of run 028. The SDFH scan flip-flop has only an inverted output, so a chain inverts at every stage, and
 a pattern comes out inverted when the chain's length is odd. ``make check-scan`` shifts a pattern through every chain
-of the final netlist in Icarus, 1,172 shift cycles in all on run 026, twice the longest chain (578) and 16
+of the final netlist in Icarus, 1,172 shift cycles in all on run 028, twice the longest chain (578) and 16
 cycles more.
 
 ========== ========== ========================================
@@ -292,11 +298,11 @@ Estimates and open items
 ========================
 
 The SRAM views are typical only, and the block's constraints derate them by 10% on each side, so every timing figure
-through an SRAM and the SRAMs' share of the power (32.8 of 42.2 mW in run 026) are estimates. The three SPEF files are
-one extraction. The block's limiting setup paths are the pixel reset's fan-out into the tap windows (+16.7 ps at SS),
-and its closest clock-path slew is 73.3 ps against the 80 ps limit, on the gated tree ``u_expander.output_clk``.
+through an SRAM and the SRAMs' share of the power (32.8 of 42.2 mW in run 028) are estimates. The three SPEF files are
+one extraction. The block's limiting setup paths are the pixel reset's fan-out into the line buffer's held words (+10.0 ps at SS),
+and its closest clock-path slew is 80.0 ps, at the 80 ps limit, on the gated tree ``u_obj_buf.skid_clk``.
 
-The committed views are byte for byte those of runs 026 and 027, both from empty build folders on the design sources of
-commit 4c28759. Run 027's sign-off and the ``--release`` run on its build ended SIGNOFF PASS, and every own check of its layout passed. Its ``make signoff``
-was stopped when its self-tests began, and they passed one by one on the same build, so the one-commit procedure of
-the release is still open (README, section Releases).
+The committed views are those of run 028, from an empty build folder on the design sources of commit 5586ffc. Its
+sign-off passed every check but ``rebuilt``, since its checkout held the views of the layout before, and every own
+check of its layout passed. The release's one-commit run, which builds the views again from one commit that holds
+them, is still open (README, section Releases).

@@ -699,4 +699,6 @@ ab3637e Objects are taken on ENABLE and the source size;   Bench tests ``hidden_
         one object is discarded per late frame; the abort  ``late_objects``;
         takes ``flush_sampled``                            ``make check-reset-crossings``
 0a90aa4 The object buffer SRAMs take ``flush_sampled``     ``make check-reset-crossings``
+5586ffc OBJ_ERROR at every commit point that ends a late   Bench tests ``late_errors`` and
+        object; the blender's underflow line has no reset  ``underflow_reset``
 ======= ================================================== ====================================

@@ -296,8 +296,9 @@ cycles underflows at its first pixel (window 16 x 4 at X0 4, Y0 1). UNDERFLOW is
 and ``rst_pix_n`` alone then falls 3.2 to 6.8 cycles after the edge that samples line 2's first window pixel, in twelve
 steps, with that edge once on a ``clk_axil`` edge and once between two. UNDERFLOW_POS must read 0x8001_0002 (LINE 2,
 COUNT 1) after each reset. Nothing counted is allowed as well where the reset falls fewer than 5 cycles after the
-sample, since the interface specification lets such an underflow be lost. With the RTL of release 1.2, zero is read from 3.2 to
-3.8 cycles with the edge on a ``clk_axil`` edge and from 3.2 to 4.8 between, and LINE 2 at every later step.
+sample, since the interface specification lets such an underflow be lost. With the RTL of release 1.2, zero is read
+from 3.2 to 3.8 cycles with the edge on a ``clk_axil`` edge and from 3.2 to 4.8 between, and LINE 2 at every later
+step.
 
 Count
 -----

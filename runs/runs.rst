@@ -32,6 +32,7 @@ Run   Commit    Stage         WNS       TNS        Hold      Overflow  DRC     A
 025   2c37c79   global route  +6.8      0.0        +8.2      0         n/a     n/a       n/a      025-027-release-1.2.rst
 026   4c28759   sign-off      +16.7     n/a        +7.8      0         0       8,269     56,995   025-027-release-1.2.rst
 027   4c28759   release 1.2   +16.7     n/a        +7.8      0         0       8,269     56,995   025-027-release-1.2.rst
+028   5586ffc   sign-off      +10.0     n/a        +9.8      0         0       8,250     56,746   028-release-1.2.rst
 ===== ========= ============= ========= ========== ========= ========= ======= ========= ======== =========================
 
 Run 005 started from a placement of the working tree after commit 0207585, before the sequencer's underflow change,
@@ -97,3 +98,9 @@ its global route's. Run 026 ended its sign-off with every check passing but ``re
 release 1.1's views; its views are the committed ones. Run 027 repeated it byte for byte, and its sign-off ended SIGNOFF PASS. The design sources
 of runs 026 and 027 are those of commit 4c28759; their checkouts were moved on during the runs to commits that change
 only the testbench, the documents, the views and the records (record 025-027). Run 027's ``make signoff`` was stopped when its self-tests began, and they ran one by one on its build.
+
+Run 028 is release 1.2's layout as it ships, with the repairs of OBJ_ERROR after late frames and of UNDERFLOW_POS.LINE
+through a pixel reset, from an empty build folder in a fresh clone of commit 5586ffc, moved to 8ca94a4 (testbench and
+documents only) before its sign-off (record 028). Its sign-off passed every check but ``rebuilt``, since its checkout
+held run 026's views; its views are the committed ones. Its hold figure is the worst at FF, and its cell count is the
+VT check's.
