@@ -512,9 +512,9 @@ rst_pix_n        The video path, the object buffers, the parser, the line buffer
                  reset. ``vid_out_valid`` falls at the first rising edge of ``clk_pix`` after the reset is asserted,
                  so the pixel already on the outputs is still delivered, and it stays low during the reset. The video
                  passes through again from the first valid pixel after the reset. The active settings return to their
-                 reset values, so graphics are off. The
-                 position is unknown until the next ``vid_in_sof``, and the first commit point after that takes the
-                 staged fields whether or not CTRL.COMMIT is set, so graphics return from then on.
+                 reset values, so graphics are off. The position is unknown until the next ``vid_in_sof``, and the
+                 first commit point after that takes the staged fields whether or not CTRL.COMMIT is set, so graphics
+                 return from then on.
                  ``s_axis_tready`` falls at the first ``clk_fab`` edge after the reset is asserted and is still high
                  at that edge, so a beat presented there is accepted (a reset asserted inside that edge's setup
                  window moves the fall one edge later). That beat counts as accepted before the reset. If the fabric
@@ -526,9 +526,10 @@ rst_pix_n        The video path, the object buffers, the parser, the line buffer
                  ``clk_pix`` cycles before the reset is asserted may be lost. A line whose end-of-line code is taken
                  fewer than 3 ``clk_pix`` cycles before the reset is asserted (4 if it was taken in the cycle after
                  the previous line's) may be missing from DECODE_MAX.
-rst_axil_n       The registers, the coefficients and the interrupt return to their reset values, UNDERFLOW_POS to zero,
-                 and a waiting palette write is cancelled. The AXI4-Lite slave holds every ready and valid low during the reset. The active
-                 settings in the pixel domain are kept. The new coefficients take effect at once.
+rst_axil_n       The registers, the coefficients and the interrupt return to their reset values, UNDERFLOW_POS to
+                 zero, and a waiting palette write is cancelled. The AXI4-Lite slave holds every ready and valid low
+                 during the reset. The active settings in the pixel domain are kept. The new coefficients take effect
+                 at once.
 rst_fab_n        The stream slave and the stream FIFO are reset, and ``s_axis_tready`` falls as soon as the reset
                  is asserted. The object that the parser is decoding, waiting for or discarding ends as if its last
                  beat had arrived, so the missing lines of an object being decoded or waited for are transparent.
