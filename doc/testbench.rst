@@ -33,6 +33,8 @@ Test                  Scenario
 ``reset_fab``         Fabric resets in mid-object, around commit points, and with the next
                       object waiting in the object buffers
 ``reset_pix``         Pixel resets in mid-object, between objects, during palette writes
+``reset_pix_edge``    An object's last beat, and another's first, accepted at the first
+                      ``clk_fab`` edge of a pixel reset, each followed by the next object
 ``reset_axil``        Register resets with transfers outstanding and in handshake
 ``reset_min``         Minimum-length resets, alone and together, from random states
 ``registers``         Register access rules, byte strobes and events
@@ -55,8 +57,9 @@ Test                  Scenario
 
 One run can hold several tests, named in order and separated by commas (``+test=reset_axil,phase``). The runs that
 sign-off executes are listed in ``design.json`` and given in the following table. The shorter tests share runs, so
-that the bench stays within the sign-off limit of twelve runs. The bench also runs ``late_errors`` after
-``late_objects`` and ``underflow_reset`` after ``underflow_pos`` wherever these are named.
+that the bench stays within the sign-off limit of twelve runs. The bench also runs ``reset_pix_edge`` after
+``reset_pix``, ``late_errors`` after ``late_objects`` and ``underflow_reset`` after ``underflow_pos`` wherever these
+are named.
 
 =============================================================================== ==========================================
 Plusargs                                                                        Tests
@@ -71,7 +74,8 @@ Plusargs                                                                        
 ``+test=reset_axil,phase,decode_reset_axil``                                    ``reset_axil``, ``phase``, then
                                                                                 ``decode_reset_axil``
 ``+test=reset_fab``                                                             ``reset_fab``
-``+test=reset_pix,decode_reset_pix``                                            ``reset_pix``, then ``decode_reset_pix``
+``+test=reset_pix,decode_reset_pix``                                            ``reset_pix``, ``reset_pix_edge``, then
+                                                                                ``decode_reset_pix``
 ``+test=reset_min +trial_seeds=3,18``                                           ``reset_min`` at seed 1, with its trials
                                                                                 repeated at seeds 3 and 18
 ``+test=reset_min +seed=3``                                                     ``reset_min`` at seed 3
@@ -133,10 +137,22 @@ Video      ``vid_out_valid``                        The first rising edge of ``c
 
 The check allows ``s_axis_tready`` to be high at the first and the second ``clk_fab`` edge after ``rst_pix_n`` falls,
 because a fall in the setup window of the first edge moves the port's fall to the second. The test ``reset_pix``
-therefore queues an object that must follow a pixel reset only from the second edge on. The video output has no ready,
-so the pixel on it when ``rst_pix_n`` falls must still be delivered, and the bench checks it like any other. The test
-``reset_axil`` moves the reset edge in ten steps of one ``clk_pix`` period across a write and a read that are offered
-together, from before the readies rise to the responses.
+therefore queues an object that must follow a pixel reset only from the second edge on.
+
+The test ``reset_pix_edge`` holds a beat back, offers it from one ``clk_fab`` edge on and lowers ``rst_pix_n`` 0.3 ns
+after that edge. The next edge follows the fall by 0.95 ns, well outside its setup window, so it is the first edge of
+the reset and the beat must be accepted there. The test checks that ``s_axis_tvalid`` and ``s_axis_tready`` are high
+just before that edge, that the stream master counts the beat at it, and that ``s_axis_tready`` is low after it. In
+the first case the beat is an object's last, and the next object, offered from the following edge, must be the next
+one taken. In the second case it is an object's first. The rest of that object must be accepted after the reset, and
+the object after it must be the next one taken. Each object holds 16 x 4 one-pixel codes of its own opaque entry (five
+beats), and the frame that shows the object taken is checked against the model and by the entry in its window. The
+interface specification does not say whether a pixel reset raises OBJ_ERROR, so OBJ_ERROR is cleared after each reset
+and must still be clear after that frame.
+
+The video output has no ready, so the pixel on it when ``rst_pix_n`` falls must still be delivered, and the bench
+checks it like any other. The test ``reset_axil`` moves the reset edge in ten steps of one ``clk_pix`` period across a
+write and a read that are offered together, from before the readies rise to the responses.
 
 After each reset the test ``reset_min`` at once supplies an object to the next commit point if the settings that it
 takes show one, and writes the new settings only after that commit point. A commit point that fell among those writes

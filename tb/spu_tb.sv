@@ -330,6 +330,7 @@ module spu_tb;
     function automatic void add_followers(ref string items[$]);
         string followers[string];
         string listed[$];
+        followers["reset_pix"]     = "reset_pix_edge";
         followers["late_objects"]  = "late_errors";
         followers["underflow_pos"] = "underflow_reset";
         foreach (items[i]) begin
@@ -2346,7 +2347,7 @@ module spu_tb;
                                     "reset_fab", "reset_pix", "reset_axil", "reset_min", "registers",
                                     "underflow_pos", "hidden_window", "late_objects", "commit_request",
                                     "decode_wait", "decode_reset_pix", "decode_reset_axil", "late_errors",
-                                    "underflow_reset"}))
+                                    "underflow_reset", "reset_pix_edge"}))
                 fail($sformatf("unknown test %s", test_name));
             if (errors != 0) begin
                 test_summary();
@@ -2386,5 +2387,6 @@ module spu_tb;
     initial forever begin @(started); if (test_name == "decode_reset_axil") begin run_decode_reset_axil(); finish_run(); end end
     initial forever begin @(started); if (test_name == "late_errors") begin run_late_errors(); finish_run(); end end
     initial forever begin @(started); if (test_name == "underflow_reset") begin run_underflow_reset(); finish_run(); end end
+    initial forever begin @(started); if (test_name == "reset_pix_edge") begin run_reset_pix_edge(); finish_run(); end end
 
 endmodule

@@ -404,3 +404,111 @@
         late_frames(f, s, 3, 5);
         end_frames();
     endtask
+
+    // ========================================================================
+    // Run 22: pixel reset at an object's first and last beat
+    // ========================================================================
+
+    // One-pixel codes, so that a 16 x 4 object spans five beats
+    function automatic spu_object pixel_code_object(int width, int height, int entry);
+        spu_object object;
+        object = new();
+        for (int y = 0; y < height; y++) begin
+            for (int x = 0; x < width; x++)
+                object.put_byte(entry);
+            object.end_of_line();
+        end
+        return object;
+    endfunction
+
+    // The held beat is let go one clk_fab edge ahead, so it is offered from
+    // the next edge on, and rst_pix_n falls 0.3 ns after that edge. The beat
+    // then meets the first clk_fab edge of the reset 0.95 ns after the fall,
+    // well clear of that edge's setup window, so it must be accepted there
+    // and tready must be low after it.
+    task automatic pixel_reset_at_beat(input stream_item item, input int beat, input string where);
+        bit valid;
+        bit ready;
+        bit last;
+        @(posedge clk_fab);
+        #(0.1);
+        item.start_time = 0;
+        item.hold_until = 0;
+        @(posedge clk_fab);
+        #(0.3);
+        assert_resets(1, 0, 0);
+
+        // Handshake 0.05 ns ahead of the edge, and the count just after it
+        #(0.9);
+        valid = s_axis_tvalid;
+        ready = s_axis_tready;
+        last  = s_axis_tlast;
+        @(posedge clk_fab);
+        #(SETTLE);
+        if (!valid || !ready || last != (beat == item.object.beats() - 1) || item.accepted != beat + 1)
+            fail($sformatf("%s: beat %0d not accepted at the first clk_fab edge after rst_pix_n fell (tvalid %b tready %b tlast %b, %0d beats accepted)",
+                           where, beat, valid, ready, last, item.accepted));
+        if (s_axis_tready)
+            fail($sformatf("%s: s_axis_tready still high after the first clk_fab edge after rst_pix_n fell", where));
+    endtask
+
+    // Object n shows entry n + 1. Objects 1 and 4 meet the resets, and the
+    // objects after them must be the next ones taken. OBJ_ERROR is cleared
+    // after each reset, whose own effect on it is left open.
+    task automatic run_reset_pix_edge();
+        video_format_t f;
+        spu_settings_t s;
+        stream_item    item;
+        int            sof_mark;
+        set_watchdog(100000.0);
+        f = make_format(64, 10, 16, 2);
+        s = settings_1x(24, 4, 16, 4);
+        for (int i = 1; i <= 6; i++)
+            palette_write(i, solid_colour(i));
+        start_video(f);
+        void'(queue_object(pixel_code_object(16, 4, 1)));
+        program_settings(s);
+        wait_commit();
+        sof_mark = sof_count;
+
+        // Last beat at the edge: between objects after it
+        item            = queue_object(pixel_code_object(16, 4, 2));
+        item.hold_beat  = item.object.beats() - 1;
+        item.hold_until = 1.0e12;
+        expect_object(sof_mark, s, 0);
+        wait_accepted(item, item.object.beats() - 1);
+        pixel_reset_at_beat(item, item.object.beats() - 1, "last beat at the reset");
+        void'(queue_object(pixel_code_object(16, 4, 3)));
+        wait_pix(8);
+        #(0.2);
+        release_resets(1, 0, 0);
+        program_settings(s);
+        irq_clear(IRQ_OBJ_ERROR);
+        wait_commit();
+        sof_mark = sof_count;
+        void'(queue_object(pixel_code_object(16, 4, 4)));
+        expect_object(sof_mark, s, 2);
+        wait_commit();
+        irq_expect(0, IRQ_OBJ_ERROR, "object after a last beat at the reset");
+        sof_mark = sof_count;
+
+        // First beat at the edge: the rest of that object is discarded
+        item            = queue_object(pixel_code_object(16, 4, 5));
+        item.start_time = 1.0e12;
+        expect_object(sof_mark, s, 3);
+        while (stream_queue.size() == 0 || stream_queue[0] != item)
+            @(posedge clk_fab);
+        pixel_reset_at_beat(item, 0, "first beat at the reset");
+        void'(queue_object(pixel_code_object(16, 4, 6)));
+        wait_pix(8);
+        #(0.2);
+        release_resets(1, 0, 0);
+        wait_delivered(item);
+        program_settings(s);
+        irq_clear(IRQ_OBJ_ERROR);
+        wait_commit();
+        sof_mark = sof_count;
+        expect_object(sof_mark, s, 5);
+        end_frames();
+        irq_expect(0, IRQ_OBJ_ERROR, "object after a first beat at the reset");
+    endtask
