@@ -101,10 +101,17 @@ delays cannot show those faults, so no bench test stands for them. The bench's c
 pixel reset allows the first or second `clk_fab` edge after the fall, and failed on a copy of the stream slave that
 keeps the port high one edge longer.
 
-The test command `make ci` (`.ci/run`) passed on a fresh clone of commit 8ca94a4 with an empty HOME in 933 s
-(15 min 33 s) on seven cores: lock, design, bench, mutants and coverage on the RTL that ships, the flow through global
-placement with the floorplan and constraint checks, the early sign-off, and the reset-crossing check with its
-self-test. `lock` passed there because the clone lay beside the locked set; in a clone without it the check is not
+The test `reset_pix_edge` (commit 8594b6a, after release 1.2's sign-off commit) has an object's last beat, and in a
+second case another object's first beat, accepted at the `clk_fab` edge where `s_axis_tready` falls after a pixel
+reset, and checks that the next object taken is the one the Semmering-SPU Interface gives (section Resets). It passes
+on release 1.2's RTL. It failed on three bad inputs: the reset moved one edge earlier, a stream slave that keeps
+`s_axis_tready` high one edge longer and one that lowers it at the fall of `rst_pix_n`. The bench as it stood passed
+all twelve runs on both faulty stream slaves.
+
+The test command `make ci` (`.ci/run`) passed on a fresh clone of commit 8594b6a with an empty HOME in 1,022 s
+(17 min 2 s) on seven cores, beside a layout run on the other eight: lock, design, bench, mutants and coverage on the
+RTL that ships, the flow through global placement with the floorplan and constraint checks, the early sign-off, and
+the reset-crossing check with its self-test. `lock` passed there because the clone lay beside the locked set; in a clone without it the check is not
 applicable, and `signoff lock` passes in the working checkout.
 
 ## Open items
@@ -118,11 +125,9 @@ applicable, and `signoff lock` passes in the working checkout.
 - Mutants 16 and 91 survive: the testbench document gives what no port can tell apart, and for mutant 16 the hazard of
   a second synchronizer stage without its asynchronous clear, which the assertion `reset_asserts` catches in
   simulations with assertions.
-- No bench run accepts an object's first or last beat at the `clk_fab` edge where `s_axis_tready` falls after a pixel
-  reset; the one beat accepted there in the bench is inside an object.
 - ID.REVISION stays 0x02, as in release 1.1, so software cannot tell the two releases apart by it.
-- The bench's runs take 41 to 52 s together, over the sign-off's 40 s guide, which makes gate-level simulation and
-  mutants slow.
+- The bench's runs take 41 to 52 s together (50 s with `reset_pix_edge` in CI at 8594b6a), over the sign-off's 40 s
+  guide, which makes gate-level simulation and mutants slow.
 - The global-route databases of runs 026 and 027 differ in bytes, with equal logs, and their routed databases are
   equal byte for byte; the cause of the byte difference was not traced. Whether a run at the commit of run 028's
   views rebuilds them byte for byte is shown only by that run.
