@@ -270,9 +270,21 @@ SS in run 011. The check does not tell the two modes apart, since their arcs at 
 A top-level timer adds what no Liberty model can hold. It computes its own driver's delay into an input pin from the
 pin's capacitance as one lumped load, while flat timing sees the wire inside the block as a resistive net, which
 shields part of that load. The difference grows with the wire between pin and input buffer and is largest on the video
-inputs, whose pin nets cross the SRAM columns. With ``BUFx2_ASAP7_75t_L`` as the driver, the models read ``vid_in_cb[5]``'s
-hold requirement 6.3 ps lower and its setup requirement 5.3 ps higher than flat timing at SS on the layout of run 012.
-The SoC's hold margin on paths into the video inputs must cover 6.3 ps at SS, or the SoC must time those paths flat.
+inputs, whose pin nets cross the SRAM columns. The following table gives the largest differences with
+``BUFx2_ASAP7_75t_L`` driving every data input, in the ``func`` mode on release 1.2's layout of run 028, as
+runs/030-lumped-load.sh measures them. A negative hold difference means that the model reads the hold requirement
+lower than flat timing.
+
+========== ============================== ============================== ==============================
+Corner     Video inputs, hold / setup     Stream inputs, hold / setup    Register inputs, hold / setup
+========== ============================== ============================== ==============================
+SS         -6.1 / +5.1 ps                 -0.2 / -1.0 ps                 -0.4 / -1.5 ps
+TT         -5.8 / +5.2 ps                 -0.1 / -0.7 ps                 -0.2 / -1.0 ps
+FF         -5.0 / +4.6 ps                 0.0 / -0.5 ps                  -0.2 / -0.6 ps
+========== ============================== ============================== ==============================
+
+The largest difference is at ``vid_in_cr[2]`` in every corner. The SoC's hold margin on paths into the video inputs
+must cover 6.1 ps at SS and 5.0 ps at FF, or the SoC must time those paths flat.
 
 Test
 ====

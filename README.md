@@ -131,8 +131,9 @@ applicable, and `signoff lock` passes in the working checkout.
 - The global-route databases of runs 026 and 027 differ in bytes, with equal logs, and their routed databases are
   equal byte for byte; the cause of the byte difference was not traced. Whether a run at the commit of run 028's
   views rebuilds them byte for byte is shown only by that run.
-- A top-level timer reads the video inputs' hold requirement up to 6.3 ps optimistic at SS, from its lumped load on
-  the pin nets (integration notes, Timing models; measured on run 012's layout, not again on release 1.2's).
+- A top-level timer reads the video inputs' hold requirement up to 6.1 ps optimistic at SS and 5.0 ps at FF, from its
+  lumped load on the pin nets (integration notes, Timing models; measured on run 028's layout in the `func` mode by
+  runs/030-lumped-load.sh, every data input).
 - The SRAM views are typical only, so paths and power through them are estimates. The kit has one set of extraction
   rules, so the three SPEF files are one extraction.
 - DRC ran on 79 of the die's 392 windows, those that the sign-off draws, not on the whole die, and 85,338 markers in
