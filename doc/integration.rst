@@ -314,7 +314,6 @@ through an SRAM and the SRAMs' share of the power (32.8 of 42.2 mW in run 028) a
 one extraction. The block's limiting setup paths are the pixel reset's fan-out into the line buffer's held words (+10.0 ps at SS),
 and its closest clock-path slew is 80.0 ps, at the 80 ps limit, on the gated tree ``u_obj_buf.skid_clk``.
 
-The committed views are those of run 028, from an empty build folder on the design sources of commit 5586ffc. Its
-sign-off passed every check but ``rebuilt``, since its checkout held the views of the layout before, and every own
-check of its layout passed. The release's one-commit run, which builds the views again from one commit that holds
-them, is still open (README, section Releases).
+The committed views are those of run 028, from an empty build folder on the design sources of commit 5586ffc. Run
+030 built them again, equal byte for byte, from an empty build folder at commit b6aab83, which holds them, and signed
+release 1.2 off (README, section Releases).

@@ -33,6 +33,7 @@ Run   Commit    Stage         WNS       TNS        Hold      Overflow  DRC     A
 026   4c28759   sign-off      +16.7     n/a        +7.8      0         0       8,269     56,995   025-027-release-1.2.rst
 027   4c28759   release 1.2   +16.7     n/a        +7.8      0         0       8,269     56,995   025-027-release-1.2.rst
 028   5586ffc   sign-off      +10.0     n/a        +9.8      0         0       8,250     56,746   028-release-1.2.rst
+030   b6aab83   release 1.2   +10.0     n/a        +9.8      0         0       8,250     56,746   030-release-1.2.rst
 ===== ========= ============= ========= ========== ========= ========= ======= ========= ======== =========================
 
 Run 005 started from a placement of the working tree after commit 0207585, before the sequencer's underflow change,
@@ -104,3 +105,7 @@ through a pixel reset, from an empty build folder in a fresh clone of commit 558
 documents only) before its sign-off (record 028). Its sign-off passed every check but ``rebuilt``, since its checkout
 held run 026's views; its views are the committed ones. Its hold figure is the worst at FF, and its cell count is the
 VT check's.
+
+Run 030 signed release 1.2 off from an empty build folder in a fresh clone of commit b6aab83, which holds run 028's
+views and the design sources of commit 5586ffc. Its ``make signoff`` and its ``--release`` run ended SIGNOFF PASS, and
+it built run 028's netlists, DEF and committed views again byte for byte (record 030). Its figures are run 028's.

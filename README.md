@@ -12,14 +12,11 @@ in grey on the left of the long arm, standard cells in blue by density, keep-out
 
 ## Releases
 
-**Release 1.2 is laid out but not yet signed off: its one-commit run is open.** Its layout is run 028, from the
-design sources of commit 5586ffc. Run 028 went from an empty build folder in a fresh clone through every stage. The
-sign-off run of its `make signoff` ended SIGNOFF FAIL with 28 checks passed and only `rebuilt` failed, since the clone
-held the views of the layout before (run 026). Every own check of its layout passed, and every self-test failed on
-its bad input, as it must (record 028). Its views, figures and layout picture are committed at bad8865, which changes
-no design source. The release's last step is `make signoff` from an empty build folder in a fresh clone of one commit
-that holds those views, ending SIGNOFF PASS, and the `--release` run on its build. No release tag is set for release
-1.2 until they pass.
+**Release 1.2 is commit b6aab83** (tag release-1.2), signed off in run 030. `make signoff` from an empty build folder
+in a fresh clone of that commit ended SIGNOFF PASS, with every own check of the layout passing and every self-test
+failing on its bad input, as it must, and the `--release` run on its build ended SIGNOFF PASS (record 030). Its layout
+is run 028's, from the design sources of commit 5586ffc (record 028): run 030 built the same netlists, DEF and
+views again, and its sign-off wrote the same figures.
 
 Release 1.2 mends release 1.1's RTL where it broke the Semmering-SPU Interface, and is a new layout of the mended RTL
 on the frozen outline and pins, with every limit of release 1.0:
@@ -58,7 +55,8 @@ the rules of its SDC views and its shift-view check moved into the flow (flow/ba
 ### Targets
 
 Every figure comes from run 028, the layout of release 1.2 (design commit 5586ffc): its whole sign-off run and the
-project's own checks, unless the row names another source (runs/028-signoff-excerpt.txt, record 028). Release 1.1's
+project's own checks, unless the row names another source (runs/028-signoff-excerpt.txt, record 028). Run 030, the
+one-commit sign-off at b6aab83, gave the same figures (runs/030-signoff-excerpt.txt, record 030). Release 1.1's
 figures are those of run 023 at commit b7efc0f.
 
 | Target | Specification | Release 1.2 (run 028) | Release 1.1 (run 023) | State |
@@ -83,7 +81,7 @@ figures are those of run 023 at commit b7efc0f.
 | Reset crossings (own check) | every synchronizer output enters running logic through one register, or has a written reason | RESET CROSSINGS PASS: 7 accepted with reasons (five AXI4-Lite readies and valids, `s_axis_tready` with `rst_fab_n`, `u_parser.remaining`); 41 findings on release 1.1's RTL | 41 findings | met |
 | Shift view clocks every register | every register clocked | 0 of 8,374 unclocked, 8,353 scan inputs timed, at SS and FF | 0 of 8,323 | met |
 | Power | reported | 42.20 mW at TT on the bench workload | 42.50 mW | estimate |
-| One-commit `make signoff` from an empty folder, `--release` run | SIGNOFF PASS | run 028: every check passed but `rebuilt` (its checkout held run 026's views); the one-commit run at the commit of run 028's views is not yet done | PASS (run 023) | open |
+| One-commit `make signoff` from an empty folder, `--release` run | SIGNOFF PASS | run 030 at b6aab83: SIGNOFF PASS in `make signoff` (29 passed, `rebuilt` 16 of 16) and in the `--release` run; every own check and self-test passed | PASS (run 023) | met |
 
 The SRAMs have typical timing views only, so paths through them and their power are estimates. The kit has one set of
 extraction rules, so the SPEF of every corner is one extraction; the slow and fast corners take their RC from it with
@@ -116,9 +114,6 @@ applicable, and `signoff lock` passes in the working checkout.
 
 ## Open items
 
-- Release 1.2's one-commit run is open (section Releases): `make signoff` from an empty build folder in a fresh clone
-  of one commit that holds run 028's views, and the `--release` run on its build. Run 028 ran the shift-view
-  self-test's rule without `-o` inside `make signoff` for the first time, and it rebuilt nothing.
 - Hold buffers: 1,767 against the aim of half of run 011's 3,318 (1,659); the largest classes are `clk_pix` into
   `clk_axil` (722) and scan links (550).
 - The clock-path slew of `clk_pix` at SS is 80.0 ps, at the Specification's limit (run 028; 73.3 ps in run 026).
@@ -128,9 +123,10 @@ applicable, and `signoff lock` passes in the working checkout.
 - ID.REVISION stays 0x02, as in release 1.1, so software cannot tell the two releases apart by it.
 - The bench's runs take 41 to 52 s together (50 s with `reset_pix_edge` in CI at 8594b6a), over the sign-off's 40 s
   guide, which makes gate-level simulation and mutants slow.
-- The global-route databases of runs 026 and 027 differ in bytes, with equal logs, and their routed databases are
-  equal byte for byte; the cause of the byte difference was not traced. Whether a run at the commit of run 028's
-  views rebuilds them byte for byte is shown only by that run.
+- The global-route, routed and final databases of runs 028 and 030 differ in a few hundred bytes, while every DEF,
+  route guide, netlist, SPEF and view written from them is equal. The bytes lie among the cell masters' pin-access
+  data, and in the global-route database four of 193,191 preferred access points carry another database id at the
+  same position (record 030). What orders them differently was not traced.
 - A top-level timer reads the video inputs' hold requirement up to 6.1 ps optimistic at SS and 5.0 ps at FF, from its
   lumped load on the pin nets (integration notes, Timing models; measured on run 028's layout in the `func` mode by
   runs/030-lumped-load.sh, every data input).
@@ -165,7 +161,7 @@ sign-off: only its SIGNOFF PASS signs the design off.
 | Command | Result |
 |---|---|
 | `make ci` | The test command: sign-off checks of lock, design, bench, mutants and coverage on the RTL, the flow through global placement with the floorplan and constraint checks, the early sign-off of that database, and the reset-crossing check with its self-test |
-| `make signoff` | Every stage from synthesis to the GDS and the hand-off views, the whole sign-off run (figures to runs/signoff.csv), the project's layout, view and reset-crossing checks and each check's self-test on a bad input (3 hours 59 minutes on eight cores for eight threads in run 028) |
+| `make signoff` | Every stage from synthesis to the GDS and the hand-off views, the whole sign-off run (figures to runs/signoff.csv), the project's layout, view and reset-crossing checks and each check's self-test on a bad input (3 hours 59 minutes on eight cores for eight threads in run 028; 4 hours 20 minutes in run 030, whose self-tests ran beside its `--release` run) |
 | `signoff run signoff/spu.toml --release` | After `make signoff`, the release run: every check with nothing open, the committed views against the ones just built, the figures against runs/signoff.csv |
 | `make check-reset-crossings` | Registers, SRAM inputs and ports that take a reset synchronizer's output through logic, read from the RTL; each must have a reason in constraints/reset_crossings.txt |
 | `make views` | GDS, LEF abstract with the notch, late and early Liberty per mode and corner (one session each, no driving-cell delay), final netlist, SPEF per corner and SDC per mode (derates in name order, the shift view with every register clocked), in build/backend/views |
